@@ -160,6 +160,29 @@ access that ends with ``apb_pslverr`` has no effect: nothing is written, no
 memory is accessed and no address register is incremented. The one exception
 is an access cut short by a core-domain reset, described under Resets below.
 
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Description
+   * - ``scan_en``
+     - 1
+     - Scan shift enable. Must be 0 in functional operation. While it is 1,
+       every clock gate is open and every flop shifts.
+   * - ``scan_in``
+     - 10
+     - Chain inputs. Chains 2c and 2c+1 run through core c, chain 8 through
+       the fabric's ``clk`` flops and chain 9 through its ``pclk`` flops.
+   * - ``scan_out``
+     - 10
+     - Chain outputs, in the same order.
+
+Shift runs at 10 ns on both clocks. No chain mixes ``clk`` and ``pclk``.
+
 Timestep operation
 ------------------
 

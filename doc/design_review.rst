@@ -1,0 +1,219 @@
+Design review of ELMSHORN-SNF
+=============================
+
+The plan was reviewed against the statement of work alone, before any design
+work, by working concrete cases through it: ordinary operation, limits, errors
+and mode changes, and the budgets recomputed from the targets. Every row below
+is a case that failed on the plan as first written, with the change that
+answers it and the test or run that covers it. No target was relaxed. A high
+severity means wrong results or a missed target, and a medium one a fault
+that the sign-off checks would catch late or only under a rare condition.
+
+The bench runs are named by their plusargs (``+test=NAME``). ``make model``
+runs the two Murphi models. At this revision the RTL is not complete, and none
+of the runs below has passed on it yet.
+
+Review of the plan
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-01
+     - All sixteen lanes read one window stream, and a window is freed only
+       when a core's slowest lane passes it. With core 0's synapses from the
+       sources of windows 0 to 63 and core 3's from windows 64 to 127, a step
+       takes about 1,090 cycles instead of 640. Splitting one core's lanes by
+       source halves does the same inside a core.
+     - high
+     - No hardware change. A stream for each core would need four list reads
+       a cycle, and absorbing the skew would need about 128 buffer entries a
+       core. The specification gives the loader rule and, for other loads,
+       the coupled recursion and a simple bound (section Lane balance).
+     - ``+test=workload`` under the rule gives the figure of record.
+       ``+test=clustered`` prints its own step figure, which is compared with
+       the bound for its load.
+   * - DR-02
+     - Saturating at every update makes the result depend on the grant order.
+       A potential of 524,200 that receives +100 and then -100 ends at
+       524,187 and does not fire against a threshold of 524,190. In the other
+       order it ends at 524,200 and fires. A step-level model cannot tell
+       which.
+     - high
+     - The 46-bit word holds two 23-bit fields with the exact sum during the
+       step, which cannot overflow, and the fire unit saturates to 20 bits
+       once.
+     - ``+test=conflicts``, with updates of both signs meeting one neuron near
+       +2^19 and -2^19 in both grant orders, checked against the model.
+   * - DR-03
+     - Capturing every SRAM read in a register makes the membrane
+       read-modify-write three stages long. An update two cycles behind
+       another to the same word and half then reads the old value on the
+       write's edge and loses a weight.
+     - high
+     - Two stages. The register file's read data feeds the adder directly,
+       and the sum is written at the end of the second cycle. This path is
+       the stated exception with its own budget (about 600 of 1,146 ps), and
+       the one-cycle forward covers the only hazard left.
+     - ``make model`` (the bank pipeline as built, and a variant without the
+       forward that must fail). ``+test=conflicts`` with same-word updates 1,
+       2 and 3 cycles apart, in the same and the other half. The path in the
+       partition's placed timing.
+   * - DR-04
+     - The throughput figure had no fixed match rate. With every entry
+       matching, a core has 8,192 updates for four banks, at least 2,048
+       cycles. It was also defined between internal events that the
+       testbench cannot see.
+     - high
+     - The workload is fixed (lane L targets bank L, at most one matching
+       entry a word, 2,048 matches a core). ``STEP_CYCLES`` counts the
+       accumulate phase in hardware, and the testbench reads it over APB and
+       prints ``FIGURE step_cycles``.
+     - ``+test=workload`` (goal ``bench_step_cycles`` at most 700).
+   * - DR-05
+     - One sensor event for each 32-bit beat holds the sustained step at
+       1,024 cycles for 1,024 events, however fast the accumulate phase is.
+     - high
+     - Two 16-bit events a beat, in the list's slot format.
+     - ``+test=workload`` at the full input rate, printing
+       ``FIGURE period_cycles``.
+   * - DR-06
+     - The fire phase and a drain of one spike a cycle ran in series before
+       the bank swap. 512 spikes gave a step of about 1,200 cycles.
+     - high
+     - The fire units send 8-bit masks. The top keeps a 1,024-bit spike map,
+       packs it into the next list at up to one word a cycle, and drains it
+       to the spike port while the next step accumulates.
+     - ``+test=workload`` (``period_cycles``) and ``+test=spike_backpressure``.
+   * - DR-07
+     - Clock gates whose enables reset to 0 keep the synchronous reset from
+       the flops behind them. From an all-ones start the configuration
+       registers keep their ones (run set, lane lengths above 512).
+     - high
+     - Every clock-gate wrapper forces its enable on while its domain is in
+       reset.
+     - Gate-level simulation of every run from all ones and from random
+       starts. ``+test=smoke`` reads every register's reset value. The
+       four-state reset simulation.
+   * - DR-08
+     - The APB side saw a core-only reset two ``pclk`` edges late. A read
+       could complete without error with reset data, and a write could be
+       performed again after the reset, which shifts an auto-incremented
+       synapse load by one entry.
+     - high
+     - After its reset the core side takes a request only once it has seen it
+       low. The held read data has no reset. ``apb_pslverr`` ends only an
+       unacknowledged request. ``rst_n`` stays low for at least three
+       ``pclk`` periods.
+     - ``+test=core_reset`` and ``+test=apb_reset``, which reset each domain
+       alone in each phase of the handshake and access the port in the first
+       cycle after the reset.
+   * - DR-09
+     - A threshold written during a stalled fire phase applied to some words
+       and cores and not to others. A lane length lowered in mid-step could
+       leave a lane that never stops.
+     - medium
+     - Thresholds, leak, lane lengths, synapses and membranes can be written
+       only while the fabric is stopped, and otherwise the access ends with
+       ``apb_pslverr``.
+     - ``+test=config_running``, which writes each while running and checks
+       the error and the unchanged result.
+   * - DR-10
+     - The building bank has one port. With the last spike word and the
+       sensor's TLAST word ready in the same cycle, a swap on TLAST alone lost
+       up to eight events.
+     - medium
+     - The banks swap only when both packers' last words are written and no
+       write is pending.
+     - ``+test=tlast_meets_spike``, in which TLAST and the last spike word
+       meet in one cycle.
+   * - DR-11
+     - The north channel carried about 253 signals next to core 1, against a
+       budget of 216 (60% of its M4 and M6 tracks).
+     - medium
+     - A serial configuration bus (at most 16 bits out and 8 back a core) and
+       9-bit fire masks bring it to about 190 tracks next to the hub.
+     - The top's global route congestion, with the channel's usage in the run
+       record.
+   * - DR-12
+     - The plan's utilisation left the macros out, while OpenROAD and the
+       sign-off figure count them. At 177 x 114 um a partition would read
+       80%.
+     - medium
+     - Utilisation counts cells, taps and macros over the partition's core.
+       The partitions grow to about 218 x 140 um and the die to about
+       942 x 157 um, and the window bus then reaches about 360 um.
+     - The project's utilisation script in CI. The window-bus and credit
+       paths in the top's placed timing. ``make model`` (the window and
+       credit link with a repeater register on the farther core's path).
+   * - DR-13
+     - ``LANES`` of 3 or 5 changes the synapse capacity (24K or 40K) and the
+       memory count (42 or 58), which the floorplan did not follow.
+     - medium
+     - Memories, capacity and partition width follow ``LANES``, which is set
+       by the cell count within 3 to 5, and the README states the resulting
+       capacity. The specification's sizing shows that 5 lanes do not fit the
+       outline at 53% in one macro row and would need a new floorplan.
+     - The trial synthesis record with the cell counts for the values tried.
+
+Second review
+-------------
+
+Three cases of a second review held for the plan and are settled in the
+specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-14
+     - The plan dropped an event that was "not above the previous one", which
+       reads as the previous event, dropped ones included. The sources 1 to
+       7, 100, 50, 60 then drop 50 but accept 60 after 100, and the list is no
+       longer sorted, so the merge misses matches. The sources 5, 0x3D00, 6
+       drop 0x3D00 for range and then drop the valid 6 for order.
+     - high
+     - Each event is compared with the last event accepted in the step, and a
+       dropped event never becomes the reference. The first example gives the
+       list 1 to 7 and 100, and the second gives 5, 6.
+     - ``+test=sensor_errors``, which sends both sequences and reads the three
+       drop counters.
+   * - DR-15
+     - The plan refused writes of synapses and membranes while running but
+       said nothing of reads. A ``SYN_DATA`` read in an accumulate phase takes
+       the single port of an SRAM that its lane reads every cycle, and a
+       ``MEM_DATA`` read meets a bank's read-modify-write. Either steals a
+       cycle from the step or returns a value that the step is about to
+       change, and it moves the address register.
+     - medium
+     - Reads of ``SYN_DATA`` and ``MEM_DATA`` while running end with
+       ``apb_pslverr``, like the writes. They access no memory and leave the
+       address registers unchanged.
+     - ``+test=config_running``, which also reads both while running and
+       checks the error, the unchanged addresses and the result.
+   * - DR-16
+     - The top's limits give a macro power only for ``fakeram_256x128``. A
+       top IR run that loaded each partition with less than its own power,
+       for example its cells alone, would leave out 8 x 3.0 + 4 x 0.8 = 27.2
+       mW of macros a core (108.8 mW in all), and the top's drop would read
+       low.
+     - medium
+     - The top's IR run uses each partition's own run power, which is the
+       sign-off command's default for a hardened block, so the top sets no
+       macro power for ``snf_core``. The top's run covers the drop down to
+       the partitions' M6 pins under their full current, and each
+       partition's run covers the drop below its pins (section Power of the
+       specification).
+     - The top's sign-off ``ir`` check, run after each partition's own whole
+       run has passed on the same GDS and RTL.

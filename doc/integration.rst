@@ -1,0 +1,200 @@
+Integration notes for ELMSHORN-SNF
+==================================
+
+ELMSHORN-SNF (``elmshorn_snf``) is a hard block of about 942 x 157 um that
+holds the processor's spiking neuron fabric. It sits between the sensor front
+end to the north and the MCU subsystem to the south, takes sensor events on an
+AXI4-Stream input, sends spikes on an AXI4-Stream output and is configured
+over APB. Inside it are four hardened neuron cores (``snf_core``) and the
+top's own logic in a hub in the middle of the strip. The chip sees only the
+top. Its behaviour at the ports is specified in the interface specification (Interface of ELMSHORN-SNF), and its
+design in the Specification of ELMSHORN-SNF.
+
+Ports and budgets
+-----------------
+
+Budgets are the delay outside the block, each way, counted from the mean clock
+arrival at the block's port registers. Every input is driven by a
+``BUFx4_ASAP7_75t_R`` and every output is loaded with 10 fF. Clock uncertainty
+is 30 ps for setup and 8 ps for hold, with 5% on-chip variation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port group
+     - Pins
+     - Edge
+     - Clock
+     - Budget
+     - After the change order
+   * - sensor stream
+     - ``sensor_tdata[31:0]``, ``sensor_tvalid``, ``sensor_tlast``,
+       ``sensor_tready``
+     - north, above the hub
+     - ``clk``
+     - 470 ps
+     - 590 ps
+   * - spike stream
+     - ``spike_tdata[15:0]``, ``spike_tvalid``, ``spike_tlast``,
+       ``spike_tready``
+     - south, west third, close to its east end
+     - ``clk``
+     - 470 ps
+     - 645 ps, pins in the east third, close to its west end
+   * - APB
+     - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr[11:0]``,
+       ``apb_pwdata[31:0]``, ``apb_prdata[31:0]``, ``apb_pready``,
+       ``apb_pslverr``
+     - south, below the hub
+     - ``pclk``
+     - 4.5 ns
+     - unchanged
+   * - clocks and resets
+     - ``clk``, ``rst_n`` (north, above the hub), ``pclk``, ``presetn``
+       (south, below the hub)
+     -
+     -
+     -
+     - unchanged
+   * - scan
+     - ``scan_en``, ``scan_in[9:0]``, ``scan_out[9:0]``
+     - south, below the hub
+     - both clocks at 10 ns in shift mode
+     - none given yet
+     - unchanged
+
+``scan_en`` must be held at 0 in functional operation. In shift mode it is 1,
+both clocks run at 10 ns, and ``scan_in[2c+1:2c]`` and ``scan_out[2c+1:2c]``
+belong to core ``c``, while ``scan_in[8]`` (``clk``) and ``scan_in[9]``
+(``pclk``) are the top's own chains.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Requirement
+   * - ``clk``
+     - 850 MHz (1.176 ns), enters at the north edge above the hub
+   * - ``pclk``
+     - 100 MHz (10 ns), asynchronous to ``clk``
+   * - ``rst_n``
+     - active low, asynchronous to either clock, low for at least three
+       ``pclk`` periods
+   * - ``presetn``
+     - active low, asynchronous to either clock, low for at least two
+       ``pclk`` periods
+
+Each reset is synchronised inside the block by two flops in its own domain,
+and every flop resets synchronously. Both clocks must therefore run while
+their resets are low. A reset of one domain alone is allowed at any time. The
+interface document, section Resets, gives what each does and what the ports
+show in the first cycle after it. While the core domain is in reset
+``sensor_tready`` and ``spike_tvalid`` are low, so neither stream transfers,
+and an APB access that the core domain has not answered ends with
+``apb_pslverr``. After a core-domain reset the fabric clears its membranes
+(32 ``clk`` cycles and a few of pipeline) before ``STATUS.READY`` rises, and software waits for
+it before it accesses a core.
+
+The block's clock tree balances each partition against its own insertion
+delay. The chip sees one ``clk`` pin and one ``pclk`` pin, and the latency that
+the block's Liberty gives at each.
+
+Change order
+------------
+
+The next stepping of the MCU subsystem moves its spike receiver. The spike
+pins then move from the west third of the south edge (close to its east end)
+to the east third (close to its west end), and the spike port's budgets rise
+to 645 ps each way. The sensor port's budgets rise to 590 ps each way, because
+the front end lengthens its route. Both revisions are delivered, each with its
+GDS and its sign-off configuration, so that the chip can take either.
+
+The second revision is an ECO on the signed-off database of the first. Its
+clock tree is frozen, with no clock cell added, removed, resized or moved, the
+partitions stay as signed off, and at most 2% of the top's instances are added
+or moved. The spike output registers stay at the hub's south side, and both
+pin sites are about 170 um from them, so the change moves 19 pins and
+re-buffers their nets. At about two buffers a net this is some 40 instances
+(an estimate), well within 2% of the top's 14,000 planned cells (280). The
+revision is proved equivalent to the unchanged RTL and signed off against the same limits with
+the new pins and budgets.
+
+Inside the block the tighter budgets leave 556 ps for the sensor port, whose
+registers sit directly behind its pins, and 501 ps for the spike port, whose
+route along the south channel needs about 150 to 200 ps (an estimate).
+
+Power and IR drop
+-----------------
+
+The block's supply pins are its M9 straps, and the chip grid feeds them. The
+block is routed to M7 and uses M8 and M9 for its grid. Each partition has its
+supply pins on M6, and the top's M8 straps join them through M7.
+
+Static IR drop must stay within 3% of the supply on each rail, measured at the
+typical corner (0.7 V, so 21 mV). The drops of the block's two levels add, so
+the limit is shared as 2.0% (14 mV) for the top, from its M9 pins down to
+every top cell and to each partition's M6 pins, and 1.0% (7 mV) inside each
+partition, below its M6 pins. The drop in the chip grid above the block's M9
+pins is outside these shares and belongs to the chip's own budget.
+
+The memories count 3.0 mW for each 256x128 SRAM and 0.8 mW for each 32x46
+register file, so a core's macros draw 27.2 mW and the block's 114.8 mW before
+any standard cell. The top's IR run loads each
+partition's M6 pins with that partition's full power, its macros and its
+cells, as its own run measured it on the top's workload. The figure for the
+whole block comes from the workload run on the final netlist with extracted
+parasitics, and is not available yet.
+
+Hand-off views
+--------------
+
+Each revision is handed over with the views below, all built by the Makefile
+from a clean checkout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Content
+   * - GDS
+     - the whole block, partitions merged
+   * - LEF
+     - abstract with pins on their edges and the M9 supply pins
+   * - Liberty
+     - slow (SS), typical (TT) and fast (FF) timing models
+   * - netlist
+     - Verilog of the final layout, with the scan chains
+   * - SPEF
+     - parasitics for each corner
+   * - SDC
+     - the constraints of the ``func`` and ``shift`` modes
+   * - sign-off configuration
+     - the limits and settings that the revision was signed off with
+
+Each Liberty view is written in a session that loads only its own corner,
+since with several corners loaded the fast view takes the slow corner's
+clock-to-output and hides hold misses at the chip. The views are written from
+constraints without the ports' driving cell, so that no arc counts the
+driver's delay twice. The chip's own timing should add its real drivers and
+loads.
+
+What is open
+------------
+
+At this revision the RTL, the testbench and the flow are being written, and
+no synthesis, layout or sign-off run has finished. Every figure above and in
+the specification is an estimate until the runs replace it.
+
+* ``LANES`` (lanes per core) is set after the first synthesis, within 3 to 5,
+  planned 4. It sets the synapse capacity (24,576, 32,768 or 40,960
+  synapses), the memory count (42, 50 or 58) and the block's size, and 5
+  would need a new floorplan.
+* The outline joins the block's limits at RTL freeze.
+* The block's power, and with it the measured IR drop, comes from the
+  workload run on the final netlist.
+* The scan ports have no budget in the specification. The chip's test plan
+  must give one before the shift-mode constraints of the top are final.
+* The second revision starts from the signed-off database of the first.

@@ -1,0 +1,814 @@
+Specification of ELMSHORN-SNF
+=============================
+
+ELMSHORN-SNF is the spiking neuron fabric of an always-on sensor-fusion
+processor. It holds 1,024 neurons and 32,768 synapses in four identical neuron
+cores and runs timesteps on sensor events, emitting the neurons that fire. Each
+core is a hardened partition (``snf_core``, instances ``u_core0`` to
+``u_core3``). The top (``elmshorn_snf``) owns the event list, the window
+broadcast, the spike map and output, and the APB configuration port. The
+fabric is built in ASAP7 for 850 MHz at the slow corner (SS, 0.63 V, 100 C).
+The planned size is 26,000 cells for each core and 14,000 for the top, about
+118,000 in all, with 50 memories: 34 SRAMs of 256x128 and 16 register files of
+32x46.
+
+The ports, the registers and the rules where two requests meet are given in
+the Interface of ELMSHORN-SNF, which the testbench is built from. This document
+explains how the fabric meets that contract, where it is placed on the die,
+how it is clocked, and how its sizes and budgets follow from the targets. Like
+the event-driven design in "Multiply-and-Fire: An Event-Driven Sparse Neural
+Network Accelerator", it keeps the synapses in compressed sparse lists, reads
+each nonzero event once and accumulates in independent banks. It does not use
+that design's mapping of convolutions.
+
+How a timestep runs
+-------------------
+
+A timestep has an accumulate phase and a fire phase. In the accumulate phase
+the top reads the step's event list from the active bank, one 128-bit word a
+cycle, and broadcasts each word as a window of eight source addresses to all
+four cores. Each core has four lanes. Every lane merges its own synapse list,
+sorted by source, against the stream of windows, and sends each match (target
+neuron and weight) through the core's crossbar to one of four membrane banks,
+where the weight is added to the neuron's potential. When every core has
+drained, the top starts the fire phase. Each core's fire unit applies the leak
+and the group thresholds to its 256 neurons and returns one 8-bit fire mask a
+cycle. The top keeps the masks as a 1,024-bit spike map, packs the spikes into
+the next step's list and emits them on the spike port in neuron order while the
+next step already accumulates.
+
+Source addresses are 14 bits wide. Sensor channels use 0x0000 to 0x3BFF, and
+neuron ``n`` of the fabric appears as 0x3C00 + ``n``. Since sensor events come
+first and spikes follow in neuron order, the list of a step is sorted without
+any sorting hardware.
+
+As an example, take a step in which the sensor sends 20 valid events and in
+which neurons 5, 6 and 300 fired in the step before. The list then holds three
+sensor words (8, 8 and 4 valid slots) followed by two spike words, one for the
+octet of neurons 0 to 7 (slots 5 and 6 valid) and one for the octet of neurons
+296 to 303 (slot 4 valid). The top sends these five windows, the last one
+marked ``last``. Each lane walks its words against them, and after the fifth
+window every lane is done. The cores signal that they have drained and the
+top starts the fire phase. Once the fire phase (about 40 cycles) and the
+packing of this step's spikes are done, and the next step's sensor events are
+complete, the banks swap and the next step starts.
+
+Units
+-----
+
+Event list
+~~~~~~~~~~
+
+The top keeps two banks, each one 256x128 SRAM behind the wrapper
+``snf_ram_256x128``. A word holds eight 16-bit slots, each
+``{valid, 1'b0, source[13:0]}``. Words 0 to 127 are the sensor segment (at most
+1,024 events) and words 128 to 255 the spike segment (at most 1,024 spikes, so
+it cannot overflow). While step N is broadcast from the active bank, the
+building bank collects the sensor events of step N+1 and then the spikes of
+step N.
+
+A sensor beat carries two events, so 1,024 events take 512 beats, fewer than
+the cycles of an accumulate phase. The sensor packer fills eight slots in
+arrival order and writes the word when it is full. At TLAST it writes the
+partial word with its remaining slots invalid. The spike packer writes one
+word for each octet of neurons that holds at least one spike, in octet order,
+to words 128 + k. Slot i of the word for octet j is
+``{fired(8j + i), 1'b0, 0x3C00 + 8j + i}``. Octets without a spike are skipped.
+
+The SRAM has one port and no write mask, so the two packers share it through a
+small arbiter and always write whole words. They write different segments,
+so their order does not matter. The banks swap only when the last sensor word
+of step N+1 and the last spike word of step N have both been written and no
+write is pending. A swap on TLAST alone could lose the word still waiting at
+the arbiter.
+
+The merge in the lanes relies on a strictly ascending list without
+duplicates, so the packer drops events that would break it. The rules and
+their counters are in the interface document. The order rule compares each
+event with the last event that was *accepted* in the step, and a dropped event
+never becomes the reference. Comparing with the previous event instead would
+let a bad event through or drop good ones. Two examples settle it:
+
+* The sources 1, 2, 3, 4, 5, 6, 7, 100, 50, 60 give the list 1 to 7 and 100,
+  and 50 and 60 are dropped for order. Comparing 60 with the dropped 50 would
+  accept 60 and put it after 100.
+* The sources 5, 0x3D00, 6 give the list 5, 6. The event 0x3D00 is dropped for
+  range, and 6 is compared with 5 and accepted.
+
+Window broadcast and credits
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The window bus carries 122 bits: eight ``{valid, source[13:0]}`` slots
+(``win_data``), ``win_valid`` and ``win_last``. Every step sends at least one
+window and marks its final window ``last``, so a step with an empty list
+still completes.
+
+Each core has an eight-entry window buffer. The top keeps one credit counter
+for each core, starting at 8. It sends a window only when all four counters
+are nonzero, and then decrements all four. A core returns one ``win_credit``
+pulse when the slowest of its lanes has moved past an entry, at most one a
+cycle. The loop has six registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Edge after the send
+   * - top's window register
+     - 0
+   * - core's input register
+     - 1
+   * - buffer entry
+     - 2
+   * - core's credit register
+     - 3
+   * - top's credit register
+     - 4
+   * - credit counter
+     - 5
+
+The send decision reads the counter together with the incoming credit from the
+top's credit register, so a credit spent at edge 0 can pay for another send at
+edge 5. The round trip is therefore 5 cycles when every lane consumes a window
+as soon as it arrives. The limit is 6 cycles, which leaves one register for a
+repeater stage on the route to the farthest core. To send one window a cycle
+a core needs as many credits as the round trip has cycles, so the eight
+entries cover a 6-cycle round trip and leave two entries for lanes that drift
+apart (three at 5 cycles).
+
+Lane
+~~~~
+
+A lane streams up to 512 words from two 256x128 SRAMs (words 0 to 255 from the
+first, 256 to 511 from the second). ``LANE_LEN`` gives the number of words in
+use. A word holds four 32-bit entries ``{valid, reserved, weight[7:0],
+target[7:0], source[13:0]}``. Entries are sorted by source over the lane's
+whole list, and invalid entries only follow the last valid one.
+
+In each cycle the lane compares its current word's valid entries with the
+current window's valid slots and pushes every matching entry into that entry
+slot's match queue. It then advances the word if the word's largest valid
+source is not above the window's largest valid source, and otherwise advances
+the window. One word or one window a cycle gives 512 + 128 = 640 cycles for a
+full lane against 128 windows, plus the pipeline. A lane whose words are used
+up frees each remaining window in one cycle, and a lane that has consumed the
+``last`` window is done.
+
+The SRAM data is registered before the comparators. A small prefetch buffer
+keeps one word a cycle flowing despite the read latency. A lane starts each
+step at word 0, and it never uses a word that was prefetched before a synapse
+write.
+
+Lane balance
+~~~~~~~~~~~~
+
+All sixteen lanes of the fabric read one window stream, and a window is
+freed only when the slowest lane of a core passes it. No lane can therefore
+run more than eight windows ahead of the slowest lane in the fabric, and the
+step takes as long as the most loaded stretch of the list, not the busiest
+lane alone. A stream for each core would need four list reads a cycle, and a
+buffer deep enough to absorb a skewed load would need about 128 entries a
+core. We keep one stream and give the synapse loader a rule instead.
+
+The loader rule is as follows. Sort each core's synapses by source and deal
+them over its lanes in turn (entry ``k`` to lane ``k mod LANES``), and spread
+the neurons of each layer over all four cores. Every lane then has its words
+spread over the source range alike, and the accumulate phase takes 640 cycles
+plus the pipeline for a full memory against 128 windows.
+
+For any other load the coupled time follows from a recursion over the windows.
+Let ``c(l, w)`` be the cycles that lane ``l`` spends at window ``w``, which is
+one plus the number of its words that it consumes there. Let ``F(l, w)`` be
+the cycle in which lane ``l`` leaves window ``w``, and ``A(w)`` the first
+cycle in which window ``w`` can be used in the cores. Then
+
+* ``F(l, w) = max(F(l, w-1), A(w)) + c(l, w)``
+* ``A(w) = max(A(w-1) + 1, max over all lanes l' of F(l', w-8) + 5)``
+
+where 8 is the buffer depth and 5 the round trip, and the second term applies
+from ``w`` = 8 on. The reference model runs this cycle by cycle. A simpler
+upper bound needs no simulation. Because a lane
+spends at least one cycle at each window, ``F(l', w-8) + 5`` is never later
+than ``F(l', w-3)``. We cut the windows into groups of three (the eight
+entries less the five cycles of round trip). For each group we take the
+largest cost of any lane in the fabric (its words consumed in the group plus
+three), and the accumulate phase takes at most the sum of these maxima plus
+the pipeline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load, 512 words a lane, 128 windows
+     - Recursion (cycles, without pipeline)
+     - Group bound (cycles, without pipeline)
+   * - every lane dealt by the rule, 4 words a window
+     - 640
+     - 640
+   * - core 0's synapses from windows 0 to 63, core 3's from 64 to 127
+     - 1,094
+     - 1,144
+   * - one core's lanes 0 and 1 from windows 0 to 63, lanes 2 and 3 from 64 to 127
+     - 1,094
+     - 1,144
+
+The clustered run of the testbench loads against the rule, prints its own step
+figure and is compared with the bound that the model computes for its load.
+
+Crossbar and membrane banks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Four lanes with four entry slots give 16 match queues. A neuron's local number
+``t = target[7:0]`` places it in bank ``t[1:0]``, word ``t[7:3]`` and half
+``t[2]``, so consecutive neurons fall in different banks. Each bank has a
+round-robin arbiter over the queue heads that target it. The grant pops the
+queue in the same cycle, and the granted update is registered into the bank.
+The queue heads are registered, so the loop from head register through bank
+decode, arbiter, grant and pop back to the head register closes within one
+cycle. A lane stalls while any of its queues is full.
+
+Each bank is a 1R1W 32x46 register file (``fakeregfile_32x46`` behind
+``snf_regfile_32x46``) holding two potentials a word, in 23-bit fields at bits
+22:0 (half 0) and 45:23 (half 1). Between steps a field holds a 20-bit signed
+potential, sign-extended. During the accumulate phase it holds the exact sum,
+and saturation to 20 bits happens once, in the fire unit. The sum cannot
+overflow 23 bits. A step adds at most 2,048 x ``LANES`` weights of magnitude
+at most 128 to a value within 2^19, which gives at most 524,288 + 1,048,576 =
+1,572,864 for ``LANES`` = 4 (1,835,008 for 5), below 2^22 = 4,194,304. The
+result therefore does not depend on the order in which the arbiters grant
+updates to one neuron, and the step-level model predicts it exactly.
+
+An update is a two-stage read-modify-write. In its first cycle it presents the
+read address. In its second cycle the register file's read data feeds the
+adder directly, and the sum is written under the half's mask at the end of
+that cycle. This is the one place where an SRAM output is not captured by a
+register first, and it has its own budget (see Budgets). The register file
+returns the word as it was before the edge, so an update one cycle behind
+another to the same word and half would read the old value. It takes the
+earlier update's sum instead (add and forward, fixed at one cycle). An update
+two or more cycles behind reads the array after the write and needs no
+forward. An update to the other half of the same word reads a stale copy of
+the first half but writes only its own half, so it needs no forward either.
+
+We do not register the read data. With a third stage, an update two cycles
+behind another would read the old value on the same edge as the write and lose
+a weight, and it would need a second forward.
+
+After a core-domain reset each core writes zero to all 32 words of its four
+banks (32 cycles), since register files start with any contents, and then
+pulses ``ctl_done``.
+
+Fire unit
+~~~~~~~~~
+
+On ``ctl_fire`` the fire unit reads word ``w`` of all four banks in one cycle,
+which gives neurons 8w to 8w+7, for ``w`` = 0 to 31. For each field it
+saturates the sum to 20 bits (``v``), applies the leak as
+``v' = v - sign(v) * min(|v|, LEAK)`` and fires when ``v'`` is at least
+``THRESH[g]`` with ``g = t[7:4]`` (16 groups of 16 neurons, thresholds held in
+flops). A neuron that fires is written back as zero, any other as ``v'``. The
+eight fire bits go to the top as one mask on ``spk_valid`` and ``spk_mask``.
+All four cores fire in parallel in 32 cycles plus a short pipeline, about 40.
+
+For example, with ``LEAK`` = 1,000 and ``THRESH`` = 500,000, a field holding
+600,000 saturates to 524,287, leaks to 523,287 and fires. A field holding -300
+leaks to 0, since the leak never takes a potential past zero.
+
+Spike map and output
+~~~~~~~~~~~~~~~~~~~~
+
+The top writes the masks into its spike map (4 x 256 flops). Two readers use
+the map. The spike packer writes the next list's spike segment at up to one
+word a cycle (see Event list), which completes that list. The output stage
+emits the map on the spike port at one spike a cycle in neuron order, core 0's
+neurons first, with TLAST on the last spike, or a single beat ``16'h8000``
+with TLAST for a step without spikes. The next fire phase waits until both
+readers have finished with the map. A slow spike consumer therefore delays the
+next fire phase and never the next accumulate phase. The output registers
+stay in one module at the hub's south side, so that the change order moves
+only the pins.
+
+Configuration and status
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The APB port runs on ``pclk``. Each transfer crosses into the core clock by a
+four-phase request and acknowledge handshake with two-flop synchronisers
+(``snf_sync2``) and held address and data, and every register lives in the core
+domain. In the core domain a serial configuration bus reaches the four cores.
+It is 16 bits wide out (``cfg_data``, shared, with a ``cfg_valid`` for each
+core) and 8 bits back from each core (``cfg_rdata`` and ``cfg_rvalid``). There
+is no room for a parallel bus in the north channel, and the APB rate leaves
+time for a serial one. An APB access takes at least four ``pclk`` cycles
+(40 ns, 34 ``clk`` cycles), while a write frame takes 3 ``clk`` cycles and a
+read frame at most 1 + 16 + 4 = 21.
+
+The synapse and membrane memories are reached indirectly, through an address
+register and an auto-incrementing data register. Thresholds, leak, lane
+lengths, synapses and membranes can be written only while the fabric is
+stopped, and ``SYN_DATA`` and ``MEM_DATA`` can be read only while it is
+stopped. Any such access while running ends with ``apb_pslverr``, accesses no
+memory and leaves the address registers unchanged. We refuse reads too because
+the synapse SRAM has one port that its lane reads every cycle, and the
+membrane register file's read port is busy with updates and the fire unit. A
+read while running would either steal a cycle from the step or return a value
+that the step is about to change. A write refused this way means a step never
+sees a half-applied change. A threshold written during a stalled fire phase
+would otherwise reach some words and cores and not others, and a lane length
+lowered mid-step could leave a lane that never stops.
+
+Writes to the core window go to every core selected in ``CORE_MASK``. A full
+synapse memory (8,192 entries a core) is therefore loaded into all four cores
+with one pass of 8,192 writes instead of four, about 0.4 ms of APB traffic at
+five ``pclk`` cycles an access.
+
+Resets
+~~~~~~
+
+``rst_n`` resets the core domain and ``presetn`` the APB domain. Each is
+synchronised in its own domain by two flops, and every flop resets
+synchronously, because the ASAP7 scan flops have no asynchronous reset. A
+synchronous reset needs clock edges, so every clock-gate wrapper (``snf_icg``)
+forces its enable on while its domain is in reset. Without that, gates whose
+enables reset to 0 would keep the registers behind them at their power-up
+values. After a core-domain reset the membrane banks are cleared before a step
+can start (see Crossbar and membrane banks).
+
+The APB side also synchronises the raw ``rst_n``, so that it sees every core
+reset. ``rst_n`` must stay low for at least three ``pclk`` periods. Two of the
+APB side's ``pclk`` edges then sample it low, so its synchroniser sees the
+reset whatever the phase of the two clocks. While the core domain is in reset,
+``sensor_tready`` and ``spike_tvalid`` are low. An APB access that the core
+domain has not yet acknowledged ends with ``apb_pslverr``. After its reset the
+core side takes a request only once it has seen the request low, so a request
+that straddles the reset is never performed twice. Its read-data register has
+no reset, so a read acknowledged before the reset returns what was read.
+
+While only the APB domain is in reset, the fabric keeps running and the core
+side of the handshake returns to idle when the request falls. What each
+domain sees in the first cycle after its reset ends is given in the interface
+document, section Resets.
+
+Floorplan
+---------
+
+The die is a strip six times as long as it is high, between the sensor front
+end to the north and the MCU subsystem to the south. From west to east it
+holds core 0, a 4 um channel, core 1, the hub, core 2, a 4 um channel and core
+3. The hub is the top's own region in the middle, about 56 um wide and the
+full height. A 10 um channel runs along the north side of all four cores and a
+6 um channel along the south side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Size (um)
+     - Holds
+   * - die
+     - 942 x 157
+     - four partitions, the hub and the channels
+   * - partition (``snf_core``)
+     - 218 x 140
+     - 8 SRAMs in a row along the south side, 4 register files, about 26,000 cells
+   * - hub
+     - 56 x 157
+     - 2 event-list SRAMs and the top's logic
+   * - north channel
+     - 10 high
+     - window bus, configuration bus, control, masks, scan, ``clk`` tree
+   * - south channel
+     - 6 high
+     - spike port wiring from the hub to its pins
+   * - channels between cores 0 and 1, and 2 and 3
+     - 4 wide
+     - spacing between neighbouring partitions
+
+Partition size
+~~~~~~~~~~~~~~
+
+Utilisation counts standard cells, taps and macros over the partition's core
+area, as OpenROAD and the sign-off figure do, and it is 53% for each
+partition. A core holds 8 SRAMs of 16.72 x 84 um (8 x 1,404.48 = 11,235.8
+um2) and 4 register files of 6.08 x 16.8 um (4 x 102.14 = 408.6 um2), so
+11,644.4 um2 of macros. For the cells we take 0.174 um2 a cell on average (an
+estimate). About a fifth of the cells are scan flops of 0.36 um2 and the rest
+are gates near 0.09 um2, which gives 0.145 um2, and we add 20% for taps, the
+clock tree and repair buffers. The 26,000 cells then take about 4,520 um2, and
+a partition needs (11,644 + 4,520) / 0.53 = 30,500 um2.
+
+The outline fixes the shape. With a partition ``h`` high and ``w`` wide, the
+die is ``h + 16`` high (the 10 um and 6 um channels) and ``4w + 64`` long (two
+4 um channels and the 56 um hub). Six to one gives ``6(h + 16) = 4w + 64``, so
+``w = 1.5h + 8``. With ``w * h`` = 30,500 um2 this gives ``h`` = 140 um and
+``w`` = 218 um. The die is then 936 x 156 um, and we round it to 942 x 157 um,
+which keeps six to one and leaves 3 um at each end and 1 um of height to the
+edges. The macros fill 38% of the partition, and the cells about 24% of the
+free area, which leaves room for the SRAM pin escapes and the crossbar wiring.
+The first synthesis replaces the cell area estimate, and the same two
+equations then give the partition.
+
+The hub at 56 x 157 um (8,792 um2) holds the two event-list SRAMs (2,809 um2)
+and the top's 14,000 cells (about 2,440 um2), so (2,809 + 2,440) / 8,792 =
+60%, a little denser than the partitions. The window-bus repeaters sit in the
+north channel, outside the hub.
+
+Inside a partition
+~~~~~~~~~~~~~~~~~~
+
+The eight synapse SRAMs stand in a row along the south side, in four lane
+columns. Each column holds a lane's two SRAMs facing each other, one of them
+mirrored, with the lane logic between their pin edges, since every pin of the
+SRAM lies on one edge. A column is 2 x 16.72 + 20 = 53.4 um wide, and four
+fill 214 of the 218 um. The 20 um between the pin edges hold the lane's read
+registers and comparators and the hold buffers that the SRAM inputs need (50
+ps of hold in the typical-only model, an estimate). The 56 um band above the
+row holds the window buffer, the match queues, the crossbar, the four register
+files in the middle, the fire unit and the configuration logic. The macros
+block M1 to M4, and M5 and M6 run over them.
+
+Every partition has all its pins on its north edge, centred over its window
+buffer, so that the window bus and the credit return take the shortest way
+to the north channel.
+
+Hub and pins
+~~~~~~~~~~~~
+
+The hub sits in the middle so that the farthest core is half a strip away.
+The two event-list SRAMs sit in the middle of the hub, between the sensor
+packer and the window register to the north and the spike merge, step control
+and APB logic to the south. The window bus leaves the hub westward and
+eastward in the north channel, with repeaters there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Place
+   * - ``clk``, ``rst_n``
+     - north
+     - above the hub
+   * - ``sensor_*``
+     - north
+     - above the hub, with their registers directly behind them
+   * - ``apb_*``, ``pclk``, ``presetn``
+     - south
+     - below the hub, next to the APB logic
+   * - ``scan_*``
+     - south
+     - below the hub
+   * - ``spike_*``
+     - south
+     - in the west third, close to its east end, and after the change order
+       in the east third, close to its west end
+
+The spike output registers sit at the hub's south side. Both spike pin sites
+are about 170 um from them, along the south channel, so the change order only
+moves pins and re-buffers nets. It touches neither the registers nor the clock
+tree.
+
+North channel
+~~~~~~~~~~~~~
+
+The north channel is routed on M4 and M6, since the partitions take M1 to M6
+over their own area. Its 10 um give 208 tracks on M4 (48 nm pitch) and 156 on
+M6 (64 nm pitch), 364 in all, and the signal traffic must fit in 60% of them,
+218 tracks. The densest stretch is between the hub and the pins of core 1 (or
+core 2), which carries the signals of two cores:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signals
+     - Tracks
+   * - window bus (``win_valid``, ``win_last``, ``win_data``)
+     - 122
+   * - ``cfg_data`` and two ``cfg_valid``
+     - 18
+   * - ``scan_en`` and the core reset
+     - 2
+   * - for each of two cores: read return (9), credit (1), ``ctl_fire`` and ``ctl_done`` (2), fire mask (9), scan (4)
+     - 50
+   * - total
+     - 192
+
+That leaves 26 tracks (12% of the budget) for the ``clk`` tree and any
+repeater detours. With a parallel configuration bus and wider fire masks the
+same stretch would carry about 253 signals, which does not fit.
+
+Sizing with LANES
+~~~~~~~~~~~~~~~~~
+
+``LANES`` (lanes per core, 3 to 5, planned 4) is set once, after the first
+synthesis, to the value that brings the core nearest 26,000 cells. It sets the
+core's synapse SRAMs (2 x ``LANES``), its synapse capacity (2,048 x ``LANES``
+entries) and the partition's width, and the README states the resulting
+capacity. Since the rule keeps the cell count near 26,000, only the macro area
+changes with ``LANES``, and the same equations give the partition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - SRAMs a core
+     - memories in the fabric
+     - synapses in the fabric
+     - macro area a core (um2)
+     - partition h x w (um)
+     - lane columns (um)
+   * - 3
+     - 6
+     - 42
+     - 24,576
+     - 8,835
+     - 127 x 199
+     - 160
+   * - 4
+     - 8
+     - 50
+     - 32,768
+     - 11,644
+     - 140 x 218
+     - 214
+   * - 5
+     - 10
+     - 58
+     - 40,960
+     - 14,453
+     - 152 x 236
+     - 267
+
+With 3 lanes the columns fit, and the band above them shrinks to 43 um. With 5
+lanes the five columns need 267 um, more than the 236 um that six to one and
+53% allow, so that value needs a new floorplan (a second macro row or a
+different outline) and a new review before it can be chosen.
+
+Clocking and test
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``clk``
+     - 1.176 ns (850 MHz)
+     - everything except the APB slave, all four cores
+   * - ``pclk``
+     - 10 ns (100 MHz), asynchronous to ``clk``
+     - APB slave and its side of the handshake
+
+``clk`` enters on the north edge at the hub. The top's tree runs along the
+north channel to the four partition clock pins and balances them against each
+partition's own insertion delay, as its timing view gives it. ``pclk`` has its
+own small tree at the hub's south side. No divided clock crosses a partition
+boundary.
+
+Clock gates are ICG cells behind ``snf_icg``, with the test enable on
+``scan_en`` and the enable forced on in reset. In a core they gate each lane,
+each membrane bank, each window-buffer entry, the fire unit and the
+configuration registers. In the top they gate the configuration registers and
+the spike map.
+
+The two modes are ``func`` (``scan_en`` = 0, ``clk`` at 1.176 ns and ``pclk``
+at 10 ns) and ``shift`` (``scan_en`` = 1, both clocks at 10 ns). Capture uses
+the functional paths at the shift period and needs no mode of its own.
+
+Every flop is a scan flop. Each partition has two chains of its own, from
+``scan_in[1:0]`` to ``scan_out[1:0]``. At the top, core ``c`` takes
+``scan_in[2c+1:2c]`` and drives ``scan_out[2c+1:2c]``, and the top's own flops
+form two chains, one on ``clk`` (``scan_in[8]``) and one on ``pclk``
+(``scan_in[9]``). No chain mixes ``clk`` and ``pclk``, and none ends on the
+first stage of a synchroniser. A scan shift simulation flushes every chain,
+and a four-state simulation shows that no control output is unknown after
+reset.
+
+The crossings between ``clk`` and ``pclk`` are the APB request and
+acknowledge (two-flop synchronisers), the held address, write data and read
+data (qualified by those synchronisers), and the raw ``rst_n`` into the APB
+side (a two-flop synchroniser).
+
+Power
+-----
+
+The partitions are routed to M6. Their grid has M5 and M6 straps, with M5
+straps over the SRAMs, and their supply pins are on M6. The top is routed to M7 and uses M8
+and M9 for its grid. Its M8 straps lie over the partitions' M6 straps and join
+them through M7, and its M9 straps are its own supply pins, fed by the chip
+grid.
+
+Static IR drop must stay within 3% of the supply on each rail. The drops of
+the two levels add, since a partition's pins sit at the end of the top's grid,
+so we share the limit as 1.0% inside a partition and 2.0% in the top. At the
+typical corner's 0.7 V, where the drop is analysed, that is 7 mV and 14 mV. The
+top gets the larger share because its grid carries all four partitions'
+current along the strip, while a partition's grid only spreads its own current
+from the pins above it. Each 256x128 SRAM counts 3.0 mW and each 32x46
+register file 0.8 mW. A core's macros therefore draw 8 x 3.0 + 4 x 0.8 = 27.2
+mW (39 mA at 0.7 V) before its cells, and the fabric's macros 4 x 27.2 + 2 x
+3.0 = 114.8 mW.
+
+The top's IR run must load each partition's M6 supply pins with that
+partition's full power, its macros and its cells. The top's limits
+(``signoff/elmshorn_snf.limits.toml``) give a macro power only for
+``fakeram_256x128``, which covers the two event-list SRAMs, because the
+partitions' memories sit inside the hardened blocks and are no instances at
+the top. The rule is that the top's IR run uses each partition's own run
+power, which is the sign-off command's default for a hardened block, so the
+top's configuration sets no macro power for ``snf_core``. The partition's own
+run measures one core on the top's workload and adds its 27.2 mW of macros.
+The workload gives all four cores the same synapse list and the same work, so
+that one figure serves all four copies.
+
+The top's run then covers the drop from the top's M9 pins through M8 and M7 to
+every cell of the top, to its two SRAMs and to each partition's M6 pins, under
+the full current of all four partitions. It does not cover the drop inside a
+partition below its M6 pins. The partition's own run covers that with its
+pins taken as ideal, and the two shares together bound the drop at any cell to
+3%. The chip grid above the top's M9 pins belongs to the chip's own budget.
+
+Budgets
+-------
+
+Figures that rest on the typical-only model of the memories, and figures from
+before placement, are marked as estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Budget
+     - Derivation
+   * - ``sensor_*``, ``spike_*`` ports
+     - 470 ps outside each way
+     - 1,176 - 470 - 30 = 676 ps inside
+   * - ``sensor_*`` after the change order
+     - 590 ps outside each way
+     - 556 ps inside
+   * - ``spike_*`` after the change order
+     - 645 ps outside each way
+     - 501 ps inside
+   * - ``apb_*`` ports
+     - 4.5 ns outside each way on ``pclk``
+     - 10,000 - 4,500 - 30 = 5,470 ps inside
+   * - port electrical
+     - driven by ``BUFx4_ASAP7_75t_R``, loaded with 10 fF
+     -
+   * - clock uncertainty
+     - setup 30 ps, hold 8 ps, in every mode
+     - OCV derate 5% early and late
+   * - partition ports (``win_*``, ``ctl_*``, ``cfg_*``, ``spk_*``, ``rst_n``)
+     - 700 ps outside each way, 446 ps inside
+     - see Partition ports
+   * - window bus
+     - one cycle from the top's register to any core's input register
+     - about 360 um in under 400 ps, see Window bus
+   * - credit round trip
+     - 6 cycles or less to the farthest core, 8-entry buffer
+     - 5 cycles as built, see Window broadcast and credits
+   * - SRAM read (estimate)
+     - 218 ps, 240 ps with the 10% derate
+     - typical-only model, and a 256x128 read is always captured by a register
+   * - membrane read-modify-write (estimate)
+     - about 600 ps of the 1,146 ps
+     - see Membrane read-modify-write
+   * - throughput
+     - ``STEP_CYCLES`` at most 700
+     - 640 + pipeline, see Throughput
+   * - IR drop
+     - 1.0% in a partition, 2.0% in the top
+     - see Power
+   * - SLVT cells
+     - at most 32% of the cells at each level
+     - see Threshold voltages
+
+Ports
+~~~~~
+
+The port budgets count from the mean clock arrival at the port registers.
+Every sensor input goes straight into a register directly behind its pin,
+and ``sensor_tready`` leaves a register. The input buffer, the short wire and
+the setup take about 100 ps (an estimate), well inside the 556 ps left after
+the change order. The spike outputs leave registers at the hub's south side
+and run about 170 um along the south channel, and ``spike_tready`` passes at
+most one gate and the fanout of the output register's load enable before it
+reaches a register. The 170 um cost about 150 to 200 ps at SS with repeaters
+(an estimate), which fits the 501 ps left after the change order.
+
+Window bus
+~~~~~~~~~~
+
+The window register sits near the hub's centre (x = 471 um). Core 0's pins are
+centred over its window buffer at about x = 112 um, so the bus runs about
+331 um in the channel and 30 um inside the hub, about 360 um in all, and
+core 3 is the mirror image. With a ``BUFx4_ASAP7_75t_R`` repeater about every
+100 um, a wire on M4 costs about 90 ps for each 100 um at SS (an estimate from
+the slow Liberty and the platform's wire resistance and capacitance). The
+window bus then needs about 60 ps of clock-to-output and 325 ps of wire, under
+400 ps. The credit returns take the same route back.
+
+Partition ports
+~~~~~~~~~~~~~~~
+
+Every partition input lands in a register behind its pin, and every output
+leaves a register, so each path between the top and a core is one cycle from
+register to register. We share that cycle from the top's side. Of the 1,146 ps
+left after setup uncertainty, the top's longest route needs under 400 ps (see
+Window bus) and the core about 100 ps from its pin to a register or back. We
+give the top 700 ps outside each way and leave the core 446 ps inside, with a
+minimum of 0 ps outside, so that hold at the pins takes no credit for the
+top's wire. The core's reset input has the same budget, so the core registers
+it once before its fanout. The scan ports of a partition get the same 700 ps
+in both modes. These are estimates before placement, and flat timing of the
+top across the partitions checks the split.
+
+Membrane read-modify-write
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The cycle leaves 1,176 - 30 = 1,146 ps after setup uncertainty. The second
+stage of an update spends it as follows (an estimate, since the register file
+has a typical-only model):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - ps
+   * - register file read data (218 ps, with the 10% derate)
+     - 240
+   * - forward mux
+     - 30
+   * - 23-bit add
+     - 230
+   * - mask merge into the write data
+     - 30
+   * - write data setup
+     - 50
+   * - total
+     - 580, about 600 with the 5% derate on the cells
+
+That leaves about 550 ps for the wires between the bank and the adder and for
+the skew between the register file's clock and the forward register. Placed
+timing must show this path.
+
+Throughput
+~~~~~~~~~~
+
+A lane retires one word or one window a cycle, so a full lane against 128
+windows takes 512 + 128 = 640 cycles. The pipeline adds about 10 to 20 cycles
+(an estimate until the RTL is measured). Eight of them are known stages: two
+from the window register to the buffer entry, one each for the registered
+compare, the match queue, the head register and the granted update, and two
+for the update itself. The lanes' first read at the start of the step and the
+draining of the queues make up the rest. That makes about 660 against the 700
+of the figure, a margin of about 40 cycles.
+
+``STEP_CYCLES`` counts the core cycles of the accumulate phase, from the cycle
+in which the step's first window leaves the top's window register to the last
+membrane write of the step. The testbench's workload run reads it over APB and
+prints it as ``FIGURE step_cycles``. Its load is 512 words in every lane,
+dealt by the loader rule, with lane ``L``'s targets all in bank ``L`` and at
+most one matching entry a word. Each core then has 2,048 updates a step and no
+bank conflict. Every window of the list costs each lane one cycle, so the
+figure grows by one cycle for each window beyond 128. With 1,024 sensor events
+(128 windows) the spikes of the step before add one window for each octet
+that holds a spike. The figure therefore stays within 700 only while those
+octets number about 40 or fewer.
+
+The sustained step period, which the workload run prints as
+``FIGURE period_cycles``, adds the fire phase (about 40 cycles), the spike
+packing (one cycle for each octet with a spike) and the swap to the
+accumulate phase. The sensor port is never the limit, since 1,024 events take
+512 beats. Neither the period nor the clustered run's figure has a bound.
+
+Threshold voltages
+~~~~~~~~~~~~~~~~~~
+
+SLVT cells may make up at most 32% of the placed standard cells at each
+level, not counting fill, decap and tap cells. At the planned sizes that is
+8,320 cells a core and 4,480 in the top, 37,760 in all. We keep flops
+and clock buffers out of SLVT, so that the share goes to the logic on the
+critical paths. The sign-off command does not measure this, so the project's
+own check counts it on the routed netlist.
+
+Protocol models
+---------------
+
+Two small Murphi models check the protocols that the RTL must get right
+before it is written, and ``make model`` runs them. The first is the window
+and credit link between the top and two cores with two lanes each, cycle by
+cycle, with the six registers of the loop, the credit bypass into the send
+decision and the spare repeater register on the farther core's path. It
+checks that no window arrives at a full buffer, that no window is lost or
+repeated, that every lane sees every window once and in order, that the
+counter stays between 0 and 8, and that the link never deadlocks. The second
+is one membrane bank's two-stage read-modify-write with its one-cycle forward,
+with the register file's read taking the word before the write on the same
+edge. It checks that every update is added once and the final words equal the
+sums. A variant without the forward must give a counterexample.
+
+The models take as given what this specification fixes. A credit is returned
+at most once a cycle. The register file reads before it writes on one edge, and the
+forward applies only to the same word and half exactly one cycle apart. At
+this revision the models have not yet been run to completion, and no finding
+is recorded here.
