@@ -1,0 +1,750 @@
+#!/usr/bin/env python3
+"""Writes the testbench's cases, tests/cases/NAME/, from the reference model."""
+
+import argparse
+import math
+import pathlib
+import random
+import sys
+
+HERE = pathlib.Path(__file__).resolve().parent
+sys.path.insert(0, str(HERE.parents[1] / "model"))
+
+import snf_model as snf  # noqa: E402
+
+HEADER = "Written by tests/cases/gen_cases.py from the reference model. Do not edit."
+
+OP_WRITE = 1
+OP_READ = 2
+OP_WRITE_ERROR = 3
+OP_READ_ERROR = 4
+
+ALL_CORES = (1 << snf.CORES) - 1
+
+
+class Case:
+    """Collects the APB operations and streams of one run and their expected results."""
+
+    def __init__(self, name, seed, notes):
+        self.name = name
+        self.random = random.Random(seed)
+        self.notes = notes
+        self.fabric = snf.Fabric()
+        self.setup = []
+        self.check = []
+        self.operations = self.setup
+        self.steps = []
+        self.beats = []
+        self.spikes = []
+        self.figures = {}
+        self.mask = None
+
+    # APB operations
+
+    def comment(self, text):
+        self.operations.append(f"// {text}")
+
+    def write(self, address, data, refused=False):
+        error = self.fabric.write(address, data)
+        assert error == refused, f"{self.name}: write {address:#x} error {error}"
+        self.operations.append((OP_WRITE_ERROR if error else OP_WRITE, address, snf.word32(data)))
+        if address == snf.CORE_MASK:
+            self.mask = data & ALL_CORES
+
+    def read(self, address, refused=False):
+        data, error = self.fabric.read(address)
+        assert error == refused, f"{self.name}: read {address:#x} error {error}"
+        self.operations.append((OP_READ_ERROR, address, 0) if error else (OP_READ, address, data))
+        return data
+
+    def select(self, mask):
+        if mask != self.mask:
+            self.write(snf.CORE_MASK, mask)
+
+    def thresholds(self, mask, values):
+        self.select(mask)
+        for group, value in enumerate(values):
+            if value != snf.POTENTIAL_MAX:
+                self.write(snf.THRESH + 4 * group, value & 0xFFFFF)
+
+    def leak(self, mask, value):
+        self.select(mask)
+        self.write(snf.LEAK, value)
+
+    def load(self, mask, lanes, decoys=()):
+        """Writes lane lists into the cores of mask.
+
+        The invalid entries that fill a lane's last word carry a source from
+        decoys, so that a lane that ignored the valid bit would add weights.
+        """
+        self.select(mask)
+        for lane, synapses in enumerate(lanes):
+            words = math.ceil(len(synapses) / snf.WORD_ENTRIES)
+            if not words:
+                continue
+            self.write(snf.SYN_ADDR, lane << 11)
+            entries = [synapse.pack() for synapse in synapses]
+            while len(entries) % snf.WORD_ENTRIES:
+                source = self.random.choice(decoys) if decoys else self.random.randrange(snf.NEURON_BASE)
+                entries.append(snf.pack_entry(source, self.random.randrange(snf.NEURONS),
+                                              self.random.randint(-128, 127), valid=False))
+            for entry in entries:
+                self.write(snf.SYN_DATA, entry)
+        for lane, synapses in enumerate(lanes):
+            words = math.ceil(len(synapses) / snf.WORD_ENTRIES)
+            if words:
+                self.write(snf.LANE_LEN + 4 * lane, words)
+
+    def preset(self, core, start, values):
+        self.select(1 << core)
+        self.write(snf.MEM_ADDR, start)
+        for value in values:
+            self.write(snf.MEM_DATA, value & 0xFFFFF)
+
+    def read_membranes(self, core, start, count):
+        self.select(1 << core)
+        self.write(snf.MEM_ADDR, start)
+        for _ in range(count):
+            self.read(snf.MEM_DATA)
+
+    def read_synapses(self, core, address, count):
+        self.select(1 << core)
+        self.write(snf.SYN_ADDR, address)
+        for _ in range(count):
+            self.read(snf.SYN_DATA)
+
+    def read_status(self):
+        self.read(snf.STATUS)
+        self.read(snf.STEP_COUNT)
+        self.read(snf.DROP_ORDER)
+        self.read(snf.DROP_RANGE)
+        self.read(snf.DROP_OVERFLOW)
+
+    # Sensor stream
+
+    def step(self, events):
+        """Adds one timestep. An int is a valid event and None an invalid one."""
+        words = [snf.INVALID_EVENT if event is None else snf.pack_event(event) for event in events]
+        if len(words) % 2:
+            words.append(snf.INVALID_EVENT)
+        if not words:
+            words = [snf.INVALID_EVENT, snf.INVALID_EVENT]
+        pairs = list(zip(words[0::2], words[1::2]))
+        self.beats += [(snf.pack_beat(*pair), index == len(pairs) - 1) for index, pair in enumerate(pairs)]
+        self.steps.append(events)
+
+    def run(self):
+        """Runs every step in the model, then stops it as the bench does."""
+        for core in self.fabric.cores:
+            faults = snf.lane_rule_faults(core)
+            assert not faults, f"{self.name}: {faults[:3]}"
+        self.figures["load_dealt"] = int(all(snf.is_dealt(core) for core in self.fabric.cores))
+        self.fabric.write(snf.CTRL, snf.CTRL_RUN)
+        self.spikes = self.fabric.stream(self.beats)
+        self.fabric.write(snf.CTRL, 0)
+        assert len(self.fabric.records) == len(self.steps)
+        self.operations = self.check
+        self.mask = self.fabric.core_mask
+
+    def spike_counts(self):
+        return [len(record.fired) for record in self.fabric.records]
+
+    # Files
+
+    def save(self, root):
+        folder = root / self.name
+        folder.mkdir(parents=True, exist_ok=True)
+        self._save_operations(folder / "setup.hex", self.setup)
+        self._save_operations(folder / "check.hex", self.check)
+        self._save_words(folder / "sensor.hex", [f"{tlast << 32 | tdata:09x}" for tdata, tlast in self.beats],
+                         f"{1 << 35:09x}")
+        self._save_words(folder / "spikes.hex", [f"{tlast << 16 | tdata:05x}" for tdata, tlast in self.spikes],
+                         f"{1 << 19:05x}")
+
+        records = self.fabric.records
+        figures = {
+            "steps": len(records),
+            "setup_ops": sum(1 for line in self.setup if not isinstance(line, str)),
+            "check_ops": sum(1 for line in self.check if not isinstance(line, str)),
+            "sensor_beats": len(self.beats),
+            "spike_beats": len(self.spikes),
+        }
+        figures.update(self.figures)
+        for number, record in enumerate(records):
+            figures[f"step{number}_events"] = len(record.events)
+            figures[f"step{number}_windows"] = record.windows
+            figures[f"step{number}_matches"] = sum(record.matches)
+            figures[f"step{number}_spikes"] = len(record.fired)
+            figures[f"step{number}_accumulate_estimate"] = record.estimate
+        figures["accumulate_estimate_max"] = max(record.estimate for record in records)
+        figures["accumulate_estimate_last"] = records[-1].estimate
+        self.figures = figures
+        lines = [f"# {HEADER}"] + [f"{name} {value}" for name, value in figures.items()]
+        (folder / "figures.txt").write_text("\n".join(lines) + "\n")
+        (folder / "notes.txt").write_text(f"# {HEADER}\n\n{self.notes.strip()}\n")
+
+    @staticmethod
+    def _save_words(path, words, marker):
+        path.write_text("\n".join([f"// {HEADER}"] + words + [marker]) + "\n")
+
+    @staticmethod
+    def _save_operations(path, operations):
+        lines = [f"// {HEADER}"]
+        for operation in operations:
+            if isinstance(operation, str):
+                lines.append(operation)
+            else:
+                op, address, data = operation
+                lines.append(f"{op << 44 | address << 32 | data:013x}")
+        lines.append(f"{1 << 51:013x}")
+        path.write_text("\n".join(lines) + "\n")
+
+
+def neurons_in_bank(bank):
+    return [neuron for neuron in range(snf.NEURONS) if neuron % snf.BANKS == bank]
+
+
+def sparse_events(rng, count, low, high):
+    return sorted(rng.sample(range(low, high), count))
+
+
+# Cases
+
+def smoke():
+    case = Case("smoke", 1, """
+A short run for quick checks. Three timesteps of a few events each drive
+small synapse lists that differ per core, including one spike that feeds the
+next step. The setup also checks the register map while stopped. It expects
+error responses for read-only, unmapped and unlisted addresses and for the
+core window with CORE_MASK at 0, and checks reset values, sign extension of
+THRESH, the MEM_ADDR wrap at 256, the SYN_ADDR wrap after the last lane and a
+lane word beyond LANE_LEN whose valid entries must be ignored.
+""")
+    case.comment("reset values and errors")
+    case.read(snf.STATUS)
+    case.read(snf.CONFIG)
+    case.read(snf.CTRL)
+    case.read(snf.CORE_MASK)
+    case.read(snf.STEP_COUNT)
+    case.read(snf.STEP_CYCLES)
+    case.read(snf.DROP_CLEAR)
+    case.read(snf.CONFIG + 2)
+    for address in (snf.STATUS, snf.STEP_COUNT, snf.DROP_OVERFLOW, snf.CONFIG):
+        case.write(address, 0x1, refused=True)
+    case.read(0x028, refused=True)
+    case.write(0x0FC, 0x1, refused=True)
+    case.read(0x200, refused=True)
+    case.write(0xFFC, 0x1, refused=True)
+    case.read(snf.THRESH, refused=True)
+    case.write(snf.LEAK, 0x5, refused=True)
+
+    case.select(ALL_CORES)
+    case.read(snf.CORE_MASK)
+    case.read(0x154, refused=True)
+    case.write(0x15C, 0x1, refused=True)
+    case.read(snf.LANE_LEN + 4 * snf.LANES, refused=True)
+    case.read(snf.THRESH + 4 * 5)
+    case.read(snf.LEAK)
+    case.read(snf.LANE_LEN + 4 * (snf.LANES - 1))
+
+    case.comment("SYN_ADDR wraps after the last entry of the last lane")
+    case.write(snf.SYN_ADDR, snf.LANES * snf.LANE_ENTRIES - 4)
+    for _ in range(4):
+        case.write(snf.SYN_DATA, 0)
+    case.read(snf.SYN_ADDR)
+
+    case.comment("MEM_ADDR wraps at 256")
+    case.preset(1, 255, [-3, 0])
+    case.read(snf.MEM_ADDR)
+
+    case.comment("synapses")
+    case.select(ALL_CORES)
+    case.write(snf.THRESH + 4 * 3, 0xFFFFF)
+    case.read(snf.THRESH + 4 * 3)
+    case.thresholds(ALL_CORES, [40, 60, 80, 100] + [snf.POTENTIAL_MAX] * 12)
+    case.leak(0b0011, 5)
+    case.leak(0b1100, 20)
+    case.select(ALL_CORES)
+    case.read(snf.LEAK)
+
+    for core in range(snf.CORES):
+        synapses = [
+            snf.Synapse(10 + core, 3 + core, 50),
+            snf.Synapse(20, 17, 35),
+            snf.Synapse(20, 18, 70),
+            snf.Synapse(33, 17, 30),
+            snf.Synapse(33, 40, -90),
+            snf.Synapse(47, 2 + 4 * core, 127),
+            snf.Synapse(47, 33, -128),
+            snf.Synapse(snf.NEURON_BASE + 3, 5 + core, 45),
+            snf.Synapse(snf.NEURON_BASE + 256 * core + 5 + core, 9, 100),
+        ]
+        case.load(1 << core, snf.deal(synapses), decoys=[10, 20, 33, 47])
+
+    case.comment("a lane word beyond LANE_LEN")
+    case.select(0b0001)
+    case.write(snf.SYN_ADDR, 1 << 2)
+    for source in (11, 20, 33, 47):
+        case.write(snf.SYN_DATA, snf.pack_entry(source, 0, 127))
+    case.write(snf.LANE_LEN, 1)
+    case.read(snf.LANE_LEN)
+
+    case.step([10, 20, 33, 47])
+    case.step([11, 12, None, 33])
+    case.step([13, 20, 47])
+    case.run()
+
+    case.read_status()
+    case.read(snf.STATUS)
+    case.read(snf.CTRL)
+    for core in range(snf.CORES):
+        case.read_membranes(core, 250, 26)
+        case.read_membranes(core, 32, 10)
+    case.read_synapses(0, 0, 8)
+    case.read_synapses(3, 1 << 11, 4)
+    return case
+
+
+def workload():
+    case = Case("workload", 2, """
+The throughput workload. Every step carries 1,024 sensor events (sources
+15i + 7, two a beat, 512 beats), and every lane of every core holds 512 full
+words dealt by the loader rule. Lane L targets only bank L, and every word
+holds exactly one entry whose source is in the list, so each core makes 2,048
+matches a step without bank conflicts. The same synapse list goes to all four
+cores by one multicast load. Thresholds differ per core, so a few neurons of
+the first octet fire each step and their spikes extend the next list. The
+bench reads STEP_CYCLES after the run and prints the step figure, which the
+specification bounds at 700 cycles. accumulate_estimate_last in figures.txt is
+the model's estimate of that value.
+""")
+    rng = case.random
+    events = [15 * index + 7 for index in range(snf.SENSOR_LIMIT)]
+
+    # Each block of 16 list entries is word j of all four lanes. It holds
+    # events A = 30j + 7 and B = 30j + 22 twice each, at positions chosen so
+    # that each lane gets exactly one of the four.
+    placements = [(p, q) for p in range(8) for q in range(7, 15)
+                  if q >= p + 2 and q - p - 2 <= 14 and (q - p - 2) % 4 == 0 and 14 - q <= 7]
+    drift = {}
+    for neuron in range(snf.NEURONS):
+        if neuron < 8:
+            drift[neuron] = 60
+        elif neuron < 16:
+            drift[neuron] = -20
+        else:
+            drift[neuron] = 0
+    synapses = []
+    for block in range(snf.LANE_WORDS):
+        base = 30 * block
+        first, second = base + 7, base + 22
+        p, q = rng.choice(placements)
+        before = sorted(rng.sample(range(base, first), p))
+        between = sorted(rng.sample(range(first + 1, second), q - p - 2))
+        after = sorted(rng.sample(range(second + 1, base + 30), 14 - q))
+        sources = before + [first, first] + between + [second, second] + after
+        assert len(sources) == 16
+        for position, source in enumerate(sources):
+            lane = position % snf.LANES
+            target = rng.choice(neurons_in_bank(lane))
+            if source in (first, second):
+                weight = round(rng.gauss(drift[target], 40))
+            else:
+                weight = rng.randint(-128, 127)
+            synapses.append(snf.Synapse(source, target, max(-128, min(127, weight))))
+    lanes = [synapses[lane::snf.LANES] for lane in range(snf.LANES)]
+    assert [len(lane) for lane in lanes] == [snf.LANE_ENTRIES] * snf.LANES
+    for lane, entries in enumerate(lanes):
+        assert all(synapse.target % snf.BANKS == lane for synapse in entries)
+
+    case.comment("thresholds and leak per core")
+    for core in range(snf.CORES):
+        case.thresholds(1 << core, [300 + 200 * core] + [3000] * (snf.GROUPS - 1))
+    case.leak(ALL_CORES, 30)
+    case.comment("full synapse memory, one multicast load")
+    case.select(ALL_CORES)
+    case.write(snf.SYN_ADDR, 0)
+    for lane in lanes:
+        for synapse in lane:
+            case.write(snf.SYN_DATA, synapse.pack())
+    for lane in range(snf.LANES):
+        case.write(snf.LANE_LEN + 4 * lane, snf.LANE_WORDS)
+
+    for _ in range(3):
+        case.step(events)
+    case.run()
+
+    event_set = set(events)
+    for core in case.fabric.cores:
+        for lane in range(snf.LANES):
+            for word in core.lane_words(lane):
+                assert sum(synapse.source in event_set for synapse in word) == 1
+    for record in case.fabric.records:
+        assert record.matches == [2048] * snf.CORES
+        assert all(updates == [512] * snf.BANKS for updates in record.bank_updates)
+    counts = case.spike_counts()
+    assert all(1 <= count <= 32 for count in counts), counts
+
+    case.read_status()
+    case.read(snf.STATUS)
+    for core in range(snf.CORES):
+        case.read_membranes(core, 248, 24)
+        case.read_membranes(core, 128, 8)
+    case.read_synapses(2, 3 << 11 | 511 << 2, 4)
+    return case
+
+
+def clustered():
+    case = Case("clustered", 3, """
+A load against the loader rule, to show the coupling of the lanes through the
+shared window stream. Each step has 512 sensor events (64 windows). Core 0's
+synapses all come from sources in the first 32 windows and core 3's from the
+last 32. Core 1 splits its lanes by source range, lane L taking the L-th
+quarter. These lanes have 64 words each. Core 2 alone is dealt by the rule,
+with 16 words a lane.
+figures.txt gives the model's estimate for this load (accumulate_estimate_*)
+and for the same synapses dealt by the rule (dealt_estimate), for comparison
+with the step figure that the bench prints.
+""")
+    rng = case.random
+    events = [30 * index + 7 for index in range(512)]
+    half = 30 * 256
+    words = 64
+
+    def lane_list(low, high, lane):
+        sources = sorted(rng.sample(range(low, high), words * snf.WORD_ENTRIES))
+        return [snf.Synapse(source, rng.choice(neurons_in_bank(lane)), rng.randint(-40, 60))
+                for source in sources]
+
+    loads = [
+        [lane_list(0, half, lane) for lane in range(snf.LANES)],
+        [lane_list(lane * half // 2, (lane + 1) * half // 2, lane) for lane in range(snf.LANES)],
+        None,
+        [lane_list(half, 2 * half, lane) for lane in range(snf.LANES)],
+    ]
+    loads[2] = snf.deal(rng.sample([synapse for lane in loads[1] for synapse in lane], 16 * 4 * snf.LANES))
+
+    case.comment("thresholds and leak")
+    case.thresholds(ALL_CORES, [90] * snf.GROUPS)
+    case.leak(ALL_CORES, 10)
+    for core, lanes in enumerate(loads):
+        case.comment(f"core {core} synapses")
+        case.load(1 << core, lanes)
+
+    for _ in range(2):
+        case.step(events)
+    case.run()
+    assert case.figures["load_dealt"] == 0
+
+    dealt = snf.Fabric()
+    for core, lanes in enumerate(loads):
+        every = snf.deal([synapse for lane in lanes for synapse in lane])
+        target = dealt.cores[core]
+        for lane, entries in enumerate(every):
+            packed = [synapse.pack() for synapse in entries]
+            packed += [0] * (-len(packed) % snf.WORD_ENTRIES)
+            for word in range(len(packed) // snf.WORD_ENTRIES):
+                target.synapses[lane][word] = packed[4 * word:4 * word + 4]
+            target.lane_lengths[lane] = len(packed) // snf.WORD_ENTRIES
+    windows = snf.list_windows(events, [])
+    case.figures["dealt_estimate"] = snf.estimate_accumulate(dealt.cores, windows)
+
+    case.read_status()
+    for core in range(snf.CORES):
+        case.read_membranes(core, 0, 16)
+    return case
+
+
+def conflicts():
+    case = Case("conflicts", 4, """
+Bank conflicts and updates of both signs near the 20-bit limits. In the first
+window of each step, all sixteen match queues of a core hold a match for
+bank 0, several for the same word and half (neurons 0, 4 and 8 share bank 0,
+0 and 4 share word 0), so the bank serialises them in an order that the
+fabric chooses. Later windows do the same for banks 1 to 3. Potentials are
+preset next to +2^19 and -2^19 so that saturating each update, rather than
+the sum once, would change the result in some grant order. For example neuron
+0 of core 0 starts at 524,200 and receives +100, -100, +100 and -100. The
+exact sum fires against 524,190, and any order that saturates at 524,287
+first would not. Leak differs per core. Synapses from neuron sources feed the
+spikes back into the next step.
+""")
+    rng = case.random
+    window_sources = [[16 + 8 * window + slot for slot in range(8)] for window in range(4)]
+    lane_slots = [(0, 1, 2, 3), (4, 5, 6, 7), (0, 2, 4, 6), (1, 3, 5, 7)]
+
+    # Weights for neuron 0 (+/-100) and neuron 4 (-/+100) keep their sums at
+    # the preset, and neuron 8 overflows 20 bits before negative updates.
+    plan = {
+        0: [(0, 100), (4, -100), (8, 127), (8, 127)],
+        1: [(0, -100), (4, 100), (8, 127), (8, 127)],
+        2: [(0, 100), (4, -100), (8, 127), (12, -128)],
+        3: [(0, -100), (4, 100), (8, -128), (12, 127)],
+    }
+    lanes = [[] for _ in range(snf.LANES)]
+    for window, sources in enumerate(window_sources):
+        bank = window
+        for lane in range(snf.LANES):
+            for entry, slot in enumerate(lane_slots[lane]):
+                if window == 0:
+                    target, weight = plan[lane][entry]
+                else:
+                    target = rng.choice([bank, bank + 4, bank + 8, bank + 16 * rng.randrange(16)])
+                    weight = rng.choice([127, -128, rng.randint(-128, 127)])
+                lanes[lane].append(snf.Synapse(sources[slot], target, weight))
+    for lane in range(snf.LANES):
+        lanes[lane].append(snf.Synapse(snf.NEURON_BASE + 0, 16 + lane, -120))
+        lanes[lane].append(snf.Synapse(snf.NEURON_BASE + 8, 32 + lane, 110))
+        lanes[lane].append(snf.Synapse(snf.NEURON_BASE + 256 * 3 + 8, 48 + lane, -128))
+
+    leaks = [0, 50, 200, 9]
+    presets = {0: 524200, 4: -524200, 8: 524000, 12: 0, 1: 524287, 5: -524288}
+    for lane in range(snf.LANES):
+        presets[16 + lane] = -524285
+        presets[32 + lane] = 524100
+        presets[48 + lane] = -524100
+    thresholds = [524190, -524280, snf.POTENTIAL_MAX, 1] + [snf.POTENTIAL_MAX] * 12
+
+    case.comment("thresholds, leak and presets")
+    case.thresholds(ALL_CORES, thresholds)
+    for core in range(snf.CORES):
+        case.leak(1 << core, leaks[core])
+    for core in range(snf.CORES):
+        for neuron, value in sorted(presets.items()):
+            case.preset(core, neuron, [value])
+    case.comment("synapses, same in every core")
+    decoys = [source for sources in window_sources for source in sources]
+    case.load(ALL_CORES, lanes, decoys=decoys)
+
+    sources = [source for sources in window_sources for source in sources]
+    case.step(sources)
+    case.step(sources[:16])
+    case.step(sources[8:] + [600, 700])
+    case.step([])
+    case.run()
+
+    first = case.fabric.records[0]
+    assert 0 in first.fired and 256 not in first.fired
+    case.read_status()
+    for core in range(snf.CORES):
+        case.read_membranes(core, 0, 32)
+    return case
+
+
+def spike_backpressure():
+    case = Case("spike_backpressure", 5, """
+Many spikes a step, for a bench run that throttles spike_tready. Most groups
+have a threshold of 0 or below, so every neuron that ends a step at or above
+it fires, up to the full 1,024. Synapses from neuron sources push some neurons
+negative in the next step, so the spike pattern changes from step to step and
+the next list holds up to 1,024 spike sources after its sensor events.
+""")
+    rng = case.random
+    for core in range(snf.CORES):
+        values = [0] * snf.GROUPS
+        values[rng.randrange(snf.GROUPS)] = 200
+        values[rng.randrange(snf.GROUPS)] = -50
+        case.thresholds(1 << core, values)
+    case.leak(ALL_CORES, 3)
+
+    sensor_pool = list(range(100, 400))
+    for core in range(snf.CORES):
+        synapses = []
+        for _ in range(120):
+            synapses.append(snf.Synapse(rng.choice(sensor_pool), rng.randrange(snf.NEURONS),
+                                        rng.randint(-128, 60)))
+        for _ in range(120):
+            synapses.append(snf.Synapse(snf.NEURON_BASE + rng.randrange(1024), rng.randrange(snf.NEURONS),
+                                        rng.randint(-128, 20)))
+        unique = {}
+        for synapse in synapses:
+            unique.setdefault(synapse.source, []).append(synapse)
+        synapses = [synapse for group in unique.values() for synapse in group[:snf.LANES]]
+        case.load(1 << core, snf.deal(synapses), decoys=sensor_pool)
+
+    for _ in range(4):
+        case.step(sparse_events(rng, 60, 100, 400))
+    case.run()
+    counts = case.spike_counts()
+    assert all(counts[index] != counts[index + 1] for index in range(len(counts) - 1)), counts
+    assert min(counts) >= 500, counts
+
+    case.read_status()
+    for core in range(snf.CORES):
+        case.read_membranes(core, 100, 12)
+    return case
+
+
+def sensor_errors():
+    case = Case("sensor_errors", 6, """
+Sensor events that break the list rules. Step 0 holds 1 to 7, 100, 50, 60,
+0x3D00 and 101: 50 and 60 are dropped for order, 0x3D00 for range, and 101 is
+accepted because a dropped event never becomes the reference. Duplicates,
+0x3C00 and an event below the last accepted one inside a beat follow, with
+invalid events between them. Step 1 is an empty step (one beat, both events
+invalid), step 2 a step of invalid events only over several beats. Step 3
+sends 1,030 ascending events, so six overflow, and then an order, a range and
+a duplicate event after the overflow. Step 4 has only dropped events, and
+step 5 starts below the last event of step 3. Every source of interest has a
+synapse to its own neuron with weight +1 and threshold 1, so a neuron fires
+in exactly the steps whose list holds that source. check.hex reads the three
+drop counters, clears them and reads them again.
+""")
+    rng = case.random
+    overflow = [10 * index + 3 for index in range(1030)]
+    steps = [
+        [1, 2, 3, 4, 5, 6, 7, 100, 50, 60, 0x3D00, 101, None, 101, 101, None, 0x3C00, 102,
+         0x3BFF, 200, 0x3BFF, None],
+        [],
+        [None] * 7,
+        overflow + [9, 0x3C05, 10233, 10300],
+        [0x3C00, 0x3FFF, 0x3C00 + 512, None],
+        [0, 1, 0x3BFE, 0x3BFF, 5],
+    ]
+    interesting = sorted({1, 2, 7, 50, 60, 100, 101, 102, 200, 0x3BFE, 0x3BFF, 0, 5, 3, 13,
+                          10223, 10233, 10243, 10293, 9, 4643})
+    neuron_of = {}
+    for index, source in enumerate(interesting):
+        neuron_of[source] = 256 * (index % snf.CORES) + 16 * (index // snf.CORES) + rng.randrange(16)
+
+    case.thresholds(ALL_CORES, [1] * snf.GROUPS)
+    for core in range(snf.CORES):
+        synapses = [snf.Synapse(source, neuron % 256, 1) for source, neuron in neuron_of.items()
+                    if neuron // 256 == core]
+        case.load(1 << core, snf.deal(synapses), decoys=[50, 60, 10243])
+
+    for events in steps:
+        case.step(events)
+    case.run()
+
+    records = case.fabric.records
+    assert records[0].events[:records[0].sensor_events] == [1, 2, 3, 4, 5, 6, 7, 100, 101, 102, 0x3BFF]
+    assert records[3].sensor_events == snf.SENSOR_LIMIT
+    assert records[4].sensor_events == 0
+    assert case.fabric.drops[snf.DROP_OVERFLOW] == 7
+
+    case.read(snf.DROP_ORDER)
+    case.read(snf.DROP_RANGE)
+    case.read(snf.DROP_OVERFLOW)
+    case.read(snf.DROP_CLEAR)
+    case.write(snf.DROP_CLEAR, 0)
+    case.read_status()
+    case.read(snf.STATUS)
+    return case
+
+
+def config_running():
+    case = Case("config_running", 7, """
+An ordinary run of six steps. The bench adds, while the fabric runs, writes
+of THRESH, LEAK, LANE_LEN, SYN_ADDR, SYN_DATA, MEM_ADDR and MEM_DATA and
+reads of SYN_DATA and MEM_DATA, each of which must end with apb_pslverr and
+change nothing. The expected spikes and the reads in check.hex are those of
+the run without them: thresholds, leak, lane lengths, synapse entries and
+membranes as configured and computed.
+""")
+    rng = case.random
+    sensor_pool = list(range(0, 2000, 3))
+    thresholds = []
+    for core in range(snf.CORES):
+        values = [rng.choice([60, 100, 150, 250, snf.POTENTIAL_MAX]) for _ in range(snf.GROUPS)]
+        thresholds.append(values)
+        case.thresholds(1 << core, values)
+        case.leak(1 << core, [4, 16, 0, 60][core])
+    for core in range(snf.CORES):
+        synapses = [snf.Synapse(source, rng.randrange(snf.NEURONS), rng.randint(-30, 127))
+                    for source in rng.sample(sensor_pool, 160)]
+        synapses += [snf.Synapse(snf.NEURON_BASE + rng.randrange(1024), rng.randrange(snf.NEURONS),
+                                 rng.randint(-128, 127)) for _ in range(40)]
+        unique = {}
+        for synapse in synapses:
+            unique.setdefault(synapse.source, []).append(synapse)
+        synapses = [synapse for group in unique.values() for synapse in group[:snf.LANES]]
+        case.load(1 << core, snf.deal(synapses), decoys=sensor_pool)
+
+    for _ in range(6):
+        case.step(sparse_events(rng, rng.randint(40, 160), 0, 2000))
+    case.run()
+    counts = case.spike_counts()
+    assert all(1 <= count for count in counts), counts
+
+    case.read_status()
+    for core in range(snf.CORES):
+        case.select(1 << core)
+        for group in range(snf.GROUPS):
+            case.read(snf.THRESH + 4 * group)
+        case.read(snf.LEAK)
+        for lane in range(snf.LANES):
+            case.read(snf.LANE_LEN + 4 * lane)
+        case.read(snf.SYN_ADDR)
+        case.read(snf.MEM_ADDR)
+        case.read_synapses(core, 0, 8)
+        case.read_synapses(core, 2 << 11, 8)
+        case.read_membranes(core, 0, 64)
+    return case
+
+
+def tlast_meets_spike():
+    case = Case("tlast_meets_spike", 8, """
+Short sensor steps with few spikes, so that the last sensor beat of step N+1
+and the last spike word of step N reach the building list at about the same
+time. The sensor length grows by two beats a step from 50 to 108 beats, which
+sweeps the arrival of the sensor TLAST across the end of the previous step's
+fire phase. Between zero and four neurons fire a step: trigger sources fire a
+neuron directly, and a chain of neuron-source synapses carries some spikes on
+for a step or two. The result must not depend on where the two writes meet.
+""")
+    rng = case.random
+    triggers = list(range(1000, 1040))
+    trigger_neuron = {source: rng.randrange(1024) for source in triggers}
+    chain = {}
+    for neuron in rng.sample(sorted(set(trigger_neuron.values())), 12):
+        chain[neuron] = rng.randrange(1024)
+
+    case.thresholds(ALL_CORES, [64] * snf.GROUPS)
+    case.leak(ALL_CORES, 20)
+    for core in range(snf.CORES):
+        synapses = [snf.Synapse(source, neuron % 256, 100) for source, neuron in trigger_neuron.items()
+                    if neuron // 256 == core]
+        synapses += [snf.Synapse(snf.NEURON_BASE + start, end % 256, 127) for start, end in chain.items()
+                     if end // 256 == core]
+        case.load(1 << core, snf.deal(synapses), decoys=triggers)
+
+    filler = [source for source in range(0, 4000) if source not in trigger_neuron]
+    for number in range(30):
+        beats = 50 + 2 * number
+        chosen = rng.sample(triggers, rng.choice([0, 0, 1, 1, 2, 3]))
+        events = sorted(rng.sample(filler, 2 * beats - len(chosen)) + chosen)
+        case.step(events)
+    case.run()
+    counts = case.spike_counts()
+    assert max(counts) <= 6 and counts.count(0) >= 2, counts
+
+    case.read_status()
+    for core in range(snf.CORES):
+        case.read_membranes(core, 0, 8)
+    return case
+
+
+CASES = [smoke, workload, clustered, conflicts, spike_backpressure, sensor_errors,
+         config_running, tlast_meets_spike]
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("names", nargs="*", help="cases to write (default: all)")
+    parser.add_argument("--out", type=pathlib.Path, default=HERE)
+    arguments = parser.parse_args()
+
+    for build in CASES:
+        if arguments.names and build.__name__ not in arguments.names:
+            continue
+        case = build()
+        case.save(arguments.out)
+        figures = case.figures
+        print(f"{case.name:20s} setup {figures['setup_ops']:5d}  check {figures['check_ops']:4d}  "
+              f"sensor beats {figures['sensor_beats']:5d}  spike beats {figures['spike_beats']:5d}  "
+              f"steps {figures['steps']:2d}  estimate max {figures['accumulate_estimate_max']}")
+
+
+if __name__ == "__main__":
+    main()
