@@ -1,0 +1,42 @@
+include = "signoff/elmshorn_snf.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/elmshorn_snf/synth/synth.v"
+def = "build/elmshorn_snf/final/final.def"
+gds = "build/elmshorn_snf/final/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/elmshorn_snf_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/elmshorn_snf_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["tb/macros/fakeregfile_32x46.v"]
+
+[[macro]]
+name = "snf_core"
+lef = "build/snf_core/views/snf_core.lef"
+gds = "build/snf_core/final/final.gds"
+lib = { slow = "build/snf_core/views/snf_core_slow.lib", typical = "build/snf_core/views/snf_core_typical.lib", fast = "build/snf_core/views/snf_core_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chains stitched after the floorplan"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "each reset is synchronised by two flops in its own domain, and the APB side also synchronises rst_n"
