@@ -211,7 +211,7 @@ and are used by the next timestep that runs.
 Synapse list rules
 ------------------
 
-Each core has ``LANES`` lanes (4 in this implementation). Each lane holds up
+Each core has ``LANES`` lanes (5 in this implementation). Each lane holds up
 to 512 words of four entries. Entry ``e`` of a word is bits ``32e+31:32e``:
 
 .. list-table::
@@ -376,7 +376,10 @@ entries 0, 1 and 2 of a word are held in the core, and the write to entry 3
 stores the word with the three held entries. A word must therefore be written
 as four consecutive entries starting at entry 0. A ``SYN_DATA`` read returns
 the stored entry. Synapse memories keep their contents through a reset.
-``SYN_ADDR`` wraps from the last entry of lane ``LANES-1`` to 0.
+``SYN_ADDR`` wraps from the last entry of lane ``LANES-1`` to 0. An address
+whose lane field is ``LANES`` or above reaches no memory: a write is dropped
+and a read returns 0. A ``LANE_LEN`` above 512 is stored as written and used
+as 512.
 
 Resets
 ------
@@ -420,7 +423,7 @@ Where requests meet
      - Requests
      - Outcome
    * - Membrane bank
-     - up to 16 match queues in one cycle
+     - up to ``4 * LANES`` match queues (20) in one cycle
      - Round-robin grant, one update per bank per cycle. The order is free:
        the fields hold the exact sum during the accumulate phase and are
        saturated once in the fire phase, so the result does not depend on it.
@@ -428,7 +431,9 @@ Where requests meet
      - updates to one word and half one, two or more cycles apart
      - One cycle apart: the later update takes the earlier one's sum by
        forwarding. Two or more: it reads the written word. Every weight is
-       added exactly once.
+       added exactly once. An update to the other half of the same word one
+       cycle behind needs no forward, because each write is masked to its
+       own half.
    * - Building list bank
      - sensor packer and spike packer write in one cycle
      - Both write whole words to different segments, so the order is free.
@@ -527,8 +532,10 @@ Window bus and credits
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Every core has an eight-entry window buffer. The fabric keeps one credit
-counter per core, starting at 8, sends a window only when all four counters
-are above zero, and decrements all four when it does. A core returns one
+counter per core, starting at 8. It sends a window only when every core has
+a credit, counting a credit pulse that arrives in the same cycle, and then
+takes one credit from each. Counting the arriving pulse keeps the round trip
+to the farthest core at six cycles. A core returns one
 ``win_credit`` pulse for each entry that every one of its lanes has consumed,
 at most one a cycle. Every timestep sends at least one window, and its last
 window has ``win_last`` set. Slots are in ascending source order within a
