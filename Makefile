@@ -1,0 +1,110 @@
+# ELMSHORN-SNF: synthesis, layout and checks, block by block. A stage is
+# rerun only when the content of its inputs or its command changes, and
+# each stage folder keeps a stamp of both.
+
+include tools/tools.mk
+
+RESULTS ?= build
+THREADS := 8
+
+# sources, in elaboration order
+COMMON_RTL := rtl/common/snf_pkg.sv $(filter-out rtl/common/snf_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))
+snf_core_RTL ?= $(COMMON_RTL) $(sort $(wildcard rtl/core/*.sv))
+snf_core_SDC := $(wildcard constraints/snf_core_*.sdc)
+
+FLOW_ENV = env FLOW_BLOCK=$* FLOW_RESULTS=$(RESULTS) FLOW_THREADS=$(THREADS)
+FLOW_LIB := $(wildcard flow/lib/*.tcl) /opt/signoff/sdc.tcl
+STAGE = scripts/stage.sh $(RESULTS)/$*
+
+.PHONY: help ci-snf_core clean-snf_core
+
+help:
+	@echo "Targets, for BLOCK = snf_core:"
+	@echo "  synth-BLOCK       synthesis at the slow corner (netlist in $(RESULTS)/BLOCK/synth)"
+	@echo "  floorplan-BLOCK   outline, macros, pins, taps, power grid and scan flops"
+	@echo "  place-BLOCK       global placement, scan chains, repair and legal placement"
+	@echo "  cts-BLOCK         clock tree, then setup and hold repair at SS and FF"
+	@echo "  route-BLOCK       global and detailed routing to M6, fill, extracted timing"
+	@echo "  final-BLOCK       the routed layout as final DEF, netlist and GDS"
+	@echo "  views-BLOCK       LEF abstract and Liberty models at SS, TT and FF"
+	@echo "  eqcheck-BLOCK     the placed netlist proved equal to the RTL"
+	@echo "  picture-BLOCK     a picture of the placed layout"
+	@echo "  ci-BLOCK          what CI runs: placement, then the proof"
+	@echo "  clean-BLOCK       removes $(RESULTS)/BLOCK"
+	@echo "Each stage writes its log, reports, database and DEF to $(RESULTS)/BLOCK/STAGE."
+
+synth-%:
+	@$(STAGE)/synth $($*_RTL) $($*_SDC) $(FLOW_LIB) flow/$*/setup.tcl \
+	    $(SYNTH_SCRIPT) $(SYNTH_TOOL_FILE) -- \
+	    $(FLOW_ENV) SYNTH_FILES="$($*_RTL)" $(run_synthesis)
+
+floorplan-%: synth-%
+	@$(STAGE)/floorplan $(RESULTS)/$*/synth/synth.v $($*_SDC) $(FLOW_LIB) \
+	    $(wildcard flow/$*/*.tcl) flow/floorplan.tcl scripts/scan_swap.tcl $(LAYOUT_TOOL_FILE) -- \
+	    $(FLOW_ENV) $(run_layout) flow/floorplan.tcl
+
+place-%: floorplan-%
+	@$(STAGE)/place $(RESULTS)/$*/floorplan/floorplan.odb $($*_SDC) $(FLOW_LIB) \
+	    $(wildcard flow/$*/*.tcl) flow/place.tcl scripts/scan_stitch.tcl $(LAYOUT_TOOL_FILE) -- \
+	    $(FLOW_ENV) $(run_layout) flow/place.tcl
+
+cts-%: place-%
+	@$(STAGE)/cts $(RESULTS)/$*/place/place.odb $($*_SDC) $(FLOW_LIB) \
+	    $(wildcard flow/$*/*.tcl) flow/cts.tcl $(LAYOUT_TOOL_FILE) -- \
+	    $(FLOW_ENV) $(run_layout) flow/cts.tcl
+
+route-%: cts-%
+	@$(STAGE)/route $(RESULTS)/$*/cts/cts.odb $($*_SDC) $(FLOW_LIB) \
+	    $(wildcard flow/$*/*.tcl) flow/route.tcl $(LAYOUT_TOOL_FILE) -- \
+	    $(FLOW_ENV) $(run_layout) flow/route.tcl
+
+final-%: route-%
+	@$(STAGE)/final $(RESULTS)/$*/route/route.def scripts/gds.py -- \
+	    sh -c "cp $(RESULTS)/$*/route/route.odb $(RESULTS)/$*/final/final.odb && \
+	           cp $(RESULTS)/$*/route/route.def $(RESULTS)/$*/final/final.def && \
+	           cp $(RESULTS)/$*/route/route.v $(RESULTS)/$*/final/final.v && \
+	           klayout -zz -r scripts/gds.py -rd def=$(RESULTS)/$*/final/final.def \
+	               -rd gds=$(RESULTS)/$*/final/final.gds"
+
+views-%: final-%
+	@$(STAGE)/views $(RESULTS)/$*/final/final.odb $(RESULTS)/$*/route/route.spef $($*_SDC) \
+	    $(FLOW_LIB) flow/views.tcl $(LAYOUT_TOOL_FILE) -- \
+	    sh -c "for corner in SS TT FF; do \
+	               $(FLOW_ENV) FLOW_CORNER=\$$corner $(run_layout) flow/views.tcl || exit 1; done"
+
+eqcheck-%: place-%
+	@$(STAGE)/eqcheck $($*_RTL) $(RESULTS)/$*/place/place.v $(RESULTS)/$*/synth/stamp \
+	    $(EQUIV_SCRIPTS) $(SYNTH_TOOL_FILE) $(EQUIV_TOOL_FILE) -- \
+	    $(run_equivalence) $* place $(RESULTS) $(THREADS) $($*_RTL)
+
+picture-%: place-%
+	@$(STAGE)/picture $(RESULTS)/$*/place/place.def scripts/picture.tcl -- \
+	    env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RESULTS)/$*/place/place.def \
+	    PICTURE_PNG=$(RESULTS)/$*/picture/place.png openroad -exit scripts/picture.tcl
+
+ci-snf_core: eqcheck-snf_core
+
+clean-%:
+	rm -rf $(RESULTS)/$*
+
+# top level
+
+elmshorn_snf_RTL := $(COMMON_RTL) $(sort $(wildcard rtl/top/*.sv))
+elmshorn_snf_SDC := $(wildcard constraints/elmshorn_snf_*.sdc)
+
+# Views of a placed partition (ideal clock, estimated wires), one corner a
+# session, so that the top can be synthesized and placed before the
+# partition is routed
+place-views-%: place-%
+	@$(STAGE)/place_views $(RESULTS)/$*/place/place.odb $($*_SDC) $(FLOW_LIB) \
+	    flow/$*/setup.tcl flow/views.tcl $(LAYOUT_TOOL_FILE) -- \
+	    sh -c "for corner in SS TT FF; do \
+	               $(FLOW_ENV) FLOW_CORNER=\$$corner FLOW_VIEW_STAGE=place $(run_layout) flow/views.tcl || exit 1; done"
+
+snf_core_PLACE_VIEWS := $(addprefix $(RESULTS)/snf_core/place_views/snf_core,.lef _slow.lib _typical.lib _fast.lib)
+
+# The top's stages rerun when a partition view changes. The views count
+# only in the top's own stamps, hence private.
+synth-elmshorn_snf: place-views-snf_core
+synth-elmshorn_snf floorplan-elmshorn_snf place-elmshorn_snf: private FLOW_LIB += $(snf_core_PLACE_VIEWS)
+picture-elmshorn_snf: export PICTURE_LEFS = $(RESULTS)/snf_core/place_views/snf_core.lef

@@ -1,0 +1,64 @@
+# elmshorn_snf block settings
+
+set top_module elmshorn_snf
+set sdc_file constraints/elmshorn_snf_func.sdc
+
+# The partitions are read as their placed views until they are routed.
+set flow::blocks [list snf_core $::env(FLOW_RESULTS)/snf_core/place_views]
+
+# The resets are asynchronous inputs, bounded by set_max_delay alone.
+set ::flow_async_inputs {rst_n presetn}
+
+# Scan shift paths stay timed in the layout flow, so that hold repair
+# covers them; the sign-off modes hold scan_en by case analysis.
+set ::flow_scan_free 1
+
+# floorplan: the strip is 22 rows of south channel, the partition and 37
+# rows of north channel high, six times as long as high, and the hub takes
+# the width that the four partitions and two side channels leave
+set partition_master snf_core
+set partition_pattern {u_core([0-9]+)}
+set partition_supply_layer M6
+set south_channel_rows 22
+set north_channel_rows 37
+set side_channel 4.0
+set aspect_ratio 6.0
+set macro_halo 2.0
+set tap_distance 20.0
+
+# The two event-list SRAMs stand side by side in the middle of the hub,
+# each two halos from its partition, with their pin edges facing the
+# bank multiplexer and window queue between them.
+set list_master fakeram_256x128
+set list_pattern {g_bank[^0-9]*([0-9]+)}
+
+# Pins. sensor_*, clk and rst_n on the north edge above the hub; APB,
+# scan, pclk and presetn on the south edge below it; spike_* on the south
+# edge in the west third, ending this far short of its east end.
+set pin_layer M5
+set pin_pitch 0.384
+set north_pins {rst_n sensor_tvalid sensor_tlast sensor_tready sensor_tdata* clk}
+set south_pins {presetn apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* apb_prdata* apb_pready apb_pslverr pclk scan_en scan_in* scan_out*}
+set spike_pins {spike_tvalid spike_tlast spike_tready spike_tdata*}
+set spike_pin_gap 6.0
+
+# power grid: M1 and M2 rails, M5 and M6 straps for the top's cells, M7
+# straps that join the partitions' M6 pins, M8 straps over those pins and
+# M9 straps as the supply pins
+set supply_nets {VDD VSS}
+set supply_pin_layer M9
+
+# placement
+set place_density 0.6
+
+# scan: the top's own flops form chain 8 on clk and chain 9 on pclk, each
+# snaking through ten strips of the hub
+set scan_chains 2
+set scan_chain_clocks {8 clk 9 pclk}
+set scan_no_end {*_sync*stage1*}
+set scan_strips 10
+
+# routing: signals and clocks to M7; M8 and M9 carry only the grid
+set route_layers M2-M7
+set clock_route_layers M4-M7
+set route_adjustment 0.25

@@ -1,0 +1,56 @@
+# snf_core block settings
+
+set top_module snf_core
+set sdc_file constraints/snf_core_func.sdc
+
+# Scan shift paths stay timed in the layout flow, so that hold repair
+# covers them. The sign-off modes hold scan_en by case analysis.
+set ::flow_scan_free 1
+
+# floorplan: 518 rows of 0.27 um keep the plan's 140 um height
+set core_rows 518
+set target_utilisation 0.53
+set macro_halo 2.0
+set tap_distance 20.0
+
+# The synapse SRAMs of a lane are told from other lanes' by the first
+# number after "lane" in their instance path, the membrane banks by the
+# number after "bank".
+set synapse_master fakeram_256x128
+set membrane_master fakeregfile_32x46
+set lane_pattern {lane[^0-9]*([0-9]+)}
+set bank_pattern {bank[^0-9]*([0-9]+)}
+set lane_logic_min 20.0
+set bank_logic_width 20.0
+
+# The window buffer is held to a region in the middle of the band, from
+# above the membrane banks to the pins, so that its entries sit between
+# the window bus and the four lanes it serves.
+set window_buffer_pattern {u_window_buffer.*}
+set window_region_width 72.0
+
+# pins on the north edge, four M5 tracks apart, in interface groups
+set pin_layer M5
+set pin_pitch 0.192
+set pin_order {scan_en scan_in* cfg_* ctl_* rst_n clk win_valid win_last win_data* win_credit spk_* scan_out*}
+
+# power grid
+set supply_nets {VDD VSS}
+set supply_pin_layer M6
+
+# placement
+set place_density 0.6
+
+# scan: two chains, each snaking through ten strips of its half
+set scan_chains 2
+set scan_strips 10
+
+# Hold is repaired with 20 ps in hand at the fast corner: extraction at
+# sign-off and the top's flat timing read a few ps worse than the flow.
+set hold_margin 20
+
+# Signals and clocks are routed up to M6. The straps take part of M5 and
+# M6, so global routing leaves a quarter of each layer free.
+set route_layers M2-M6
+set clock_route_layers M4-M6
+set route_adjustment 0.25

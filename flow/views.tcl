@@ -1,0 +1,47 @@
+# Hand-off views of a routed block for one corner (FLOW_CORNER): its
+# Liberty timing model, and at the slow corner also the LEF abstract. Each
+# corner runs in a session of its own, since a session with several
+# corners writes the slow clock-to-output into every view.
+
+source flow/lib/stage.tcl
+
+set corner $::env(FLOW_CORNER)
+
+# FLOW_VIEW_STAGE=place gives views of the placed block instead, with an
+# ideal clock and estimated wires, so that a top can be placed before its
+# partitions are routed.
+set stage final
+if {[info exists ::env(FLOW_VIEW_STAGE)]} {
+    set stage $::env(FLOW_VIEW_STAGE)
+}
+set dir [flow::stage_dir [expr {$stage eq "final" ? "views" : "${stage}_views"}]]
+
+read_db $results/$stage/$stage.odb
+flow::read_libs $corner
+source $flow::platform/liberty_suppressions.tcl
+
+# The model must not carry the port drivers in its arcs, because the top
+# times its own drivers, so the SDC is read from a copy without them.
+set channel [open $sdc_file]
+set text [read $channel]
+close $channel
+regsub -all -line {^set_driving_cell .*$} $text {} text
+set channel [open $dir/${top_module}_model.sdc w]
+puts $channel $text
+close $channel
+
+set ::clock_tree_built [expr {$stage eq "final"}]
+flow::read_constraints $dir/${top_module}_model.sdc
+flow::set_rc
+if {$stage eq "final"} {
+    read_spef $results/route/route.spef
+} else {
+    estimate_parasitics -placement
+}
+
+set names {SS slow TT typical FF fast}
+write_timing_model -library_name ${top_module}_[dict get $names $corner] \
+    $dir/${top_module}_[dict get $names $corner].lib
+if {$corner eq "SS"} {
+    write_abstract_lef -bloat_occupied_layers $dir/$top_module.lef
+}
