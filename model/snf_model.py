@@ -2,7 +2,7 @@
 
 from dataclasses import dataclass
 
-LANES = 4
+LANES = 5
 CORES = 4
 NEURONS = 256
 GROUPS = 16

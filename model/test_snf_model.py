@@ -133,7 +133,7 @@ def test_sum_is_exact_before_saturation():
     fabric.write(snf.THRESH, 524190)
     fabric.write(snf.MEM_ADDR, 0)
     fabric.write(snf.MEM_DATA, 524200)
-    load(fabric, 0, [[snf.Synapse(10, 0, 100)], [snf.Synapse(11, 0, -100)], [], []])
+    load(fabric, 0, [[snf.Synapse(10, 0, 100)]] + [[]] * (snf.LANES - 2) + [[snf.Synapse(11, 0, -100)]])
     assert run(fabric, [[10, 11]]) == [(0, True)]
 
 
@@ -142,8 +142,8 @@ def test_spikes_feed_next_list():
     fabric.write(snf.CORE_MASK, 0b0110)
     for group in range(snf.GROUPS):
         fabric.write(snf.THRESH + 4 * group, 50)
-    load(fabric, 1, [[snf.Synapse(20, 3, 60)], [], [], []])
-    load(fabric, 2, [[snf.Synapse(snf.NEURON_BASE + 256 + 3, 9, 60)], [], [], []])
+    load(fabric, 1, [[snf.Synapse(20, 3, 60)]] + [[]] * (snf.LANES - 1))
+    load(fabric, 2, [[snf.Synapse(snf.NEURON_BASE + 256 + 3, 9, 60)]] + [[]] * (snf.LANES - 1))
     spikes = run(fabric, [[20], [], []])
     assert spikes == [(256 + 3, True), (512 + 9, True), (0x8000, True)]
     assert fabric.records[1].events == [snf.NEURON_BASE + 259]
@@ -152,7 +152,7 @@ def test_spikes_feed_next_list():
 def test_beyond_lane_length_ignored():
     fabric = snf.Fabric()
     load(fabric, 0, [[snf.Synapse(1, 0, 5), snf.Synapse(2, 0, 5), snf.Synapse(3, 0, 5),
-                      snf.Synapse(4, 0, 5), snf.Synapse(5, 0, 7)], [], [], []])
+                      snf.Synapse(4, 0, 5), snf.Synapse(5, 0, 7)]] + [[]] * (snf.LANES - 1))
     fabric.write(snf.LANE_LEN, 1)
     run(fabric, [[1, 5]])
     assert fabric.cores[0].potentials[0] == 5
@@ -213,7 +213,7 @@ def test_deal_follows_loader_rule():
         core.lane_lengths[lane] = words
     assert snf.lane_rule_faults(core) == []
     assert snf.is_dealt(core)
-    core.lane_lengths[3] = 0
+    core.lane_lengths[snf.LANES - 1] = 0
     assert not snf.is_dealt(core)
 
 
@@ -236,10 +236,11 @@ def test_estimate_balanced_full_load():
     events = [15 * i + 7 for i in range(1024)]
     windows = snf.list_windows(events, [])
     cores = [snf.Core(index) for index in range(snf.CORES)]
-    every_source = [i * 15360 // 8192 for i in range(8192)]
+    total = snf.LANES * snf.LANE_ENTRIES
+    every_source = [i * 15360 // total for i in range(total)]
     for core in cores:
         fill(core, snf.deal([snf.Synapse(source, 0, 1) for source in every_source]))
-    assert core.lane_lengths == [512] * 4
+    assert core.lane_lengths == [snf.LANE_WORDS] * snf.LANES
     estimate = snf.estimate_accumulate(cores, windows)
     assert 640 < estimate <= 700
 
@@ -249,10 +250,11 @@ def test_estimate_coupled_cores():
     events = [15 * i + 7 for i in range(1024)]
     windows = snf.list_windows(events, [])
     cores = [snf.Core(index) for index in range(snf.CORES)]
-    first = [i * 7680 // 8192 for i in range(8192)]
+    total = snf.LANES * snf.LANE_ENTRIES
+    first = [i * 7680 // total for i in range(total)]
     fill(cores[0], snf.deal([snf.Synapse(source, 0, 1) for source in first]))
     fill(cores[3], snf.deal([snf.Synapse(source + 7680, 0, 1) for source in first]))
-    assert cores[0].lane_lengths == [512] * 4
+    assert cores[0].lane_lengths == [snf.LANE_WORDS] * snf.LANES
     estimate = snf.estimate_accumulate(cores, windows)
     assert 1040 <= estimate <= 1150
 
@@ -272,8 +274,8 @@ def test_register_map_errors():
     assert fabric.read(0x154)[1]
     assert fabric.read(snf.LANE_LEN + 4 * snf.LANES)[1]
     assert fabric.read(snf.LANE_LEN + 4 * (snf.LANES - 1)) == (0, False)
-    assert fabric.read(snf.CONFIG) == (0x44, False)
-    assert fabric.read(snf.CONFIG + 3) == (0x44, False)
+    assert fabric.read(snf.CONFIG) == (snf.LANES | snf.CORES << 4, False)
+    assert fabric.read(snf.CONFIG + 3) == (snf.LANES | snf.CORES << 4, False)
     assert fabric.read(snf.STATUS) == (3, False)
 
 
@@ -295,22 +297,37 @@ def test_registers_read_back():
 
 
 def test_synapse_word_written_on_entry_three():
+    last = snf.LANES * snf.LANE_ENTRIES - 1
     fabric = snf.Fabric()
     fabric.write(snf.CORE_MASK, 1)
-    fabric.write(snf.SYN_ADDR, 0x1FFD)
+    fabric.write(snf.SYN_ADDR, last - 2)
     fabric.write(snf.SYN_DATA, 0x11)
     fabric.write(snf.SYN_DATA, 0x22)
-    assert fabric.read(snf.SYN_ADDR) == (0x1FFF, False)
+    assert fabric.read(snf.SYN_ADDR) == (last, False)
     with pytest.raises(snf.ModelError):
         fabric.write(snf.SYN_DATA, 0x33)
-    fabric.write(snf.SYN_ADDR, 0x1FFC)
+    fabric.write(snf.SYN_ADDR, last - 3)
     for data in (1, 2, 3, 4):
         fabric.write(snf.SYN_DATA, data)
     assert fabric.read(snf.SYN_ADDR) == (0, False)
-    fabric.write(snf.SYN_ADDR, 0x1FFE)
+    fabric.write(snf.SYN_ADDR, last - 1)
     assert fabric.read(snf.SYN_DATA) == (3, False)
     assert fabric.read(snf.SYN_DATA) == (4, False)
     assert fabric.read(snf.SYN_ADDR) == (0, False)
+
+
+def test_lane_field_of_synapse_address():
+    fabric = snf.Fabric()
+    fabric.write(snf.CORE_MASK, 1)
+    fabric.write(snf.SYN_ADDR, (snf.LANES - 1) << 11 | 5 << 2)
+    for data in (1, 2, 3, 4):
+        fabric.write(snf.SYN_DATA, data)
+    assert fabric.cores[0].synapses[snf.LANES - 1][5] == [1, 2, 3, 4]
+    fabric.write(snf.SYN_ADDR, (snf.LANES - 2) << 11 | 0x7FF)
+    fabric.write(snf.SYN_DATA, 0)
+    assert fabric.read(snf.SYN_ADDR) == ((snf.LANES - 1) << 11, False)
+    with pytest.raises(snf.ModelError):
+        fabric.write(snf.SYN_ADDR, snf.LANES << 11)
 
 
 def test_core_window_refused_while_running():
@@ -344,9 +361,9 @@ def test_single_step_request():
 
 def test_reset_keeps_synapses():
     fabric = snf.Fabric()
-    load(fabric, 0, [[snf.Synapse(1, 0, 5)], [], [], []])
+    load(fabric, 0, [[snf.Synapse(1, 0, 5)]] + [[]] * (snf.LANES - 1))
     fabric.reset()
-    assert fabric.cores[0].lane_lengths == [0] * 4
+    assert fabric.cores[0].lane_lengths == [0] * snf.LANES
     assert snf.unpack_entry(fabric.cores[0].synapses[0][0][0]) == snf.Synapse(1, 0, 5)
 
 

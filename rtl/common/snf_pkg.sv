@@ -1,7 +1,7 @@
 package snf_pkg;
 
   // sizing
-  localparam int LANES = 4;
+  localparam int LANES = 5;
   localparam int CORES = 4;
   localparam int NEURONS_PER_CORE = 256;
 

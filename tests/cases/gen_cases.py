@@ -302,6 +302,7 @@ lane word beyond LANE_LEN whose valid entries must be ignored.
         case.read_membranes(core, 32, 10)
     case.read_synapses(0, 0, 8)
     case.read_synapses(3, 1 << 11, 4)
+    case.read_synapses(3, (snf.LANES - 1) << 11, 4)
     return case
 
 
@@ -309,23 +310,35 @@ def workload():
     case = Case("workload", 2, """
 The throughput workload. Every step carries 1,024 sensor events (sources
 15i + 7, two a beat, 512 beats), and every lane of every core holds 512 full
-words dealt by the loader rule. Lane L targets only bank L, and every word
-holds exactly one entry whose source is in the list, so each core makes 2,048
-matches a step without bank conflicts. The same synapse list goes to all four
-cores by one multicast load. Thresholds differ per core, so a few neurons of
-the first octet fire each step and their spikes extend the next list. The
-bench reads STEP_CYCLES after the run and prints the step figure, which the
-specification bounds at 700 cycles. accumulate_estimate_last in figures.txt is
-the model's estimate of that value.
+words dealt by the loader rule. Lanes 0 to 3 target only their own bank (lane
+L bank L), and each of their words holds exactly one entry whose source is in
+the list, so each core makes 2,048 matches a step without bank conflicts.
+Lane 4 holds only sources that are in no step's list. It streams all its
+words and never matches. The same synapse list goes to all four cores by one
+multicast load. Thresholds differ per core, so a few neurons of each core's
+first octet fire each step and their spikes add at most four windows to the
+next list. The bench reads STEP_CYCLES after the run and prints the step
+figure, which the specification bounds at 700 cycles.
+accumulate_estimate_last in figures.txt is the model's estimate of that value.
 """)
     rng = case.random
     events = [15 * index + 7 for index in range(snf.SENSOR_LIMIT)]
+    block_size = snf.WORD_ENTRIES * snf.LANES
+    matching_lanes = list(range(snf.BANKS))
 
-    # Each block of 16 list entries is word j of all four lanes. It holds
-    # events A = 30j + 7 and B = 30j + 22 twice each, at positions chosen so
-    # that each lane gets exactly one of the four.
-    placements = [(p, q) for p in range(8) for q in range(7, 15)
-                  if q >= p + 2 and q - p - 2 <= 14 and (q - p - 2) % 4 == 0 and 14 - q <= 7]
+    # Each block of list entries is word j of every lane. It holds events
+    # A = 30j + 7 and B = 30j + 22 twice each, at positions p, p + 1, q and
+    # q + 1 chosen so that each of lanes 0 to 3 gets exactly one of the four
+    # and lane 4 none. The other entries take the 28 sources of the block
+    # that are in no list, at most 7 before A, 14 between and 7 after B.
+    placements = []
+    for p in range(8):
+        for q in range(p + 2, block_size - 1):
+            lanes_hit = sorted(position % snf.LANES for position in (p, p + 1, q, q + 1))
+            if lanes_hit == matching_lanes and q - p - 2 <= 14 and block_size - 2 - q <= 7:
+                placements.append((p, q))
+    assert placements
+
     drift = {}
     for neuron in range(snf.NEURONS):
         if neuron < 8:
@@ -341,12 +354,15 @@ the model's estimate of that value.
         p, q = rng.choice(placements)
         before = sorted(rng.sample(range(base, first), p))
         between = sorted(rng.sample(range(first + 1, second), q - p - 2))
-        after = sorted(rng.sample(range(second + 1, base + 30), 14 - q))
+        after = sorted(rng.sample(range(second + 1, base + 30), block_size - 2 - q))
         sources = before + [first, first] + between + [second, second] + after
-        assert len(sources) == 16
+        assert len(sources) == block_size
         for position, source in enumerate(sources):
             lane = position % snf.LANES
-            target = rng.choice(neurons_in_bank(lane))
+            if lane in matching_lanes:
+                target = rng.choice(neurons_in_bank(lane))
+            else:
+                target = rng.randrange(snf.NEURONS)
             if source in (first, second):
                 weight = round(rng.gauss(drift[target], 40))
             else:
@@ -354,8 +370,8 @@ the model's estimate of that value.
             synapses.append(snf.Synapse(source, target, max(-128, min(127, weight))))
     lanes = [synapses[lane::snf.LANES] for lane in range(snf.LANES)]
     assert [len(lane) for lane in lanes] == [snf.LANE_ENTRIES] * snf.LANES
-    for lane, entries in enumerate(lanes):
-        assert all(synapse.target % snf.BANKS == lane for synapse in entries)
+    for lane in matching_lanes:
+        assert all(synapse.target % snf.BANKS == lane for synapse in lanes[lane])
 
     case.comment("thresholds and leak per core")
     for core in range(snf.CORES):
@@ -374,23 +390,28 @@ the model's estimate of that value.
         case.step(events)
     case.run()
 
-    event_set = set(events)
+    listed = set()
+    for record in case.fabric.records:
+        listed.update(record.events)
     for core in case.fabric.cores:
         for lane in range(snf.LANES):
-            for word in core.lane_words(lane):
-                assert sum(synapse.source in event_set for synapse in word) == 1
+            expected = 1 if lane in matching_lanes else 0
+            words = core.lane_words(lane)
+            assert len(words) == snf.LANE_WORDS
+            for word in words:
+                assert sum(synapse.source in listed for synapse in word) == expected
     for record in case.fabric.records:
-        assert record.matches == [2048] * snf.CORES
-        assert all(updates == [512] * snf.BANKS for updates in record.bank_updates)
-    counts = case.spike_counts()
-    assert all(1 <= count <= 32 for count in counts), counts
+        assert record.matches == [snf.LANE_WORDS * snf.BANKS] * snf.CORES
+        assert all(updates == [snf.LANE_WORDS] * snf.BANKS for updates in record.bank_updates)
+        octets = {neuron // snf.WINDOW_SLOTS for neuron in record.fired}
+        assert 1 <= len(record.fired) <= 32 and len(octets) <= snf.CORES, record.fired
 
     case.read_status()
     case.read(snf.STATUS)
     for core in range(snf.CORES):
         case.read_membranes(core, 248, 24)
         case.read_membranes(core, 128, 8)
-    case.read_synapses(2, 3 << 11 | 511 << 2, 4)
+    case.read_synapses(2, (snf.LANES - 1) << 11 | 511 << 2, 4)
     return case
 
 
@@ -400,7 +421,7 @@ A load against the loader rule, to show the coupling of the lanes through the
 shared window stream. Each step has 512 sensor events (64 windows). Core 0's
 synapses all come from sources in the first 32 windows and core 3's from the
 last 32. Core 1 splits its lanes by source range, lane L taking the L-th
-quarter. These lanes have 64 words each. Core 2 alone is dealt by the rule,
+fifth. These lanes have 64 words each. Core 2 alone is dealt by the rule,
 with 16 words a lane.
 figures.txt gives the model's estimate for this load (accumulate_estimate_*)
 and for the same synapses dealt by the rule (dealt_estimate), for comparison
@@ -413,16 +434,18 @@ with the step figure that the bench prints.
 
     def lane_list(low, high, lane):
         sources = sorted(rng.sample(range(low, high), words * snf.WORD_ENTRIES))
-        return [snf.Synapse(source, rng.choice(neurons_in_bank(lane)), rng.randint(-40, 60))
+        return [snf.Synapse(source, rng.choice(neurons_in_bank(lane % snf.BANKS)), rng.randint(-40, 60))
                 for source in sources]
 
     loads = [
         [lane_list(0, half, lane) for lane in range(snf.LANES)],
-        [lane_list(lane * half // 2, (lane + 1) * half // 2, lane) for lane in range(snf.LANES)],
+        [lane_list(lane * 2 * half // snf.LANES, (lane + 1) * 2 * half // snf.LANES, lane)
+         for lane in range(snf.LANES)],
         None,
         [lane_list(half, 2 * half, lane) for lane in range(snf.LANES)],
     ]
-    loads[2] = snf.deal(rng.sample([synapse for lane in loads[1] for synapse in lane], 16 * 4 * snf.LANES))
+    pool = [synapse for lane in loads[1] for synapse in lane]
+    loads[2] = snf.deal(rng.sample(pool, 16 * snf.WORD_ENTRIES * snf.LANES))
 
     case.comment("thresholds and leak")
     case.thresholds(ALL_CORES, [90] * snf.GROUPS)
@@ -458,20 +481,20 @@ with the step figure that the bench prints.
 def conflicts():
     case = Case("conflicts", 4, """
 Bank conflicts and updates of both signs near the 20-bit limits. In the first
-window of each step, all sixteen match queues of a core hold a match for
-bank 0, several for the same word and half (neurons 0, 4 and 8 share bank 0,
-0 and 4 share word 0), so the bank serialises them in an order that the
-fabric chooses. Later windows do the same for banks 1 to 3. Potentials are
-preset next to +2^19 and -2^19 so that saturating each update, rather than
-the sum once, would change the result in some grant order. For example neuron
-0 of core 0 starts at 524,200 and receives +100, -100, +100 and -100. The
-exact sum fires against 524,190, and any order that saturates at 524,287
-first would not. Leak differs per core. Synapses from neuron sources feed the
-spikes back into the next step.
+window of each step, all twenty match queues of a core (five lanes of four
+entries) hold a match for bank 0, several for the same word and half (neurons
+0, 4 and 8 share bank 0, 0 and 4 share word 0), so the bank serialises them in
+an order that the fabric chooses. Later windows do the same for banks 1 to 3.
+Potentials are preset next to +2^19 and -2^19 so that saturating each update,
+rather than the sum once, would change the result in some grant order. For
+example neuron 0 of core 0 starts at 524,200 and receives +100 three times and
+-100 three times, one pair from lane 4. The exact sum fires against 524,190,
+and any order that saturates at 524,287 first would not. Leak differs per
+core. Synapses from neuron sources feed the spikes back into the next step.
 """)
     rng = case.random
     window_sources = [[16 + 8 * window + slot for slot in range(8)] for window in range(4)]
-    lane_slots = [(0, 1, 2, 3), (4, 5, 6, 7), (0, 2, 4, 6), (1, 3, 5, 7)]
+    lane_slots = [(0, 1, 2, 3), (4, 5, 6, 7), (0, 2, 4, 6), (1, 3, 5, 7), (1, 2, 5, 6)]
 
     # Weights for neuron 0 (+/-100) and neuron 4 (-/+100) keep their sums at
     # the preset, and neuron 8 overflows 20 bits before negative updates.
@@ -480,6 +503,7 @@ spikes back into the next step.
         1: [(0, -100), (4, 100), (8, 127), (8, 127)],
         2: [(0, 100), (4, -100), (8, 127), (12, -128)],
         3: [(0, -100), (4, 100), (8, -128), (12, 127)],
+        4: [(0, 100), (4, 100), (4, -100), (0, -100)],
     }
     lanes = [[] for _ in range(snf.LANES)]
     for window, sources in enumerate(window_sources):
@@ -679,6 +703,7 @@ membranes as configured and computed.
         case.read(snf.MEM_ADDR)
         case.read_synapses(core, 0, 8)
         case.read_synapses(core, 2 << 11, 8)
+        case.read_synapses(core, (snf.LANES - 1) << 11, 8)
         case.read_membranes(core, 0, 64)
     return case
 
