@@ -282,10 +282,11 @@ Fabric registers
      - ``STEP_CYCLES``
      - RO
      - 0
-     - ``clk`` cycles of the last completed accumulate phase, from the cycle
-       in which the first window of the timestep leaves the fabric's window
-       register to the cycle of the last membrane write of that timestep in
-       any core.
+     - ``clk`` cycles of the last completed accumulate phase, counted
+       inclusively from the cycle in which the first window of the timestep
+       is on the window bus to the cycle in which the last core finishes. A
+       core finishes with its last membrane write of the timestep or, if
+       later, when its last lane consumes the last window.
    * - 0x00C
      - ``STEP_COUNT``
      - RO
@@ -491,9 +492,10 @@ pipeline registers on the way; the behaviour below is at the core's pins.
    * - ``ctl_done``
      - out
      - 1
-     - One-cycle pulse in the cycle after the last membrane write of a
-       membrane clear or an accumulate phase. If an accumulate phase writes
-       nothing, in the cycle after every lane has consumed the last window.
+     - One-cycle pulse in the cycle after the core finishes a membrane clear
+       or an accumulate phase. An accumulate phase finishes with the later
+       of its last membrane write and the cycle in which its last lane
+       consumes the last window.
    * - ``cfg_valid``
      - in
      - 1
