@@ -4,14 +4,19 @@ Design review of ELMSHORN-SNF
 The plan was reviewed against the statement of work alone, before any design
 work, by working concrete cases through it: ordinary operation, limits, errors
 and mode changes, and the budgets recomputed from the targets. Every row below
-is a case that failed on the plan as first written, with the change that
-answers it and the test or run that covers it. No target was relaxed. A high
+is a case that failed on the plan or the interface as first written, with the
+change that answers it and the test or run that covers it. The last table
+holds what the protocol models found. No target was relaxed. A high
 severity means wrong results or a missed target, and a medium one a fault
 that the sign-off checks would catch late or only under a rare condition.
 
 The bench runs are named by their plusargs (``+test=NAME``). ``make model``
-runs the two Murphi models. At this revision the RTL is not complete, and none
-of the runs below has passed on it yet.
+runs the two Murphi models. At this revision every bench run named below
+passes on the RTL with five lanes, in the bench check of the sign-off command,
+and both models pass with every variant stopping on its error. The
+gate-level simulations, the layout checks (placed timing, congestion, the
+utilisation script) and the top's sign-off have not yet run on the five-lane
+design. The run records in runs/ give them as they are run.
 
 Review of the plan
 ------------------
@@ -62,8 +67,9 @@ Review of the plan
        the stated exception with its own budget (about 600 of 1,146 ps), and
        the one-cycle forward covers the only hazard left.
      - ``make model`` (the bank pipeline as built, and a variant without the
-       forward that must fail). ``+test=conflicts`` with same-word updates 1,
-       2 and 3 cycles apart, in the same and the other half. The path in the
+       forward that must fail). ``+test=conflicts``, in which twenty matches
+       meet on one bank, several of them for one word in both halves, so that
+       the bank takes updates to one word back to back. The path in the
        partition's placed timing.
    * - DR-04
      - The throughput figure had no fixed match rate. With every entry
@@ -99,7 +105,7 @@ Review of the plan
      - Every clock-gate wrapper forces its enable on while its domain is in
        reset.
      - Gate-level simulation of every run from all ones and from random
-       starts. ``+test=smoke`` reads every register's reset value. The
+       starts. ``+test=registers`` reads every register's reset value. The
        four-state reset simulation.
    * - DR-08
      - The APB side saw a core-only reset two ``pclk`` edges late. A read
@@ -158,26 +164,34 @@ Review of the plan
      - medium
      - Memories, capacity and partition width follow ``LANES``, which is set
        by the cell count within 3 to 5, and the README states the resulting
-       capacity. The specification's sizing shows that 5 lanes do not fit the
-       outline at 53% in one macro row and would need a new floorplan.
+       capacity. Trial synthesis chose 5 lanes (27,865 cells a core): 58
+       memories and 40,960 synapses. The partition keeps one row of ten SRAMs
+       at 53%, about 237 x 153 um, with about 14 um of lane logic between a
+       lane's pin edges instead of 20 um. The die grows to about
+       1,011 x 169 um with a hub of at least 56 um, and the window bus to
+       about 390 um (Specification of ELMSHORN-SNF, sections Partition size and
+       Window bus).
      - The trial synthesis record with the cell counts for the values tried.
+       The project's utilisation script and the flow's floorplan figures in
+       runs/. The window-bus and credit paths in the top's placed timing.
 
 Second review
 -------------
 
-Three cases of a second review held for the plan and are settled in the
-specification.
+A second review of the plan found three more cases, numbered 1 to 3 below
+(rows DR-14 to DR-16).
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 34 8 30 22
+   :widths: 6 28 8 24 18 16
 
    * - ID
      - Failing case
      - Severity
      - Fix
      - Covered by
-   * - DR-14
+     - Status
+   * - DR-14 (case 1)
      - The plan dropped an event that was "not above the previous one", which
        reads as the previous event, dropped ones included. The sources 1 to
        7, 100, 50, 60 then drop 50 but accept 60 after 100, and the list is no
@@ -189,7 +203,8 @@ specification.
        list 1 to 7 and 100, and the second gives 5, 6.
      - ``+test=sensor_errors``, which sends both sequences and reads the three
        drop counters.
-   * - DR-15
+     - Handled in the RTL and tested. The run passes.
+   * - DR-15 (case 2)
      - The plan refused writes of synapses and membranes while running but
        said nothing of reads. A ``SYN_DATA`` read in an accumulate phase takes
        the single port of an SRAM that its lane reads every cycle, and a
@@ -202,18 +217,81 @@ specification.
        address registers unchanged.
      - ``+test=config_running``, which also reads both while running and
        checks the error, the unchanged addresses and the result.
-   * - DR-16
+     - Handled in the RTL and tested. The run passes.
+   * - DR-16 (case 3)
      - The top's limits give a macro power only for ``fakeram_256x128``. A
        top IR run that loaded each partition with less than its own power,
-       for example its cells alone, would leave out 8 x 3.0 + 4 x 0.8 = 27.2
-       mW of macros a core (108.8 mW in all), and the top's drop would read
+       for example its cells alone, would leave out 10 x 3.0 + 4 x 0.8 = 33.2
+       mW of macros a core (132.8 mW in all), and the top's drop would read
        low.
      - medium
      - The top's IR run uses each partition's own run power, which is the
        sign-off command's default for a hardened block, so the top sets no
        macro power for ``snf_core``. The top's run covers the drop down to
        the partitions' M6 pins under their full current, and each
-       partition's run covers the drop below its pins (section Power of the
-       specification).
+       partition's run covers the drop below its pins (Specification of
+       ELMSHORN-SNF, section Power).
      - The top's sign-off ``ir`` check, run after each partition's own whole
        run has passed on the same GDS and RTL.
+     - Settled in the specification. Not checked yet, since the top's
+       sign-off has not run.
+
+Protocol models
+---------------
+
+The two Murphi models of the window and credit link and of the membrane
+bank's read-modify-write (see the Protocol models document) gave the findings
+below. Each changed or completed the plan, and the specification now states
+it (Specification of ELMSHORN-SNF, sections Window broadcast and credits, and
+Crossbar and membrane banks).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 28 8 24 18 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - DR-17
+     - The interface first let the top send while every credit counter was
+       above zero, without counting a credit that arrives in the same cycle.
+       With the spare repeater register on the far core's path the round trip
+       is then 7 cycles, over the limit of 6, and the eight entries leave one
+       instead of two for lanes that drift apart.
+     - high
+     - The send decision counts the arriving credit (counter plus incoming
+       credit above zero, for every core). The round trip is 5 cycles
+       without a repeater and 6 with one.
+     - ``make model`` (window and credit link with the repeater, and the
+       variant with five entries, which must make the top wait). The
+       ``+test=workload`` figure, which needs one window a cycle.
+     - Handled in the RTL and in the interface. The model and the run pass.
+   * - DR-18
+     - A core's single credit pulse holds only if a lane takes at most one
+       window a cycle. A lane whose words are used up and that skipped its
+       remaining windows two at a time would free two entries in one cycle.
+       A lane that held the last window of a step until a later one arrived
+       would never free it, and the loop would not drain.
+     - high
+     - Every lane takes at most one window a cycle, also with its words used
+       up, and takes the last window as soon as its words allow.
+     - ``make model`` (variants ``window_double_take`` and
+       ``window_hold_last`` must fail). Every bench run, since each step ends
+       on its last window and a held window would stop the run.
+     - Handled in the RTL and tested. The model and all runs pass.
+   * - DR-19
+     - A forward that compares the word alone gives an update to the other
+       half one cycle behind its neighbour's sum. A whole-word write loses an
+       update to the other half of the same word one cycle ahead, which the
+       forward does not cover.
+     - high
+     - The forward compares word and half, and every write is masked to its
+       own half. An other-half update one cycle behind then needs no
+       forward. The interface lists the case beside the same-half one.
+     - ``make model`` (variants ``membrane_forward_word`` and
+       ``membrane_unmasked`` must fail). ``+test=conflicts``, in which
+       updates to both halves of one word meet on one bank.
+     - Handled in the RTL and tested. The model and the run pass.

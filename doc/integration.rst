@@ -1,14 +1,16 @@
 Integration notes for ELMSHORN-SNF
 ==================================
 
-ELMSHORN-SNF (``elmshorn_snf``) is a hard block of about 942 x 157 um that
-holds the processor's spiking neuron fabric. It sits between the sensor front
-end to the north and the MCU subsystem to the south, takes sensor events on an
-AXI4-Stream input, sends spikes on an AXI4-Stream output and is configured
-over APB. Inside it are four hardened neuron cores (``snf_core``) and the
-top's own logic in a hub in the middle of the strip. The chip sees only the
-top. Its behaviour at the ports is specified in the interface specification (Interface of ELMSHORN-SNF), and its
-design in the Specification of ELMSHORN-SNF.
+ELMSHORN-SNF (``elmshorn_snf``) is a hard block of about 1,011 x 169 um (an
+estimate until the layout's figures in runs/ replace it) that holds the
+processor's spiking neuron fabric, with 1,024 neurons and 40,960 synapses. It
+sits between the sensor front end to the north and the MCU subsystem to the
+south, takes sensor events on an AXI4-Stream input, sends spikes on an
+AXI4-Stream output and is configured over APB. Inside it are four hardened
+neuron cores (``snf_core``) and the top's own logic in a hub in the middle of
+the strip. The chip sees only the top. Its behaviour at the ports is specified
+in the Interface of ELMSHORN-SNF, and its design in the Specification of
+ELMSHORN-SNF.
 
 Ports and budgets
 -----------------
@@ -90,13 +92,13 @@ Clocks and resets
 Each reset is synchronised inside the block by two flops in its own domain,
 and every flop resets synchronously. Both clocks must therefore run while
 their resets are low. A reset of one domain alone is allowed at any time. The
-interface document, section Resets, gives what each does and what the ports
-show in the first cycle after it. While the core domain is in reset
+Interface of ELMSHORN-SNF, section Resets, gives what each does and what the
+ports show in the first cycle after it. While the core domain is in reset
 ``sensor_tready`` and ``spike_tvalid`` are low, so neither stream transfers,
 and an APB access that the core domain has not answered ends with
 ``apb_pslverr``. After a core-domain reset the fabric clears its membranes
-(32 ``clk`` cycles and a few of pipeline) before ``STATUS.READY`` rises, and software waits for
-it before it accesses a core.
+before ``STATUS.READY`` rises, about 35 ``clk`` cycles after the reset ends,
+and software waits for it before it accesses a core.
 
 The block's clock tree balances each partition against its own insertion
 delay. The chip sees one ``clk`` pin and one ``pclk`` pin, and the latency that
@@ -141,7 +143,7 @@ partition, below its M6 pins. The drop in the chip grid above the block's M9
 pins is outside these shares and belongs to the chip's own budget.
 
 The memories count 3.0 mW for each 256x128 SRAM and 0.8 mW for each 32x46
-register file, so a core's macros draw 27.2 mW and the block's 114.8 mW before
+register file, so a core's macros draw 33.2 mW and the block's 138.8 mW before
 any standard cell. The top's IR run loads each
 partition's M6 pins with that partition's full power, its macros and its
 cells, as its own run measured it on the top's workload. The figure for the
@@ -184,14 +186,15 @@ loads.
 What is open
 ------------
 
-At this revision the RTL, the testbench and the flow are being written, and
-no synthesis, layout or sign-off run has finished. Every figure above and in
-the specification is an estimate until the runs replace it.
+At this revision the RTL and the testbench are complete, and every bench run
+passes on the RTL. The layout of the five-lane design and its sign-off have
+not finished. Every size and power figure above and in the specification is
+an estimate until the runs replace it.
 
-* ``LANES`` (lanes per core) is set after the first synthesis, within 3 to 5,
-  planned 4. It sets the synapse capacity (24,576, 32,768 or 40,960
-  synapses), the memory count (42, 50 or 58) and the block's size, and 5
-  would need a new floorplan.
+* ``LANES`` (lanes per core) was set to 5 after the trial synthesis, which
+  gives 40,960 synapses and 58 memories (42 SRAMs of 256x128 and 16 register
+  files of 32x46). The partition keeps one row of SRAMs, and the block grows
+  from the plan's 942 x 157 um to about 1,011 x 169 um.
 * The outline joins the block's limits at RTL freeze.
 * The block's power, and with it the measured IR drop, comes from the
   workload run on the final netlist.

@@ -31,10 +31,11 @@ Clocks and resets
      - APB-domain reset, active low, at least two ``pclk`` periods.
 
 Both resets are synchronised in their own domain by two flops, and every flop
-in the design resets synchronously. A domain is therefore in reset from the
-second rising edge of its clock after its reset input falls until the second
-rising edge after it rises. Reset assertion and release in this document
-refer to those edges.
+in the design resets synchronously. We call ``E1`` the first rising edge of
+the domain's clock after its reset input falls and ``R1`` the first after it
+rises. A domain is in reset from ``E2`` to ``R2``, and reset assertion and
+release in this document refer to those edges. The timing at the ports is
+given under Resets below.
 
 Sensor stream (input)
 ---------------------
@@ -201,7 +202,8 @@ building list's sensor segment is complete, the spikes of the previous
 timestep have all been written into it, and no list write is pending. The
 lists then swap, and the accumulate phase starts. The fire phase starts when
 every core has finished accumulating and the spike stream has finished
-sending the previous timestep's spikes.
+sending the previous timestep's spikes, that is, when the last spike beat has
+been taken at the port.
 
 The list of timestep N+1 holds the accepted sensor events of timestep N+1 in
 ascending order, followed by the spikes of timestep N in ascending neuron
@@ -250,7 +252,7 @@ Registers are 32 bits wide. Addresses 0x000 to 0x0FF are the fabric's own
 registers. Addresses 0x100 to 0x1FF are the core window: a write there goes to
 every core whose bit is set in ``CORE_MASK``, and a read comes from the
 lowest-numbered core whose bit is set. All other addresses end with
-``apb_pslverr``.
+``apb_pslverr``. Register bits that the tables below do not list read 0.
 
 Fabric registers
 ~~~~~~~~~~~~~~~~
@@ -277,7 +279,9 @@ Fabric registers
      - Bit 0 ``STOPPED``: no timestep running or pending, ``RUN`` clear and
        membranes cleared. Bit 1 ``READY``: membranes cleared after reset. Bit
        2 ``ACCUMULATE`` and bit 3 ``FIRE``: the phase in progress. Bit 4
-       ``SPIKE_BUSY``: spikes of a timestep are still being sent.
+       ``SPIKE_BUSY``: spikes of a timestep are still being sent. While a
+       finished accumulate phase waits for the spike stream, ``STOPPED``,
+       ``ACCUMULATE`` and ``FIRE`` are all 0.
    * - 0x008
      - ``STEP_CYCLES``
      - RO
@@ -389,30 +393,58 @@ Core-domain reset (``rst_n``) resets every register of the core domain. The
 fabric is stopped, both lists are empty, the spike map is clear, thresholds,
 leak and lane lengths take their reset values, and window and credit state
 return to their start. After the reset the cores clear all membranes to zero,
-which takes 32 cycles plus a few of pipeline, and ``STATUS.READY`` then
-rises. Synapse memories keep their contents. While the domain is in reset
-``sensor_tready`` and ``spike_tvalid`` are low. A spike beat in flight is lost
-and a timestep in progress is abandoned.
+and ``STATUS.READY`` then rises. Synapse memories keep their contents. A spike
+beat in flight is lost and a timestep in progress is abandoned.
 
-If a core-domain reset meets an APB access that the core domain has not yet
-acknowledged, the access ends with ``apb_pslverr``. A write in that access
-may or may not have been performed. After its reset the core domain takes an
-APB request only after it has seen the request low, so a request that
-straddles the reset is never performed twice. The read-data register is not
-reset, so a read that was acknowledged before the reset returns what was
-read.
+The ports follow a core-domain reset on these ``clk`` edges:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Seen at the ports
+   * - after ``E2``
+     - ``sensor_tready`` and ``spike_tvalid`` are low.
+   * - ``E3`` to ``R2``
+     - The fabric's own registers are held in reset. The cores follow one
+       edge later (see Partition interface).
+   * - after ``R2``
+     - Every register reads its reset value, and ``sensor_tready`` is still 0.
+   * - after ``R3``
+     - ``sensor_tready`` rises, so the first sensor beat can transfer at ``R4``.
+   * - about ``R37``
+     - ``STATUS.READY`` rises, once all four cores have cleared their
+       membranes, about 35 cycles after ``R2``.
+
+An APB-domain reset acts in the same way on ``pclk`` edges counted from
+``presetn``, and ``apb_pready`` is low after its ``E2``.
+
+APB accesses meet a core-domain reset as follows:
+
+* An access that is waiting for its response when ``rst_n`` falls ends with
+  ``apb_pslverr``, about three ``pclk`` periods after ``rst_n`` falls or
+  earlier. A write in that access may or may not have been performed.
+* An access that starts while ``rst_n`` is low ends with ``apb_pslverr``, at
+  the latest when the core-domain reset ends, however long the reset lasts.
+  It is not performed.
+* After its reset the core domain takes an APB request only after it has seen
+  the request low, so a request that straddles the reset is never performed
+  twice.
+* The read-data register is not reset, so a read that ends without
+  ``apb_pslverr`` returns what was read.
 
 APB-domain reset (``presetn``) resets only the APB slave. The fabric keeps
-running and streaming. An access in progress is abandoned, and the core side
-of the handshake returns to idle when the request falls. An access that
-starts in the first cycle after the APB reset ends waits until the handshake
-is idle and is then performed normally.
+running and streaming. An access in progress is abandoned and gets no
+response. If the core domain had already taken it, it is still performed: a
+write takes effect, and a ``SYN_DATA`` or ``MEM_DATA`` read advances its
+address register. The core side of the handshake returns to idle when the
+request falls. An access that starts after the APB reset waits until the
+previous access's acknowledge has fallen and is then performed normally.
 
-In the first ``clk`` cycle after a core-domain reset ends, register reads
-return reset values and a sensor beat waits for ``sensor_tready``. In the
-first ``pclk`` cycle after either reset ends, an APB access is accepted and
-completes normally (with wait states), except that core-window accesses end
-with ``apb_pslverr`` until ``STATUS.READY`` is set.
+In the first ``pclk`` cycle after either reset ends (for ``rst_n``, after the
+second ``pclk`` edge after it rises), an APB access is accepted and completes
+normally (with wait states), except that core-window accesses end with
+``apb_pslverr`` until ``STATUS.READY`` is set.
 
 Where requests meet
 -------------------
@@ -443,9 +475,19 @@ Where requests meet
    * - Synapse and membrane memories
      - APB access and a running timestep
      - Refused with ``apb_pslverr`` unless stopped, so they never meet.
+   * - Drop counters
+     - a ``DROP_CLEAR`` write and a dropped event in the same cycle
+     - The clear wins, and that drop is not counted.
+   * - ``CTRL.STEP``
+     - a write of ``STEP`` in the cycle in which a timestep starts
+     - The write requests one more timestep, so ``STEP`` still reads 1.
    * - APB access and core-domain reset
      - reset before the access is acknowledged
      - ``apb_pslverr``, see Resets.
+   * - APB access and APB-domain reset
+     - reset after the core domain has taken the access
+     - The access is performed without a response, and the next access waits
+       until its acknowledge has fallen, see Resets.
 
 Partition interface
 -------------------
@@ -468,7 +510,9 @@ pipeline registers on the way; the behaviour below is at the core's pins.
    * - ``rst_n``
      - in
      - 1
-     - Core-domain reset, already synchronised, synchronous, active low.
+     - Core-domain reset, already synchronised, synchronous, active low. The
+       core registers it once more, so its registers reset one edge after
+       the fabric's own (``E4`` to ``R3``).
    * - ``win_valid``
      - in
      - 1
@@ -539,10 +583,12 @@ a credit, counting a credit pulse that arrives in the same cycle, and then
 takes one credit from each. Counting the arriving pulse keeps the round trip
 to the farthest core at six cycles. A core returns one
 ``win_credit`` pulse for each entry that every one of its lanes has consumed,
-at most one a cycle. Every timestep sends at least one window, and its last
-window has ``win_last`` set. Slots are in ascending source order within a
-window and across the windows of a timestep, with invalid slots allowed
-anywhere.
+at most one a cycle, since a lane consumes at most one window a cycle. Every
+timestep sends at least one window, and its last window has ``win_last`` set.
+Slots are in ascending source order within a window and across the windows of
+a timestep, with invalid slots allowed anywhere. An unused slot of a sensor
+word is all zero. A spike word carries the source of every neuron of its
+octet, with valid set only for the neurons that fired.
 
 Lane merge
 ~~~~~~~~~~
@@ -552,9 +598,11 @@ the current window's valid slots and queues each entry whose source equals a
 slot's source. It then advances to the next word if the word's largest valid
 source is not above the window's largest valid source, and otherwise moves to
 the next window. A word with no valid entry, or a lane whose ``LANE_LEN``
-words are used up, only moves through windows. A window with no valid slot is
-consumed at once. A lane has finished the accumulate phase when it moves past
-the window marked ``win_last``. A lane starts each timestep at word 0.
+words are used up, only moves through windows, one a cycle. A window with no
+valid slot is consumed at once. A lane takes the window marked ``win_last`` as
+soon as its words allow, without waiting for another window, and it has
+finished the accumulate phase when it moves past that window. A lane starts
+each timestep at word 0.
 
 Configuration bus
 ~~~~~~~~~~~~~~~~~
@@ -579,9 +627,13 @@ on consecutive cycles with ``cfg_valid`` high.
 A read frame goes to one core only, which answers with four beats on
 ``cfg_rvalid`` and ``cfg_rdata``, bits 7:0 first, on consecutive cycles
 within 16 cycles of the header. Frames may follow each other with no gap, and
-a core performs them in order. Offsets are those of the core window. Access
-rules (stopped state, unmapped offsets, ``CORE_MASK``) are enforced by the
-fabric before a frame is sent, so a core performs every frame it receives.
+a core performs them in order. A read frame's header must come at least 4
+cycles after the previous read frame's header, because the core loads its
+four return beats into one register. The fabric performs one APB access at a
+time and spaces its frames far more than that. Offsets are those of the core
+window. Access rules (stopped state, unmapped offsets, ``CORE_MASK``) are
+enforced by the fabric before a frame is sent, so a core performs every frame
+it receives.
 
 Membrane addressing
 ~~~~~~~~~~~~~~~~~~~

@@ -2,15 +2,16 @@ Specification of ELMSHORN-SNF
 =============================
 
 ELMSHORN-SNF is the spiking neuron fabric of an always-on sensor-fusion
-processor. It holds 1,024 neurons and 32,768 synapses in four identical neuron
+processor. It holds 1,024 neurons and 40,960 synapses in four identical neuron
 cores and runs timesteps on sensor events, emitting the neurons that fire. Each
 core is a hardened partition (``snf_core``, instances ``u_core0`` to
 ``u_core3``). The top (``elmshorn_snf``) owns the event list, the window
 broadcast, the spike map and output, and the APB configuration port. The
 fabric is built in ASAP7 for 850 MHz at the slow corner (SS, 0.63 V, 100 C).
-The planned size is 26,000 cells for each core and 14,000 for the top, about
-118,000 in all, with 50 memories: 34 SRAMs of 256x128 and 16 register files of
-32x46.
+The plan was 26,000 cells for each core and 14,000 for the top, with four
+lanes a core. Trial synthesis set the lane count to five, which gives 27,865
+cells a core and 58 memories in all: 42 SRAMs of 256x128 (ten in each core and
+two in the top) and 16 register files of 32x46.
 
 The ports, the registers and the rules where two requests meet are given in
 the Interface of ELMSHORN-SNF, which the testbench is built from. This document
@@ -27,7 +28,7 @@ How a timestep runs
 A timestep has an accumulate phase and a fire phase. In the accumulate phase
 the top reads the step's event list from the active bank, one 128-bit word a
 cycle, and broadcasts each word as a window of eight source addresses to all
-four cores. Each core has four lanes. Every lane merges its own synapse list,
+four cores. Each core has five lanes. Every lane merges its own synapse list,
 sorted by source, against the stream of windows, and sends each match (target
 neuron and weight) through the core's crossbar to one of four membrane banks,
 where the weight is added to the neuron's potential. When every core has
@@ -70,10 +71,13 @@ step N.
 A sensor beat carries two events, so 1,024 events take 512 beats, fewer than
 the cycles of an accumulate phase. The sensor packer fills eight slots in
 arrival order and writes the word when it is full. At TLAST it writes the
-partial word with its remaining slots invalid. The spike packer writes one
-word for each octet of neurons that holds at least one spike, in octet order,
-to words 128 + k. Slot i of the word for octet j is
-``{fired(8j + i), 1'b0, 0x3C00 + 8j + i}``. Octets without a spike are skipped.
+partial word with its remaining slots invalid. An unused slot is all zero, so
+the list holds no unknown bits. The spike packer writes one word for each
+octet of neurons that holds at least one spike, in octet order, to words
+128 + k. Slot i of the word for octet j is
+``{fired(8j + i), 1'b0, 0x3C00 + 8j + i}``, so every slot carries its
+neuron's source and only the valid bit tells whether it fired. Octets without
+a spike are skipped.
 
 The SRAM has one port and no write mask, so the two packers share it through a
 small arbiter and always write whole words. They write different segments,
@@ -82,12 +86,13 @@ of step N+1 and the last spike word of step N have both been written and no
 write is pending. A swap on TLAST alone could lose the word still waiting at
 the arbiter.
 
-The merge in the lanes relies on a strictly ascending list without
-duplicates, so the packer drops events that would break it. The rules and
-their counters are in the interface document. The order rule compares each
-event with the last event that was *accepted* in the step, and a dropped event
-never becomes the reference. Comparing with the previous event instead would
-let a bad event through or drop good ones. Two examples settle it:
+The merge in the lanes relies on a strictly ascending list without duplicates,
+so the packer drops events that would break it. The rules and their counters
+are in the Interface of ELMSHORN-SNF, section Sensor stream. The order rule
+compares each event with the last event that was *accepted* in the step, and a
+dropped event never becomes the reference. Comparing with the previous event
+instead would let a bad event through or drop good ones. Two examples settle
+it:
 
 * The sources 1, 2, 3, 4, 5, 6, 7, 100, 50, 60 give the list 1 to 7 and 100,
   and 50 and 60 are dropped for order. Comparing 60 with the dropped 50 would
@@ -136,6 +141,38 @@ a core needs as many credits as the round trip has cycles, so the eight
 entries cover a 6-cycle round trip and leave two entries for lanes that drift
 apart (three at 5 cycles).
 
+Counting the incoming credit is what keeps the repeater inside the limit. The
+window and credit model found the round trips below, as the smallest buffer
+depth at which the top never waits while every lane keeps up:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Repeater register
+     - Incoming credit counted
+     - Round trip (cycles)
+   * - no
+     - yes
+     - 5
+   * - yes
+     - yes
+     - 6
+   * - no
+     - no
+     - 6
+   * - yes
+     - no
+     - 7
+
+A core returns at most one credit a cycle, so one credit register and a
+one-bit ``win_credit`` are enough. This holds only because a lane takes at
+most one window a cycle. A lane whose words are used up therefore still moves
+through its remaining windows one a cycle, and does not skip several at once.
+A lane also takes the last window of a step as soon as its words allow,
+without waiting for a later window. No later window comes until the step ends,
+so a lane that waited would never free the entry and the loop would not
+drain.
+
 Lane
 ~~~~
 
@@ -162,7 +199,7 @@ write.
 Lane balance
 ~~~~~~~~~~~~
 
-All sixteen lanes of the fabric read one window stream, and a window is
+All twenty lanes of the fabric read one window stream, and a window is
 freed only when the slowest lane of a core passes it. No lane can therefore
 run more than eight windows ahead of the slowest lane in the fabric, and the
 step takes as long as the most loaded stretch of the list, not the busiest
@@ -207,7 +244,8 @@ the pipeline.
    * - core 0's synapses from windows 0 to 63, core 3's from 64 to 127
      - 1,094
      - 1,144
-   * - one core's lanes 0 and 1 from windows 0 to 63, lanes 2 and 3 from 64 to 127
+   * - one core's lanes 0 and 1 from windows 0 to 63, lanes 2 to 4 from 64
+       to 127
      - 1,094
      - 1,144
 
@@ -217,7 +255,7 @@ figure and is compared with the bound that the model computes for its load.
 Crossbar and membrane banks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Four lanes with four entry slots give 16 match queues. A neuron's local number
+Five lanes with four entry slots give 20 match queues. A neuron's local number
 ``t = target[7:0]`` places it in bank ``t[1:0]``, word ``t[7:3]`` and half
 ``t[2]``, so consecutive neurons fall in different banks. Each bank has a
 round-robin arbiter over the queue heads that target it. The grant pops the
@@ -232,10 +270,10 @@ Each bank is a 1R1W 32x46 register file (``fakeregfile_32x46`` behind
 potential, sign-extended. During the accumulate phase it holds the exact sum,
 and saturation to 20 bits happens once, in the fire unit. The sum cannot
 overflow 23 bits. A step adds at most 2,048 x ``LANES`` weights of magnitude
-at most 128 to a value within 2^19, which gives at most 524,288 + 1,048,576 =
-1,572,864 for ``LANES`` = 4 (1,835,008 for 5), below 2^22 = 4,194,304. The
-result therefore does not depend on the order in which the arbiters grant
-updates to one neuron, and the step-level model predicts it exactly.
+at most 128 to a value within 2^19, which gives at most 524,288 + 1,310,720 =
+1,835,008 for ``LANES`` = 5, below 2^22 = 4,194,304. The result therefore does
+not depend on the order in which the arbiters grant updates to one neuron, and
+the step-level model predicts it exactly.
 
 An update is a two-stage read-modify-write. In its first cycle it presents the
 read address. In its second cycle the register file's read data feeds the
@@ -246,8 +284,17 @@ returns the word as it was before the edge, so an update one cycle behind
 another to the same word and half would read the old value. It takes the
 earlier update's sum instead (add and forward, fixed at one cycle). An update
 two or more cycles behind reads the array after the write and needs no
-forward. An update to the other half of the same word reads a stale copy of
-the first half but writes only its own half, so it needs no forward either.
+forward. A run of three or more back-to-back updates to one neuron adds every
+weight, because the forward register holds the sum that was written, whether
+it was forwarded or read.
+
+The forward must compare both the word and the half. On a word match alone,
+an update to the other half one cycle behind would take its neighbour's sum.
+That update reads a stale copy of the other half, but it writes only its own
+half under the mask, so it needs no forward. The mask is what keeps the other
+half safe. A whole-word write would lose an update to the other half one cycle
+ahead, which the forward does not cover. The membrane model checks all of
+these cases (see Protocol models).
 
 We do not register the read data. With a third stage, an update two cycles
 behind another would read the old value on the same edge as the write and lose
@@ -282,8 +329,11 @@ word a cycle (see Event list), which completes that list. The output stage
 emits the map on the spike port at one spike a cycle in neuron order, core 0's
 neurons first, with TLAST on the last spike, or a single beat ``16'h8000``
 with TLAST for a step without spikes. The next fire phase waits until both
-readers have finished with the map. A slow spike consumer therefore delays the
-next fire phase and never the next accumulate phase. The output registers
+readers have finished with the map, and the output stage has finished only
+when the last beat has been taken at the pins. A slow spike consumer therefore
+delays the next fire phase and never the next accumulate phase. While a
+finished accumulate phase waits for the spike stream, ``STATUS`` shows
+``ACCUMULATE``, ``FIRE`` and ``STOPPED`` all at 0. The output registers
 stay in one module at the hub's south side, so that the change order moves
 only the pins.
 
@@ -299,7 +349,11 @@ core) and 8 bits back from each core (``cfg_rdata`` and ``cfg_rvalid``). There
 is no room for a parallel bus in the north channel, and the APB rate leaves
 time for a serial one. An APB access takes at least four ``pclk`` cycles
 (40 ns, 34 ``clk`` cycles), while a write frame takes 3 ``clk`` cycles and a
-read frame at most 1 + 16 + 4 = 21.
+read frame at most 1 + 16 + 4 = 21. A core loads its four return beats into
+one shift register, so a read frame must come at least 4 cycles after the
+previous read frame, or it would overwrite the last beat of the one before.
+The top performs one APB access at a time and so spaces its frames far more
+than that.
 
 The synapse and membrane memories are reached indirectly, through an address
 register and an auto-incrementing data register. Thresholds, leak, lane
@@ -316,9 +370,14 @@ would otherwise reach some words and cores and not others, and a lane length
 lowered mid-step could leave a lane that never stops.
 
 Writes to the core window go to every core selected in ``CORE_MASK``. A full
-synapse memory (8,192 entries a core) is therefore loaded into all four cores
-with one pass of 8,192 writes instead of four, about 0.4 ms of APB traffic at
+synapse memory (10,240 entries a core) is therefore loaded into all four cores
+with one pass of 10,240 writes instead of four, about 0.5 ms of APB traffic at
 five ``pclk`` cycles an access.
+
+Two register writes can meet an event of the fabric in the same cycle. A
+``DROP_CLEAR`` write in the cycle of a drop wins, and that drop is not
+counted. A ``CTRL.STEP`` write in the cycle in which a step starts requests
+one more step, since the start clears the request of the step before.
 
 Resets
 ~~~~~~
@@ -332,20 +391,68 @@ enables reset to 0 would keep the registers behind them at their power-up
 values. After a core-domain reset the membrane banks are cleared before a step
 can start (see Crossbar and membrane banks).
 
+We count edges from a change of the reset input. ``E1`` is the first rising
+edge of ``clk`` after ``rst_n`` falls and ``R1`` the first after it rises, so
+the synchronised reset is low after ``E2`` and high again after ``R2``. The
+cores register their ``rst_n`` pin once more before its fanout (see Partition
+ports), so they follow the top one edge later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Core domain
+   * - after ``E2``
+     - ``sensor_tready`` and ``spike_tvalid`` are low. Both are gated by the
+       synchronised reset, one edge before the registers clear, so no beat is
+       taken into logic that is resetting.
+   * - ``E3`` to ``R2``
+     - The top's flops that have a reset take it on every edge.
+   * - ``E4`` to ``R3``
+     - The cores' flops that have a reset take it on every edge.
+   * - after ``R2``
+     - Every register of the top reads its reset value, and
+       ``sensor_tready`` is still 0.
+   * - after ``R3``
+     - ``sensor_tready`` rises, so the first sensor beat can transfer at
+       ``R4``.
+   * - about ``R37``
+     - Each core has cleared its membranes and pulsed ``ctl_done``, and
+       ``STATUS.READY`` rises once all four pulses have been seen, about 35
+       cycles after ``rst_n`` rises at the core pins.
+
+The APB domain behaves the same on ``pclk`` edges after ``presetn`` changes.
+``apb_pready`` is gated by its synchronised reset in the same way as the two
+stream controls.
+
 The APB side also synchronises the raw ``rst_n``, so that it sees every core
 reset. ``rst_n`` must stay low for at least three ``pclk`` periods. Two of the
 APB side's ``pclk`` edges then sample it low, so its synchroniser sees the
-reset whatever the phase of the two clocks. While the core domain is in reset,
-``sensor_tready`` and ``spike_tvalid`` are low. An APB access that the core
-domain has not yet acknowledged ends with ``apb_pslverr``. After its reset the
-core side takes a request only once it has seen the request low, so a request
-that straddles the reset is never performed twice. Its read-data register has
-no reset, so a read acknowledged before the reset returns what was read.
+reset whatever the phase of the two clocks. The handshake then handles a core
+reset as follows:
 
-While only the APB domain is in reset, the fabric keeps running and the core
-side of the handshake returns to idle when the request falls. What each
-domain sees in the first cycle after its reset ends is given in the interface
-document, section Resets.
+* The core side takes a request only once it has seen the request low after
+  its reset. A request that is already raised when its reset ends is refused,
+  with an error and without being performed, so a request that straddles the
+  reset is never performed twice.
+* An access whose wait is met by a core reset ends with ``apb_pslverr`` as
+  soon as the APB side's synchroniser shows the reset, about three ``pclk``
+  periods after ``rst_n`` falls, or earlier if the acknowledge was already on
+  its way. In that case a write may have been performed.
+* An access that starts while the APB side still sees the core domain in
+  reset waits for the core side. It gets the refusal, and so
+  ``apb_pslverr``, when the reset ends, however long the reset is.
+* The core side's read-data register has no reset, so a read whose
+  acknowledge reaches the APB side before the reset returns what was read.
+
+While only the APB domain is in reset, the fabric keeps running. The core side
+finishes any access it has already taken but gives no acknowledge, since the
+request has fallen. A write cut short this way is still performed, and a
+``SYN_DATA`` or ``MEM_DATA`` read still advances its address register. The
+core side then returns to idle. After the APB reset a new access waits until
+the previous acknowledge has fallen, so it never takes an old answer as its
+own. What the ports show in the first cycle after each reset is given in the
+Interface of ELMSHORN-SNF, section Resets.
 
 Floorplan
 ---------
@@ -353,9 +460,14 @@ Floorplan
 The die is a strip six times as long as it is high, between the sensor front
 end to the north and the MCU subsystem to the south. From west to east it
 holds core 0, a 4 um channel, core 1, the hub, core 2, a 4 um channel and core
-3. The hub is the top's own region in the middle, about 56 um wide and the
+3. The hub is the top's own region in the middle, at least 56 um wide and the
 full height. A 10 um channel runs along the north side of all four cores and a
 6 um channel along the south side.
+
+The sizes below are derived from the synthesized core with five lanes and are
+estimates until placement. The flow computes the partition and the die from
+the synthesized netlist in the same way, and the run records in runs/ give
+its figures.
 
 .. list-table::
    :header-rows: 1
@@ -364,13 +476,14 @@ full height. A 10 um channel runs along the north side of all four cores and a
      - Size (um)
      - Holds
    * - die
-     - 942 x 157
+     - about 1,011 x 169
      - four partitions, the hub and the channels
    * - partition (``snf_core``)
-     - 218 x 140
-     - 8 SRAMs in a row along the south side, 4 register files, about 26,000 cells
+     - about 237 x 153
+     - 10 SRAMs in a row along the south side, 4 register files, about
+       27,900 cells
    * - hub
-     - 56 x 157
+     - at least 56 x 169
      - 2 event-list SRAMs and the top's logic
    * - north channel
      - 10 high
@@ -387,43 +500,47 @@ Partition size
 
 Utilisation counts standard cells, taps and macros over the partition's core
 area, as OpenROAD and the sign-off figure do, and it is 53% for each
-partition. A core holds 8 SRAMs of 16.72 x 84 um (8 x 1,404.48 = 11,235.8
+partition. A core holds 10 SRAMs of 16.72 x 84 um (10 x 1,404.48 = 14,044.8
 um2) and 4 register files of 6.08 x 16.8 um (4 x 102.14 = 408.6 um2), so
-11,644.4 um2 of macros. For the cells we take 0.174 um2 a cell on average (an
-estimate). About a fifth of the cells are scan flops of 0.36 um2 and the rest
-are gates near 0.09 um2, which gives 0.145 um2, and we add 20% for taps, the
-clock tree and repair buffers. The 26,000 cells then take about 4,520 um2, and
-a partition needs (11,644 + 4,520) / 0.53 = 30,500 um2.
+14,453.4 um2 of macros. The synthesized cells, with the scan flops that
+replace their flops and the tap cells, take about 4,700 um2 (an estimate
+until placement). A partition then needs (14,453 + 4,700) / 0.53 = 36,140
+um2.
 
-The outline fixes the shape. With a partition ``h`` high and ``w`` wide, the
-die is ``h + 16`` high (the 10 um and 6 um channels) and ``4w + 64`` long (two
-4 um channels and the 56 um hub). Six to one gives ``6(h + 16) = 4w + 64``, so
-``w = 1.5h + 8``. With ``w * h`` = 30,500 um2 this gives ``h`` = 140 um and
-``w`` = 218 um. The die is then 936 x 156 um, and we round it to 942 x 157 um,
-which keeps six to one and leaves 3 um at each end and 1 um of height to the
-edges. The macros fill 38% of the partition, and the cells about 24% of the
-free area, which leaves room for the SRAM pin escapes and the crossbar wiring.
-The first synthesis replaces the cell area estimate, and the same two
-equations then give the partition.
+The outline fixes the shape. With a partition ``h`` high and ``w`` wide and
+a hub ``H`` wide, the die is ``h + 16`` high (the 10 um and 6 um channels)
+and ``4w + 8 + H`` long (two 4 um channels). Six to one gives
+``6(h + 16) = 4w + 8 + H``. With the hub at its smallest, 56 um, this is
+``w = 1.5h + 8``, and with ``w * h`` = 36,140 um2 it gives ``h`` = 152.6 um
+and ``w`` = 236.9 um. The die is then about 1,011 x 169 um. This is the
+widest partition that the outline allows at 53%. A wider one would have to be
+lower, which makes the strip shorter and leaves less than 56 um for the hub.
+A taller one is narrower and leaves the hub wider, so the flow sets the
+partition's height in whole rows, takes its width from the area at 53%, and
+gives the hub what the strip leaves.
 
-The hub at 56 x 157 um (8,792 um2) holds the two event-list SRAMs (2,809 um2)
-and the top's 14,000 cells (about 2,440 um2), so (2,809 + 2,440) / 8,792 =
-60%, a little denser than the partitions. The window-bus repeaters sit in the
-north channel, outside the hub.
+The macros fill 40% of the partition and the cells about 22% of the free
+area, which leaves room for the SRAM pin escapes and the crossbar wiring.
+
+The hub at 56 x 169 um (about 9,440 um2) holds the two event-list SRAMs
+(2,809 um2) and the top's planned 14,000 cells (about 2,440 um2), so
+(2,809 + 2,440) / 9,440 = 56%, a little denser than the partitions. The
+window-bus repeaters sit in the north channel, outside the hub.
 
 Inside a partition
 ~~~~~~~~~~~~~~~~~~
 
-The eight synapse SRAMs stand in a row along the south side, in four lane
+The ten synapse SRAMs stand in a row along the south side, in five lane
 columns. Each column holds a lane's two SRAMs facing each other, one of them
 mirrored, with the lane logic between their pin edges, since every pin of the
-SRAM lies on one edge. A column is 2 x 16.72 + 20 = 53.4 um wide, and four
-fill 214 of the 218 um. The 20 um between the pin edges hold the lane's read
-registers and comparators and the hold buffers that the SRAM inputs need (50
-ps of hold in the typical-only model, an estimate). The 56 um band above the
-row holds the window buffer, the match queues, the crossbar, the four register
-files in the middle, the fire unit and the configuration logic. The macros
-block M1 to M4, and M5 and M6 run over them.
+SRAM lies on one edge. Neighbouring columns abut back to back. A column is
+236.9 / 5 = 47.4 um wide, which leaves 47.4 - 2 x 16.72 = about 14 um
+between a lane's pin edges. These hold the lane's read registers and
+comparators and the hold buffers that the SRAM inputs need (50 ps of hold in
+the typical-only model, an estimate). The band of about 153 - 84 = 69 um above
+the row holds the window buffer, the match queues, the crossbar, the four
+register files in the middle, the fire unit and the configuration logic. The
+macros block M1 to M4, and M5 and M6 run over them.
 
 Every partition has all its pins on its north edge, centred over its window
 buffer, so that the window bus and the credit return take the shortest way
@@ -498,12 +615,13 @@ same stretch would carry about 253 signals, which does not fit.
 Sizing with LANES
 ~~~~~~~~~~~~~~~~~
 
-``LANES`` (lanes per core, 3 to 5, planned 4) is set once, after the first
-synthesis, to the value that brings the core nearest 26,000 cells. It sets the
+``LANES`` (lanes per core, 3 to 5, planned 4) was set once, after the first
+synthesis, to the value that brings the core nearest 26,000 cells. Trial
+synthesis gave 19,392, 23,726 and 27,865 cells for 3, 4 and 5 lanes (run
+record Trial synthesis: choosing LANES), so ``LANES`` is 5. It sets the
 core's synapse SRAMs (2 x ``LANES``), its synapse capacity (2,048 x ``LANES``
 entries) and the partition's width, and the README states the resulting
-capacity. Since the rule keeps the cell count near 26,000, only the macro area
-changes with ``LANES``, and the same equations give the partition.
+capacity.
 
 .. list-table::
    :header-rows: 1
@@ -513,34 +631,27 @@ changes with ``LANES``, and the same equations give the partition.
      - memories in the fabric
      - synapses in the fabric
      - macro area a core (um2)
-     - partition h x w (um)
-     - lane columns (um)
    * - 3
      - 6
      - 42
      - 24,576
      - 8,835
-     - 127 x 199
-     - 160
    * - 4
      - 8
      - 50
      - 32,768
      - 11,644
-     - 140 x 218
-     - 214
    * - 5
      - 10
      - 58
      - 40,960
      - 14,453
-     - 152 x 236
-     - 267
 
-With 3 lanes the columns fit, and the band above them shrinks to 43 um. With 5
-lanes the five columns need 267 um, more than the 236 um that six to one and
-53% allow, so that value needs a new floorplan (a second macro row or a
-different outline) and a new review before it can be chosen.
+The plan for four lanes had a 218 x 140 um partition with 20 um of lane logic
+between the pin edges. Five columns of that width would need
+5 x (2 x 16.72 + 20) = 267 um, more than the 237 um that six to one and 53%
+allow. We keep one row of ten SRAMs and let the lane logic narrow to about
+14 um, so the floorplan keeps its structure and only its widths change.
 
 Clocking and test
 -----------------
@@ -604,21 +715,20 @@ typical corner's 0.7 V, where the drop is analysed, that is 7 mV and 14 mV. The
 top gets the larger share because its grid carries all four partitions'
 current along the strip, while a partition's grid only spreads its own current
 from the pins above it. Each 256x128 SRAM counts 3.0 mW and each 32x46
-register file 0.8 mW. A core's macros therefore draw 8 x 3.0 + 4 x 0.8 = 27.2
-mW (39 mA at 0.7 V) before its cells, and the fabric's macros 4 x 27.2 + 2 x
-3.0 = 114.8 mW.
+register file 0.8 mW. A core's macros therefore draw 10 x 3.0 + 4 x 0.8 =
+33.2 mW (47 mA at 0.7 V) before its cells, and the fabric's macros
+4 x 33.2 + 2 x 3.0 = 138.8 mW.
 
 The top's IR run must load each partition's M6 supply pins with that
-partition's full power, its macros and its cells. The top's limits
-(``signoff/elmshorn_snf.limits.toml``) give a macro power only for
-``fakeram_256x128``, which covers the two event-list SRAMs, because the
-partitions' memories sit inside the hardened blocks and are no instances at
-the top. The rule is that the top's IR run uses each partition's own run
-power, which is the sign-off command's default for a hardened block, so the
-top's configuration sets no macro power for ``snf_core``. The partition's own
-run measures one core on the top's workload and adds its 27.2 mW of macros.
-The workload gives all four cores the same synapse list and the same work, so
-that one figure serves all four copies.
+partition's full power, its macros and its cells. The top's sign-off limits
+give a macro power only for ``fakeram_256x128``, which covers the two
+event-list SRAMs, because the partitions' memories sit inside the hardened
+blocks and are no instances at the top. The rule is that the top's IR run uses
+each partition's own run power, which is the sign-off command's default for a
+hardened block, so the top's configuration sets no macro power for
+``snf_core``. The partition's own run measures one core on the top's workload
+and adds its 33.2 mW of macros. The workload gives all four cores the same
+synapse list and the same work, so that one figure serves all four copies.
 
 The top's run then covers the drop from the top's M9 pins through M8 and M7 to
 every cell of the top, to its two SRAMs and to each partition's M6 pins, under
@@ -662,7 +772,7 @@ before placement, are marked as estimates.
      - see Partition ports
    * - window bus
      - one cycle from the top's register to any core's input register
-     - about 360 um in under 400 ps, see Window bus
+     - about 390 um in about 410 ps, see Window bus
    * - credit round trip
      - 6 cycles or less to the farthest core, 8-entry buffer
      - 5 cycles as built, see Window broadcast and credits
@@ -674,7 +784,7 @@ before placement, are marked as estimates.
      - see Membrane read-modify-write
    * - throughput
      - ``STEP_CYCLES`` at most 700
-     - 640 + pipeline, see Throughput
+     - 640 + pipeline, 646 measured, see Throughput
    * - IR drop
      - 1.0% in a partition, 2.0% in the top
      - see Power
@@ -687,7 +797,8 @@ Ports
 
 The port budgets count from the mean clock arrival at the port registers.
 Every sensor input goes straight into a register directly behind its pin,
-and ``sensor_tready`` leaves a register. The input buffer, the short wire and
+and ``sensor_tready`` leaves a register through one AND gate with the
+synchronised reset. The input buffer, the short wire and
 the setup take about 100 ps (an estimate), well inside the 556 ps left after
 the change order. The spike outputs leave registers at the hub's south side
 and run about 170 um along the south channel, and ``spike_tready`` passes at
@@ -698,14 +809,14 @@ reaches a register. The 170 um cost about 150 to 200 ps at SS with repeaters
 Window bus
 ~~~~~~~~~~
 
-The window register sits near the hub's centre (x = 471 um). Core 0's pins are
-centred over its window buffer at about x = 112 um, so the bus runs about
-331 um in the channel and 30 um inside the hub, about 360 um in all, and
+The window register sits near the hub's centre (x = 506 um). Core 0's pins are
+centred over its window buffer at about x = 118 um, so the bus runs about
+359 um in the channel and 28 um inside the hub, about 390 um in all, and
 core 3 is the mirror image. With a ``BUFx4_ASAP7_75t_R`` repeater about every
 100 um, a wire on M4 costs about 90 ps for each 100 um at SS (an estimate from
 the slow Liberty and the platform's wire resistance and capacitance). The
-window bus then needs about 60 ps of clock-to-output and 325 ps of wire, under
-400 ps. The credit returns take the same route back.
+window bus then needs about 60 ps of clock-to-output and 350 ps of wire, about
+410 ps. The credit returns take the same route back.
 
 Partition ports
 ~~~~~~~~~~~~~~~
@@ -713,7 +824,7 @@ Partition ports
 Every partition input lands in a register behind its pin, and every output
 leaves a register, so each path between the top and a core is one cycle from
 register to register. We share that cycle from the top's side. Of the 1,146 ps
-left after setup uncertainty, the top's longest route needs under 400 ps (see
+left after setup uncertainty, the top's longest route needs about 410 ps (see
 Window bus) and the core about 100 ps from its pin to a register or back. We
 give the top 700 ps outside each way and leave the core 446 ps inside, with a
 minimum of 0 ps outside, so that hold at the pins takes no credit for the
@@ -755,38 +866,49 @@ Throughput
 ~~~~~~~~~~
 
 A lane retires one word or one window a cycle, so a full lane against 128
-windows takes 512 + 128 = 640 cycles. The pipeline adds about 10 to 20 cycles
-(an estimate until the RTL is measured). Eight of them are known stages: two
+windows takes 512 + 128 = 640 cycles. Before the RTL we estimated that the
+pipeline adds about 10 to 20 cycles. Eight of them are known stages: two
 from the window register to the buffer entry, one each for the registered
 compare, the match queue, the head register and the granted update, and two
 for the update itself. The lanes' first read at the start of the step and the
-draining of the queues make up the rest. That makes about 660 against the 700
-of the figure, a margin of about 40 cycles.
+draining of the queues make up the rest. That gave about 660 against the 700
+of the figure.
 
-``STEP_CYCLES`` counts the core cycles of the accumulate phase, from the cycle
-in which the step's first window leaves the top's window register to the last
-membrane write of the step. The testbench's workload run reads it over APB and
-prints it as ``FIGURE step_cycles``. Its load is 512 words in every lane,
-dealt by the loader rule, with lane ``L``'s targets all in bank ``L`` and at
-most one matching entry a word. Each core then has 2,048 updates a step and no
-bank conflict. Every window of the list costs each lane one cycle, so the
-figure grows by one cycle for each window beyond 128. With 1,024 sensor events
-(128 windows) the spikes of the step before add one window for each octet
-that holds a spike. The figure therefore stays within 700 only while those
-octets number about 40 or fewer.
+``STEP_CYCLES`` counts the core cycles of the accumulate phase, inclusively,
+from the cycle in which the step's first window is on the window bus to the
+cycle in which the last core finishes. A core finishes with its last membrane
+write of the step or, if later, when its last lane consumes the last window.
+The testbench's workload run reads it over APB and prints it as
+``FIGURE step_cycles``. Its load is 512 words in every lane, dealt by the
+loader rule. Lanes 0 to 3 target only their own bank (lane ``L`` bank ``L``)
+with exactly one matching entry a word, and lane 4's words never match but
+still stream against the windows. Each core then has 2,048 updates a step and
+no bank conflict, and every lane has 512 words and all the windows to pass
+(see the Reference model, section Workload).
+
+The workload run measured ``STEP_CYCLES`` = 646 on the RTL (the bench check of
+the sign-off command), a margin of 54 cycles against 700. Every window of the
+list costs each lane one cycle, so the figure grows by one cycle for each
+window beyond 128. With 1,024 sensor events (128 windows) the spikes of the
+step before add one window for each octet that holds a spike. The figure
+therefore stays within 700 only while those octets number about 50 or fewer.
 
 The sustained step period, which the workload run prints as
 ``FIGURE period_cycles``, adds the fire phase (about 40 cycles), the spike
 packing (one cycle for each octet with a spike) and the swap to the
 accumulate phase. The sensor port is never the limit, since 1,024 events take
-512 beats. Neither the period nor the clustered run's figure has a bound.
+512 beats. Neither the period nor the clustered run's figure has a bound. In
+the same bench check the workload's period was 713 cycles, and the clustered
+run's step figure was 241 cycles against the model's estimate of 269 for its
+load.
 
 Threshold voltages
 ~~~~~~~~~~~~~~~~~~
 
 SLVT cells may make up at most 32% of the placed standard cells at each
-level, not counting fill, decap and tap cells. At the planned sizes that is
-8,320 cells a core and 4,480 in the top, 37,760 in all. We keep flops
+level, not counting fill, decap and tap cells. At the synthesized 27,865 cells
+a core and the planned 14,000 in the top that is about 8,900 cells a core and
+4,480 in the top. We keep flops
 and clock buffers out of SLVT, so that the share goes to the logic on the
 critical paths. The sign-off command does not measure this, so the project's
 own check counts it on the routed netlist.
@@ -794,8 +916,8 @@ own check counts it on the routed netlist.
 Protocol models
 ---------------
 
-Two small Murphi models check the protocols that the RTL must get right
-before it is written, and ``make model`` runs them. The first is the window
+Two small Murphi models checked the protocols that the RTL must get right
+before it was written, and ``make model`` runs them. The first is the window
 and credit link between the top and two cores with two lanes each, cycle by
 cycle, with the six registers of the loop, the credit bypass into the send
 decision and the spare repeater register on the farther core's path. It
@@ -805,10 +927,29 @@ counter stays between 0 and 8, and that the link never deadlocks. The second
 is one membrane bank's two-stage read-modify-write with its one-cycle forward,
 with the register file's read taking the word before the write on the same
 edge. It checks that every update is added once and the final words equal the
-sums. A variant without the forward must give a counterexample.
+sums.
 
-The models take as given what this specification fixes. A credit is returned
-at most once a cycle. The register file reads before it writes on one edge, and the
-forward applies only to the same word and half exactly one cycle apart. At
-this revision the models have not yet been run to completion, and no finding
-is recorded here.
+Both models pass, and every variant that breaks one of the rules below stops
+with the error it is meant to raise. The models' own document (Protocol
+models) gives the figures, what the models leave out and the variants. The
+findings are the following, and the sections above state each as a rule of the
+design:
+
+* The send decision must count a credit that arrives in the same cycle.
+  Without it the round trip to a core with a repeater register is 7 cycles,
+  over the limit of 6 (Window broadcast and credits).
+* A core returns at most one credit a cycle only because a lane takes at most
+  one window a cycle, including a lane whose words are used up.
+* A lane must take the last window of a step without waiting for a later one,
+  or the loop never drains.
+* The one-cycle forward is needed and is enough, and it must compare the word
+  and the half (Crossbar and membrane banks).
+* An update to the other half of a word one cycle behind needs no forward,
+  because each write is masked to its own half. A whole-word write would lose
+  that update.
+
+The models take as given what this specification fixes. The register file
+reads before it writes on one edge, and the forward register is loaded from
+the second stage at every edge. The models' document lists the testbench
+patterns that follow from the counterexamples, and the Design review of
+ELMSHORN-SNF gives the runs that cover the findings.

@@ -41,7 +41,7 @@ so the estimated slack is a few picoseconds either way in all three.
 lanes a core: 42 SRAMs of 256x128 and 16 register files in all, and 40,960
 synapses. The partition grows by two SRAM columns, and its width is set again
 from the placed area at 53% utilisation. The lane logic between a lane's two
-SRAMs then narrows from about 20 um to about 15 um, because the outline must
+SRAMs then narrows from about 20 um to about 14 um, because the outline must
 stay six times as long as it is high.
 
 The bench was rerun with the cases regenerated for five lanes. All eleven runs
