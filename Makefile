@@ -16,7 +16,7 @@ FLOW_ENV = env FLOW_BLOCK=$* FLOW_RESULTS=$(RESULTS) FLOW_THREADS=$(THREADS)
 FLOW_LIB := $(wildcard flow/lib/*.tcl) /opt/signoff/sdc.tcl
 STAGE = scripts/stage.sh $(RESULTS)/$*
 
-.PHONY: help ci-snf_core clean-snf_core
+.PHONY: help ci ci-snf_core clean-snf_core
 
 help:
 	@echo "Targets, for BLOCK = snf_core:"
@@ -30,6 +30,8 @@ help:
 	@echo "  eqcheck-BLOCK     the placed netlist proved equal to the RTL"
 	@echo "  picture-BLOCK     a picture of the placed layout"
 	@echo "  ci-BLOCK          what CI runs: placement, then the proof"
+	@echo "  ci                the model's tests, function and early sign-off of both levels, the"
+	@echo "                    partition placed and proved, the top placed, and the floorplan check"
 	@echo "  clean-BLOCK       removes $(RESULTS)/BLOCK"
 	@echo "Each stage writes its log, reports, database and DEF to $(RESULTS)/BLOCK/STAGE."
 
@@ -108,3 +110,21 @@ snf_core_PLACE_VIEWS := $(addprefix $(RESULTS)/snf_core/place_views/snf_core,.le
 synth-elmshorn_snf: place-views-snf_core
 synth-elmshorn_snf floorplan-elmshorn_snf place-elmshorn_snf: private FLOW_LIB += $(snf_core_PLACE_VIEWS)
 picture-elmshorn_snf: export PICTURE_LEFS = $(RESULTS)/snf_core/place_views/snf_core.lef
+
+# Continuous integration, stopping at the first failure. The top is placed
+# as well, since the floorplan check holds both levels to their targets.
+CI_OUT ?= $(RESULTS)/ci
+SIGNOFF_JOBS := 4
+
+ci:
+	python3 -m pytest -q -p no:cacheprovider model
+	signoff run signoff/elmshorn_snf.toml --only lock,design,bench,coverage,mutants \
+	    -j $(SIGNOFF_JOBS) --out $(CI_OUT)/top_function
+	signoff run signoff/snf_core.toml --only lock,design -j $(SIGNOFF_JOBS) --out $(CI_OUT)/core_function
+	$(MAKE) --no-print-directory eqcheck-snf_core
+	signoff run signoff/snf_core.toml --early $(RESULTS)/snf_core/place/place.def \
+	    -j $(SIGNOFF_JOBS) --out $(CI_OUT)/core_early
+	$(MAKE) --no-print-directory place-elmshorn_snf
+	signoff run signoff/elmshorn_snf.toml --early $(RESULTS)/elmshorn_snf/synth/synth.v \
+	    -j $(SIGNOFF_JOBS) --out $(CI_OUT)/top_early
+	python3 scripts/check_floorplan.py --results $(RESULTS)

@@ -37,7 +37,6 @@ proc group_by_index {insts pattern} {
 set site [$db findMaster $flow::tap_master]
 set site_width [um [[$site getSite] getWidth]]
 set row_height [um [[$site getSite] getHeight]]
-set core_height [expr {$core_rows * $row_height}]
 
 set synapse_srams [instances_of $synapse_master]
 set membrane_banks [instances_of $membrane_master]
@@ -48,9 +47,9 @@ set sram_height [um [[$db findMaster $synapse_master] getHeight]]
 set bank_width [um [[$db findMaster $membrane_master] getWidth]]
 set bank_height [um [[$db findMaster $membrane_master] getHeight]]
 
-# The width follows from the synthesized area at the target utilisation,
-# with the scan flops' extra area and the taps counted in. It never drops
-# below what the SRAM row needs for its lane logic.
+# The area counts the synthesized cells and macros, the scan flops' extra
+# area and the taps. The width never drops below what the SRAM row needs
+# for its lane logic.
 set cell_area 0.0
 set macro_area 0.0
 set scan_growth 0.0
@@ -68,16 +67,32 @@ foreach inst [$block getInsts] {
     }
 }
 set tap_area [expr {[um [$site getWidth]] * $row_height}]
-set core_width [expr {$lane_count * (2 * $sram_width + $lane_logic_min)}]
 set fixed_area [expr {$cell_area + $scan_growth + $macro_area}]
-for {set pass 0} {$pass < 3} {incr pass} {
-    set taps [expr {$core_rows * (2 + $core_width / $tap_distance)}]
-    set width_for_target [expr {($fixed_area + $taps * $tap_area) / ($target_utilisation * $core_height)}]
-    set core_width [expr {max($width_for_target, $lane_count * (2 * $sram_width + $lane_logic_min))}]
+set row_width_min [expr {$lane_count * (2 * $sram_width + $lane_logic_min)}]
+
+# The fewest rows whose width at the target utilisation leaves the top a
+# hub of at least hub_width_min, with the top's channels rounded as the
+# top rounds them
+set side_channel [expr {ceil($top_side_channel / $site_width) * $site_width}]
+set core_rows [expr {int(ceil($sram_height / $row_height))}]
+while 1 {
+    incr core_rows
+    set core_height [expr {$core_rows * $row_height}]
+    set core_width $row_width_min
+    for {set pass 0} {$pass < 3} {incr pass} {
+        set taps [expr {$core_rows * (2 + $core_width / $tap_distance)}]
+        set width_for_target [expr {($fixed_area + $taps * $tap_area) / ($target_utilisation * $core_height)}]
+        set core_width [expr {max($width_for_target, $row_width_min)}]
+    }
+    set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+    set die_height [expr {($core_rows + $top_channel_rows) * $row_height}]
+    set die_width [expr {floor($top_aspect_ratio * $die_height / $site_width) * $site_width}]
+    set hub_width [expr {$die_width - 4 * $core_width - 2 * $side_channel}]
+    if {$hub_width >= $hub_width_min} break
 }
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-puts [format "FLOW-PLAN: cells %.1f um2, scan growth %.1f, macros %.1f, core %.2f x %.2f um" \
-          $cell_area $scan_growth $macro_area $core_width $core_height]
+puts [format "FLOW-PLAN: cells %.1f um2, scan growth %.1f, macros %.1f, core %.2f x %.2f um in %d rows" \
+          $cell_area $scan_growth $macro_area $core_width $core_height $core_rows]
+puts [format "FLOW-PLAN: top die %.2f x %.2f um, hub %.2f um wide" $die_width $die_height $hub_width]
 if {$width_for_target < $core_width - $site_width} {
     puts [format "FLOW-PLAN: the SRAM row sets the width; %.2f um would give the target utilisation" $width_for_target]
 }

@@ -7,9 +7,22 @@ set sdc_file constraints/snf_core_func.sdc
 # covers them. The sign-off modes hold scan_en by case analysis.
 set ::flow_scan_free 1
 
-# floorplan: 518 rows of 0.27 um keep the plan's 140 um height
-set core_rows 518
+# floorplan. The top sets the partition's outline. Its die holds four
+# partitions of width w, two 4 um side channels and the hub, and is six
+# times as long as it is high, with 10 um of channel north and 6 um south
+# of the partition's height h:
+#   4w + 8 + hub = 6 (h + 16), so hub = 6h + 88 - 4w
+# With w h = A / 0.53, for the area A of cells, scan growth, taps and
+# macros, we take the fewest rows whose width leaves a hub of at least
+# 56 um. The channels are counted as the top rounds them (22 and 37 rows,
+# 75 sites). Five lanes give A = 19,260 um2 at the floorplan, so 568 rows
+# (153.36 um) by 237.82 um, and a hub of 56.38 um in a die of 1015.74 by
+# 169.29 um.
 set target_utilisation 0.53
+set top_aspect_ratio 6.0
+set top_channel_rows 59
+set top_side_channel 4.0
+set hub_width_min 56.0
 set macro_halo 2.0
 set tap_distance 20.0
 
@@ -20,12 +33,17 @@ set synapse_master fakeram_256x128
 set membrane_master fakeregfile_32x46
 set lane_pattern {lane[^0-9]*([0-9]+)}
 set bank_pattern {bank[^0-9]*([0-9]+)}
-set lane_logic_min 20.0
 set bank_logic_width 20.0
+
+# Five lanes at 53% leave about 14 um of lane logic between a lane's two
+# pin edges, against 20 um with four. The floor sits just under that, so
+# that the area sets the width, and a smaller netlist cannot narrow the
+# SRAM pin escapes further.
+set lane_logic_min 14.0
 
 # The window buffer is held to a region in the middle of the band, from
 # above the membrane banks to the pins, so that its entries sit between
-# the window bus and the four lanes it serves.
+# the window bus and the lanes it serves.
 set window_buffer_pattern {u_window_buffer.*}
 set window_region_width 72.0
 
