@@ -82,7 +82,8 @@
       "+test=core_reset",
       "+test=apb_reset",
       "+test=registers",
-      "+test=random +seed=7"
+      "+test=random +seed=7",
+      "+test=contention"
     ],
     "timescale": "1ns/1ps"
   },
@@ -97,8 +98,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/elmshorn_snf_func.sdc",
-      "constraints/elmshorn_snf_shift.sdc"
+      "constraints/elmshorn_snf_func.sdc"
     ]
   },
   "goal": {

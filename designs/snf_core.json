@@ -76,8 +76,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/snf_core_func.sdc",
-      "constraints/snf_core_shift.sdc"
+      "constraints/snf_core_func.sdc"
     ]
   },
   "goal": {

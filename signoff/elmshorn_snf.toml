@@ -7,6 +7,39 @@ synth = "build/elmshorn_snf/synth/synth.v"
 def = "build/elmshorn_snf/final/final.def"
 gds = "build/elmshorn_snf/final/final.gds"
 
+# The functional ports keep their budgets in shift mode.
+[[timing.port]]
+name = "sensor_*"
+modes = ["shift"]
+input_ns = [0.0, 0.47]
+output_ns = [0.0, 0.47]
+
+[[timing.port]]
+name = "spike_*"
+modes = ["shift"]
+input_ns = [0.0, 0.47]
+output_ns = [0.0, 0.47]
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+
+# Scan ports: 200 ps outside each way, pending a budget from the chip's
+# test plan.
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 0.2]
+output_ns = [0.0, 0.2]
+
+# Port electrical of the specification's budgets table: every port is
+# driven by a BUFx4 and loaded with 10 fF.
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
 [[mode]]
 name = "func"
 sdc = ["constraints/elmshorn_snf_func.sdc"]

@@ -7,6 +7,19 @@ synth = "build/snf_core/synth/synth.v"
 def = "build/snf_core/final/final.def"
 gds = "build/snf_core/final/final.gds"
 
+# Partition port budgets, derived in the specification's Budgets section from
+# the top's timing. A partition's budgets are its own, so they stand here.
+[[timing.port]]
+name = "scan_en"
+input_ns = [0.0, 0.2]
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.7]
+output_ns = [0.0, 0.7]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
 [[mode]]
 name = "func"
 sdc = ["constraints/snf_core_func.sdc"]
