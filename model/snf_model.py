@@ -17,6 +17,7 @@ NEURON_BASE = 0x3C00
 SOURCE_MASK = 0x3FFF
 WINDOW_SLOTS = 8
 WINDOW_BUFFER = 8
+ROUND_TRIP = 5
 COUNTER_MAX = 0xFFFF
 
 POTENTIAL_BITS = 20
@@ -415,6 +416,33 @@ def estimate_accumulate(cores, windows):
     return last_move + UPDATE_DELAY
 
 
+def window_costs(words, windows):
+    """Cycles that a lane spends at each window, one plus the words it consumes there."""
+    _, moves = merge_walk(words, windows)
+    costs = []
+    cost = 1
+    for move in moves:
+        if move == "word":
+            cost += 1
+        else:
+            costs.append(cost)
+            cost = 1
+    return costs
+
+
+def group_bound(cores, windows):
+    """Upper bound on the accumulate phase of a load without bank conflicts, pipeline left out.
+
+    The specification's group bound: cut the windows into groups of three
+    (buffer depth less round trip), take for each group the largest cost of
+    any lane in the fabric, and add these maxima.
+    """
+    group = WINDOW_BUFFER - ROUND_TRIP
+    lanes = [window_costs(core.lane_words(lane), windows) for core in cores for lane in range(LANES)]
+    return sum(max(sum(costs[start:start + group]) for costs in lanes)
+               for start in range(0, len(windows), group))
+
+
 def bank_floor(bank_updates):
     """Lowest accumulate time that the bank updates allow, one per bank a cycle."""
     return WINDOW_DELAY + max(max(updates) for updates in bank_updates) + UPDATE_DELAY
@@ -429,6 +457,7 @@ class StepRecord:
     bank_updates: list
     fired: list
     estimate: int = None
+    bound: int = None
 
 
 class Fabric:
@@ -577,6 +606,7 @@ class Fabric:
         sources = set(events)
         windows = list_windows(sensor_events, self.fired)
         estimate = estimate_accumulate(self.cores, windows) if self.estimate else None
+        bound = group_bound(self.cores, windows) if self.estimate else None
 
         bank_updates = [core.accumulate(sources) for core in self.cores]
         fired = []
@@ -587,7 +617,7 @@ class Fabric:
             estimate = max(estimate, bank_floor(bank_updates))
         self.records.append(StepRecord(events, len(sensor_events), len(windows),
                                        [sum(updates) for updates in bank_updates],
-                                       bank_updates, fired, estimate))
+                                       bank_updates, fired, estimate, bound))
         self.spikes += spike_beats(fired)
         self.fired = fired
         self.step_count = (self.step_count + 1) & 0xFFFFFFFF

@@ -259,6 +259,44 @@ def test_estimate_coupled_cores():
     assert 1040 <= estimate <= 1150
 
 
+def test_group_bound_of_the_specification_table():
+    # Rows of the table in the specification, section Lane balance. The split
+    # loads there are not given source by source, so only their range is fixed.
+    events = [15 * i + 7 for i in range(1024)]
+    windows = snf.list_windows(events, [])
+    total = snf.LANES * snf.LANE_ENTRIES
+
+    dealt = [snf.Core(index) for index in range(snf.CORES)]
+    every_source = [i * 15360 // total for i in range(total)]
+    for core in dealt:
+        fill(core, snf.deal([snf.Synapse(source, 0, 1) for source in every_source]))
+    assert snf.group_bound(dealt, windows) == 640
+
+    split_cores = [snf.Core(index) for index in range(snf.CORES)]
+    first = [i * 7680 // total for i in range(total)]
+    fill(split_cores[0], snf.deal([snf.Synapse(source, 0, 1) for source in first]))
+    fill(split_cores[3], snf.deal([snf.Synapse(source + 7680, 0, 1) for source in first]))
+    assert 1094 <= snf.group_bound(split_cores, windows) <= 1144
+
+    split_lanes = [snf.Core(index) for index in range(snf.CORES)]
+    low = [i * 7680 // (2 * snf.LANE_ENTRIES) for i in range(2 * snf.LANE_ENTRIES)]
+    high = [7680 + i * 7680 // (3 * snf.LANE_ENTRIES) for i in range(3 * snf.LANE_ENTRIES)]
+    lanes = [[snf.Synapse(source, 0, 1) for source in sources]
+             for sources in (low[0::2], low[1::2], high[0::3], high[1::3], high[2::3])]
+    fill(split_lanes[1], lanes)
+    assert snf.lane_rule_faults(split_lanes[1]) == []
+    assert 1094 <= snf.group_bound(split_lanes, windows) <= 1144
+
+
+def test_group_bound_counts_every_lane_move():
+    core = snf.Core(0)
+    fill(core, [[snf.Synapse(source, 0, 1) for source in range(0, 40)]] + [[]] * (snf.LANES - 1))
+    windows = [[8 * w + slot for slot in range(8)] for w in range(5)]
+    assert [snf.window_costs(core.lane_words(0), windows)] == [[3, 3, 3, 3, 3]]
+    assert snf.group_bound([core], windows) == 15
+    assert snf.group_bound([core], windows[:4]) == 12
+
+
 # Registers
 
 def test_register_map_errors():

@@ -157,7 +157,8 @@ module tb;
     OP_READ_REFUSED,
     OP_POLL_SET,
     OP_POLL_CLEAR,
-    OP_CAPTURE
+    OP_CAPTURE,
+    OP_READ_AT_MOST
   } op_kind_t;
 
   typedef struct {
@@ -215,6 +216,7 @@ module tb;
       4'd4: add(OP_READ_REFUSED, address);
       4'd5: add(OP_POLL_SET, address, 32'h0, data);
       4'd6: add(OP_POLL_CLEAR, address, 32'h0, data);
+      4'd7: add(OP_READ_AT_MOST, address, data);
       default: fail($sformatf("%s word %0d: unknown operation %0d", ops_label, index,
                               word[47:44]));
     endcase
@@ -262,6 +264,10 @@ module tb;
             if (response != RESP_SLVERR)
               fail($sformatf("%s: read 0x%03h expected SLVERR, seen %s %08h", op_text(i),
                              op.address, response_name(response), data));
+          OP_READ_AT_MOST:
+            if (response != RESP_OKAY || data > op.data)
+              fail($sformatf("%s: read 0x%03h expected OKAY and at most %0d, seen %s %0d", op_text(i),
+                             op.address, op.data, response_name(response), data));
           OP_CAPTURE: begin
             if (response != RESP_OKAY)
               fail($sformatf("%s: read 0x%03h expected OKAY, seen %s", op_text(i), op.address,
@@ -306,17 +312,17 @@ module tb;
     u_checks.armed = 1;
   endtask
 
-  // Pulses rst_n for about 3.5 pclk periods and returns on the clk edge at
-  // which the core domain leaves reset. The sensor source drops its beat once
-  // the domain is in reset and, when asked, presents one beat of two
-  // out-of-range events in the first cycle after the reset.
-  task automatic core_reset_pulse(input bit beat_after);
+  // Pulses rst_n for about low_ns plus 4 clk periods and returns on the clk
+  // edge at which the core domain leaves reset. The sensor source drops its
+  // beat once the domain is in reset and, when asked, presents one beat of
+  // two out-of-range events in the first cycle after the reset.
+  task automatic core_reset_pulse(input bit beat_after, input real low_ns = 35.0);
     rst_n = 1'b0;
     repeat (3) @(posedge clk);
     @(negedge clk);
     u_sensor.flush = 1;
     u_sensor.enable = 0;
-    #(35.0);
+    #(low_ns);
     @(posedge clk);
     #(0.1);
     rst_n = 1'b1;
@@ -741,6 +747,63 @@ module tb;
       fail($sformatf("read acknowledged before the reset returned %08h, not 0000000a (%s)", data, what));
   endtask
 
+  localparam real LONG_RESET_NS = 300.0;
+  localparam real RESET_RESPONSE_NS = 60.0;
+
+  int unsigned long_trials = 0;
+  int unsigned long_met = 0;
+
+  // Holds rst_n low for about 30 pclk periods from offset_ns after the start
+  // of an access's setup phase. An access still waiting when rst_n falls must
+  // end within RESET_RESPONSE_NS (the response about three pclk periods after
+  // the fall, and the end of the transfer one period later), long before the
+  // reset ends. Kind 0 writes CORE_MASK and kind 2 reads it while it holds 0xA.
+  task automatic core_reset_long_during_access(input int kind, input real offset_ns);
+    logic [31:0] data;
+    response_t response;
+    bit access_done;
+    bit waiting;
+    realtime fall;
+    realtime ended;
+    string what;
+
+    what = $sformatf("kind %0d, long reset %0.1f ns from the setup phase", kind, offset_ns);
+    ops_label = "before a long reset trial";
+    add_write(ADDR_CORE_MASK, 32'hA);
+    run_ops();
+
+    access_done = 0;
+    waiting = 0;
+    @(posedge pclk);
+    fork
+      begin
+        u_apb.access(kind != 2, ADDR_CORE_MASK, 32'h5, data, response);
+        ended = $realtime;
+        access_done = 1;
+      end
+      begin
+        #(10.0 + offset_ns);
+        fall = $realtime;
+        waiting = !access_done;
+        core_reset_pulse(1'b0, LONG_RESET_NS);
+        wait (access_done);
+        add_first_accesses(what);
+        add_poll(ADDR_STATUS, STATUS_READY, 1'b1, "(READY)");
+        run_ops();
+      end
+    join
+
+    long_trials++;
+    if (waiting) begin
+      long_met++;
+      if ((ended - fall) / 1ns > RESET_RESPONSE_NS)
+        fail($sformatf("access waiting when rst_n fell ended %s %0.1f ns after the fall (%s)",
+                       response_name(response), (ended - fall) / 1ns, what));
+    end
+    if (kind == 2 && response == RESP_OKAY && data !== 32'hA)
+      fail($sformatf("read acknowledged before the reset returned %08h, not 0000000a (%s)", data, what));
+  endtask
+
   // One step of 1,024 ascending sensor events in 512 beats.
   task automatic push_full_step();
     for (int k = 0; k < 512; k++)
@@ -870,6 +933,15 @@ module tb;
                    reset_trials, reset_okay, reset_slverr, reset_late_access));
     if (reset_okay == 0 || reset_slverr == 0)
       fail("the reset trials did not reach both sides of the acknowledge");
+
+    // long resets that meet an access in its wait
+    for (int kind = 0; kind < 3; kind += 2)
+      for (real offset = 12.0; offset < access_ns - 10.0; offset += 6.6)
+        core_reset_long_during_access(kind, offset);
+    note($sformatf("long core reset in an access: %0d trials, %0d met the access while it waited",
+                   long_trials, long_met));
+    if (long_met == 0)
+      fail("no long reset met an access while it waited");
 
     core_reset_mid_traffic();
     note("normal run after the resets");
@@ -1029,6 +1101,7 @@ module tb;
     step_cycles_last = captured[0];
     if (captured[0] > step_cycles_max)
       step_cycles_max = captured[0];
+    note($sformatf("STEP_CYCLES of the last step: %0d", step_cycles_last));
 
     add_check();
     run_ops();
@@ -1101,7 +1174,7 @@ module tb;
         valid_percent = 50;
         ready_percent = 50;
       end
-      "smoke", "conflicts", "tlast_meets_spike": ;
+      "smoke", "conflicts", "tlast_meets_spike", "contention": ;
       default:
         fail($sformatf("unknown test %s", test_name));
     endcase

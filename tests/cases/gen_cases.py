@@ -18,6 +18,11 @@ OP_WRITE = 1
 OP_READ = 2
 OP_WRITE_ERROR = 3
 OP_READ_ERROR = 4
+OP_READ_AT_MOST = 7
+
+# The specification estimates the pipeline of an accumulate phase at 10 to 20
+# cycles. A bound on STEP_CYCLES adds the larger figure to the group bound.
+PIPELINE_CYCLES = 20
 
 ALL_CORES = (1 << snf.CORES) - 1
 
@@ -56,6 +61,10 @@ class Case:
         assert error == refused, f"{self.name}: read {address:#x} error {error}"
         self.operations.append((OP_READ_ERROR, address, 0) if error else (OP_READ, address, data))
         return data
+
+    def read_at_most(self, address, limit):
+        """A read whose value must not exceed limit, for counts that the model only bounds."""
+        self.operations.append((OP_READ_AT_MOST, address, limit))
 
     def select(self, mask):
         if mask != self.mask:
@@ -176,6 +185,7 @@ class Case:
             figures[f"step{number}_matches"] = sum(record.matches)
             figures[f"step{number}_spikes"] = len(record.fired)
             figures[f"step{number}_accumulate_estimate"] = record.estimate
+            figures[f"step{number}_group_bound"] = record.bound
         figures["accumulate_estimate_max"] = max(record.estimate for record in records)
         figures["accumulate_estimate_last"] = records[-1].estimate
         self.figures = figures
@@ -425,7 +435,10 @@ fifth. These lanes have 64 words each. Core 2 alone is dealt by the rule,
 with 16 words a lane.
 figures.txt gives the model's estimate for this load (accumulate_estimate_*)
 and for the same synapses dealt by the rule (dealt_estimate), for comparison
-with the step figure that the bench prints.
+with the step figure that the bench prints. Only a few entries a lane match,
+so the banks stay nearly idle, and check.hex requires STEP_CYCLES of the last
+step to be at most the specification's group bound for this load plus 20
+cycles of pipeline.
 """)
     rng = case.random
     events = [30 * index + 7 for index in range(512)]
@@ -471,8 +484,10 @@ with the step figure that the bench prints.
             target.lane_lengths[lane] = len(packed) // snf.WORD_ENTRIES
     windows = snf.list_windows(events, [])
     case.figures["dealt_estimate"] = snf.estimate_accumulate(dealt.cores, windows)
+    case.figures["bound_checked"] = case.fabric.records[-1].bound + PIPELINE_CYCLES
 
     case.read_status()
+    case.read_at_most(snf.STEP_CYCLES, case.figures["bound_checked"])
     for core in range(snf.CORES):
         case.read_membranes(core, 0, 16)
     return case
@@ -609,7 +624,11 @@ invalid events between them. Step 1 is an empty step (one beat, both events
 invalid), step 2 a step of invalid events only over several beats. Step 3
 sends 1,030 ascending events, so six overflow, and then an order, a range and
 a duplicate event after the overflow. Step 4 has only dropped events, and
-step 5 starts below the last event of step 3. Every source of interest has a
+step 5 starts below the last event of step 3. Step 3 reaches 1,024 accepted
+events with event 1 of a beat. Step 6 starts with an invalid event, so the
+1,024th accepted event is event 0 of a beat and event 1 of that beat must
+overflow. Step 7 accepts exactly 1,024 events and ends there, and the step
+after it starts again from an empty list. Every source of interest has a
 synapse to its own neuron with weight +1 and threshold 1, so a neuron fires
 in exactly the steps whose list holds that source. check.hex reads the three
 drop counters, clears them and reads them again.
@@ -624,6 +643,9 @@ drop counters, clears them and reads them again.
         overflow + [9, 0x3C05, 10233, 10300],
         [0x3C00, 0x3FFF, 0x3C00 + 512, None],
         [0, 1, 0x3BFE, 0x3BFF, 5],
+        [None] + overflow[:snf.SENSOR_LIMIT + 1],
+        overflow[:snf.SENSOR_LIMIT],
+        [2, 13],
     ]
     interesting = sorted({1, 2, 7, 50, 60, 100, 101, 102, 200, 0x3BFE, 0x3BFF, 0, 5, 3, 13,
                           10223, 10233, 10243, 10293, 9, 4643})
@@ -645,7 +667,10 @@ drop counters, clears them and reads them again.
     assert records[0].events[:records[0].sensor_events] == [1, 2, 3, 4, 5, 6, 7, 100, 101, 102, 0x3BFF]
     assert records[3].sensor_events == snf.SENSOR_LIMIT
     assert records[4].sensor_events == 0
-    assert case.fabric.drops[snf.DROP_OVERFLOW] == 7
+    for record in records[6:8]:
+        assert record.sensor_events == snf.SENSOR_LIMIT and record.events[snf.SENSOR_LIMIT - 1] == 10233
+    assert records[8].sensor_events == 2
+    assert case.fabric.drops[snf.DROP_OVERFLOW] == 8
 
     case.read(snf.DROP_ORDER)
     case.read(snf.DROP_RANGE)
@@ -750,8 +775,117 @@ for a step or two. The result must not depend on where the two writes meet.
     return case
 
 
+def contention():
+    case = Case("contention", 9, """
+Sustained bank conflicts in every core, and a step whose length is bounded.
+Every lane of every core holds the same 48 shared sources, four to a word,
+and each step that lists them sends six windows of eight. All 40 matches of
+a window in a core target one bank (window w bank w mod 4), so the bank takes
+40 cycles for each window while the lanes can push four matches a cycle each.
+Every match queue of every core therefore fills and stalls its lane. Lanes 0
+to 3 of core 3 alone also hold 16 tail sources that all target bank 0. Step
+0 lists only the tail, so core 3 is the only core with any match and
+finishes well after the others, and step 2 lists the tail after the shared
+sources. The word after each lane's LANE_LEN holds entries that would match
+the tail sources.
+
+Lane 4 of every core also holds 128 stream words above the tail, each with
+one listed source in entry 0 and a target in bank 3. The last step lists only
+their sources, so lane 4 makes one match a word and no bank sees a conflict.
+The specification's group bound then holds, and check.hex requires
+STEP_CYCLES of that step to be at most the bound that the model computes plus
+20 cycles of pipeline.
+
+The setup writes word 256 of every lane (the first word of the second
+synapse memory) before the word 0 that shares its memory address, and
+writes thresholds and leak after the lane lengths. check.hex reads word 256
+and the lane lengths back from every core, and the potentials of the 64
+neurons that the load targets.
+""")
+    rng = case.random
+    window_count = 6
+    shared = [1000 + 4 * index for index in range(snf.WINDOW_SLOTS * window_count)]
+    tail = [3000 + 4 * index for index in range(2 * snf.WINDOW_SLOTS)]
+    stream = [3100 + 8 * index for index in range(128)]
+    shared_words = len(shared) // snf.WORD_ENTRIES
+    tail_words = len(tail) // snf.WORD_ENTRIES
+    stream_lane = snf.LANES - 1
+
+    def entries(sources, banks):
+        packed = []
+        for source, bank in zip(sources, banks):
+            weight = rng.choice([value for value in range(-128, 128) if value])
+            packed.append(snf.pack_entry(source, bank + snf.BANKS * rng.randrange(16), weight))
+        return packed
+
+    def write_words(lane, word, packed):
+        case.write(snf.SYN_ADDR, lane << 11 | word << 2)
+        for entry in packed:
+            case.write(snf.SYN_DATA, entry)
+
+    case.comment("word 256 of every lane before word 0")
+    case.select(ALL_CORES)
+    for lane in range(snf.LANES):
+        upper = [snf.pack_entry(4000 + 16 * lane + entry, 16 * lane + entry, entry + 1, valid=False)
+                 for entry in range(snf.WORD_ENTRIES)]
+        write_words(lane, snf.LANE_WORDS // 2, upper)
+
+    case.comment("shared list, lane 4's stream, and a word beyond LANE_LEN that would match the tail")
+    shared_banks = [index // snf.WINDOW_SLOTS % snf.BANKS for index in range(len(shared))]
+    stream_sources = [source + offset for source in stream for offset in range(snf.WORD_ENTRIES)]
+    lengths = []
+    for lane in range(snf.LANES):
+        packed = entries(shared, shared_banks)
+        if lane == stream_lane:
+            packed += entries(stream_sources, [3] * len(stream_sources))
+        lengths.append(len(packed) // snf.WORD_ENTRIES)
+        write_words(lane, 0, packed + entries(tail[:snf.WORD_ENTRIES], [1] * snf.WORD_ENTRIES))
+    for lane in range(snf.LANES):
+        case.write(snf.LANE_LEN + 4 * lane, lengths[lane])
+
+    case.comment("core 3 tail in lanes 0 to 3, all to bank 0")
+    case.select(0b1000)
+    for lane in range(stream_lane):
+        packed = entries(tail, [0] * len(tail)) + entries(tail[-snf.WORD_ENTRIES:], [2] * snf.WORD_ENTRIES)
+        write_words(lane, lengths[lane], packed)
+    for lane in range(stream_lane):
+        case.write(snf.LANE_LEN + 4 * lane, lengths[lane] + tail_words)
+
+    case.comment("thresholds and leak after the lane lengths")
+    case.select(ALL_CORES)
+    for group, value in enumerate([150, 200, 120, 250]):
+        case.write(snf.THRESH + 4 * group, value)
+    case.write(snf.LEAK, 10)
+
+    case.step(tail)
+    case.step(shared)
+    case.step(shared + tail)
+    case.step(shared)
+    case.step(stream)
+    case.run()
+
+    records = case.fabric.records
+    assert records[0].matches == [0, 0, 0, len(tail) * stream_lane], records[0].matches
+    assert all(case.spike_counts()[1:4]), case.spike_counts()
+    last = records[-1]
+    assert last.matches == [len(stream)] * snf.CORES
+    assert last.bank_updates == [[0, 0, 0, len(stream)]] * snf.CORES
+    case.figures["bound_checked"] = last.bound + PIPELINE_CYCLES
+
+    case.read_status()
+    case.read_at_most(snf.STEP_CYCLES, last.bound + PIPELINE_CYCLES)
+    for core in range(snf.CORES):
+        case.select(1 << core)
+        for lane in range(snf.LANES):
+            case.read(snf.LANE_LEN + 4 * lane)
+        for lane in range(snf.LANES):
+            case.read_synapses(core, lane << 11 | (snf.LANE_WORDS // 2) << 2, snf.WORD_ENTRIES)
+        case.read_membranes(core, 0, 64)
+    return case
+
+
 CASES = [smoke, workload, clustered, conflicts, spike_backpressure, sensor_errors,
-         config_running, tlast_meets_spike]
+         config_running, tlast_meets_spike, contention]
 
 
 def main():
