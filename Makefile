@@ -29,6 +29,7 @@ help:
 	@echo "  views-BLOCK       LEF abstract and Liberty models at SS, TT and FF"
 	@echo "  eqcheck-BLOCK     the placed netlist proved equal to the RTL"
 	@echo "  picture-BLOCK     a picture of the placed layout"
+	@echo "  routed-picture-BLOCK  a picture of the routed layout, about 1000 pixels wide"
 	@echo "  ci-BLOCK          what CI runs: placement, then the proof"
 	@echo "  ci                the model's tests, function and early sign-off of both levels, the"
 	@echo "                    partition placed and proved, the top placed, and the floorplan check"
@@ -84,6 +85,12 @@ picture-%: place-%
 	    env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RESULTS)/$*/place/place.def \
 	    PICTURE_PNG=$(RESULTS)/$*/picture/place.png openroad -exit scripts/picture.tcl
 
+routed-picture-%: final-%
+	@$(STAGE)/routed_picture $(RESULTS)/$*/final/final.def scripts/picture.tcl -- \
+	    env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RESULTS)/$*/final/final.def \
+	    PICTURE_PNG=$(RESULTS)/$*/routed_picture/final.png PICTURE_RESOLUTION=0.25 \
+	    openroad -exit scripts/picture.tcl
+
 ci-snf_core: eqcheck-snf_core
 
 clean-%:
@@ -111,6 +118,25 @@ synth-elmshorn_snf: place-views-snf_core
 synth-elmshorn_snf floorplan-elmshorn_snf place-elmshorn_snf: private FLOW_LIB += $(snf_core_PLACE_VIEWS)
 picture-elmshorn_snf: export PICTURE_LEFS = $(RESULTS)/snf_core/place_views/snf_core.lef
 
+# From the clock tree on, the top reads the partition's routed views, whose
+# clock pin carries the insertion delay that the top's tree balances.
+snf_core_VIEWS := $(addprefix $(RESULTS)/snf_core/views/snf_core,.lef _slow.lib _typical.lib _fast.lib)
+cts-elmshorn_snf: views-snf_core
+cts-elmshorn_snf route-elmshorn_snf: private FLOW_LIB += $(snf_core_VIEWS)
+cts-elmshorn_snf route-elmshorn_snf: private FLOW_ENV += FLOW_PARTITION_VIEWS=views
+routed-picture-elmshorn_snf: export PICTURE_LEFS = $(RESULTS)/snf_core/views/snf_core.lef
+
+# The top's GDS takes each partition's layout from the partition's GDS.
+final-elmshorn_snf: route-elmshorn_snf final-snf_core
+	@$(STAGE)/final $(RESULTS)/elmshorn_snf/route/route.def $(RESULTS)/snf_core/final/final.gds \
+	    $(RESULTS)/snf_core/views/snf_core.lef scripts/gds.py -- \
+	    sh -c "cp $(RESULTS)/elmshorn_snf/route/route.odb $(RESULTS)/elmshorn_snf/final/final.odb && \
+	           cp $(RESULTS)/elmshorn_snf/route/route.def $(RESULTS)/elmshorn_snf/final/final.def && \
+	           cp $(RESULTS)/elmshorn_snf/route/route.v $(RESULTS)/elmshorn_snf/final/final.v && \
+	           klayout -zz -r scripts/gds.py -rd def=$(RESULTS)/elmshorn_snf/final/final.def \
+	               -rd gds=$(RESULTS)/elmshorn_snf/final/final.gds \
+	               -rd blocks=snf_core:$(RESULTS)/snf_core/views/snf_core.lef:$(RESULTS)/snf_core/final/final.gds"
+
 # Continuous integration, stopping at the first failure. The top is placed
 # as well, since the floorplan check holds both levels to their targets.
 CI_OUT ?= $(RESULTS)/ci
@@ -128,3 +154,68 @@ ci:
 	signoff run signoff/elmshorn_snf.toml --early $(RESULTS)/elmshorn_snf/synth/synth.v \
 	    -j $(SIGNOFF_JOBS) --out $(CI_OUT)/top_early
 	python3 scripts/check_floorplan.py --results $(RESULTS)
+
+# own checks
+# The targets that the sign-off command does not measure. Each check
+# prints its items and ends with "CHECK PASS name" or "CHECK FAIL name".
+# A check takes each level's latest stage, and CHECK_STAGE=final holds it
+# to the final netlists and parasitics.
+CHECKS_OUT ?= $(RESULTS)/checks
+CHECK_THREADS := 4
+CHECK_STAGE ?=
+OWN_CHECKS := scan-shift flat-timing vt-share fourstate floorplan-check
+
+.PHONY: scan-shift flat-timing vt-share fourstate floorplan-check own-checks signoff
+
+scan-shift:
+	python3 scripts/scan_shift.py --results $(RESULTS) --out $(CHECKS_OUT)/scan_shift \
+	    --threads $(CHECK_THREADS) $(if $(CHECK_STAGE),--stage $(CHECK_STAGE))
+
+flat-timing:
+	env FLAT_RESULTS=$(RESULTS) FLAT_OUT=$(CHECKS_OUT)/flat_timing FLAT_JOBS=$(CHECK_THREADS) \
+	    FLAT_STAGE=$(CHECK_STAGE) sta -no_init -exit scripts/flat_timing.tcl
+
+vt-share:
+	python3 scripts/vt_share.py --results $(RESULTS) $(if $(CHECK_STAGE),--stage $(CHECK_STAGE))
+
+# These two give their verdict by exit code alone, so make prints the line.
+# FOURSTATE_ROOT names another copy of the RTL, such as one with a fault.
+fourstate:
+	@if $(run_fourstate) $(CHECKS_OUT)/fourstate $(FOURSTATE_ROOT); then echo "CHECK PASS fourstate"; \
+	else echo "CHECK FAIL fourstate"; exit 1; fi
+
+floorplan-check:
+	@if python3 scripts/check_floorplan.py --results $(RESULTS); then echo "CHECK PASS floorplan"; \
+	else echo "CHECK FAIL floorplan"; exit 1; fi
+
+# Every check runs, even after another has failed.
+own-checks:
+	@status=0; for check in $(OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
+
+# Sign-off from the sources: the partition to its final layout and views,
+# the top to its final layout, the sign-off command on the partition and
+# then the top, and the own checks on the final results. It is not run in
+# CI. The design is signed off only when both levels give SIGNOFF PASS and
+# every check passes, so an open verdict fails here as well.
+SIGNOFF_OUT = $(CHECKS_OUT)/signoff
+
+signoff:
+	$(MAKE) --no-print-directory views-snf_core final-elmshorn_snf
+	@mkdir -p $(SIGNOFF_OUT); \
+	for level in snf_core elmshorn_snf; do \
+	    signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) 2>&1 | tee $(SIGNOFF_OUT)/$$level.log; \
+	done; \
+	$(MAKE) --no-print-directory own-checks CHECK_STAGE=final 2>&1 | tee $(SIGNOFF_OUT)/checks.log; \
+	echo "sign-off summary:"; status=0; \
+	for level in snf_core elmshorn_snf; do \
+	    verdict=$$(tail -n 1 $(SIGNOFF_OUT)/$$level.log); echo "  $$level: $$verdict"; \
+	    case "$$verdict" in "SIGNOFF PASS"*) ;; *) status=1 ;; esac; \
+	done; \
+	grep '^CHECK ' $(SIGNOFF_OUT)/checks.log | sed 's/^/  /'; \
+	passed=$$(grep -c '^CHECK PASS' $(SIGNOFF_OUT)/checks.log); \
+	[ "$$passed" -eq $(words $(OWN_CHECKS)) ] || status=1; \
+	exit $$status
+
+# protocol models, outside CI
+include formal/model.mk
