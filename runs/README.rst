@@ -1,0 +1,66 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Timing is at SS with
+5% OCV and 30 ps of setup uncertainty (hold at FF where routed), in ps.
+Overflow is global-route overflow, DRC the router's violation count, and area
+the standard-cell area in um2 (macros aside). A dash means the stage did not
+produce the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Area
+   * - Trial synthesis, LANES 3, 4 and 5 (``2026-12-21-lanes-trial``)
+     - snf_core
+     - synthesis
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - Four lanes, first pass (commit ``431664e``)
+     - snf_core
+     - routed
+     - 0 (worst +53.7)
+     - 0
+     - 0 (FF +17.8)
+     - 0
+     - 0
+     - 4,326
+   * - Four lanes, placed with the partition's placed view (commit ``431664e``)
+     - elmshorn_snf
+     - placed
+     - 0 (worst +3.6)
+     - 0
+     - 0 (SS +12.3)
+     - 2 edges in a trial
+     - \-
+     - \-
+   * - Five lanes, CI run on a clean clone (commit ``6e3e9ca``)
+     - snf_core
+     - placed
+     - 0 (worst +22.4)
+     - 0
+     - 0 (SS +32.9)
+     - \-
+     - \-
+     - 4,906
+   * - Five lanes, CI run on a clean clone (commit ``6e3e9ca``)
+     - elmshorn_snf
+     - placed
+     - 0 (worst +61.0)
+     - 0
+     - 0 (SS +12.9)
+     - \-
+     - \-
+     - 2,013
