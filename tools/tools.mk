@@ -23,3 +23,7 @@ run_equivalence = tools/eqcheck.sh
 
 SYNTH_SCRIPT := tools/synth.tcl
 EQUIV_SCRIPTS := tools/eqcheck.sh tools/strip_ports.py
+
+# four-state reset simulation: output folder, then an optional copy of the
+# project whose RTL it runs
+run_fourstate = tools/fourstate.sh
