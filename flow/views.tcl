@@ -42,6 +42,9 @@ if {$stage eq "final"} {
 set names {SS slow TT typical FF fast}
 write_timing_model -library_name ${top_module}_[dict get $names $corner] \
     $dir/${top_module}_[dict get $names $corner].lib
+# The abstract keeps the real shapes within 1 um of the edge and closes
+# the rest. With each used layer closed over the whole die, the router
+# could reach no pin on the edge from the top.
 if {$corner eq "SS"} {
-    write_abstract_lef -bloat_occupied_layers $dir/$top_module.lef
+    write_abstract_lef -edge_detail 1.0 $dir/$top_module.lef
 }

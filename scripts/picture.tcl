@@ -13,8 +13,14 @@ foreach lef $lefs {
 }
 read_def $::env(PICTURE_DEF)
 
+# PICTURE_RESOLUTION is in um a pixel
+set resolution 0.1
+if {[info exists ::env(PICTURE_RESOLUTION)]} {
+    set resolution $::env(PICTURE_RESOLUTION)
+}
+
 # supply straps hidden, so that the cells and macros show
-save_image -resolution 0.1 \
+save_image -resolution $resolution \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
     $::env(PICTURE_PNG)

@@ -60,11 +60,26 @@ proc flow::read_constraints {file} {
 proc flow::check_constraints {} {
     set options {-verbose -no_input_delay -no_output_delay -unconstrained_endpoints
         -multiple_clock -no_clock -loops -generated_clocks}
-    if {![info exists ::flow_async_inputs]} {
+    if {![info exists ::flow_async_inputs] && ![info exists ::flow_unread_inputs]} {
         if {![check_setup {*}$options]} {
             flow::fail "check_setup found unconstrained or badly clocked logic"
         }
         return
+    }
+
+    # An input that the block lists in ::flow_unread_inputs drives nothing.
+    # Once its delay counts from a reference pin behind the clock tree, the
+    # timer lists such a port as an unconstrained endpoint, so it is let
+    # through while it drives nothing.
+    set exempt {}
+    if {[info exists ::flow_unread_inputs]} {
+        foreach port $::flow_unread_inputs {
+            set net [[[ord::get_db_block] findBTerm $port] getNet]
+            if {[llength [$net getITerms]]} {
+                flow::fail "unread input $port drives [llength [$net getITerms]] pins"
+            }
+            dict set exempt $port 1
+        }
     }
 
     # An asynchronous input that the block lists in ::flow_async_inputs is
@@ -72,8 +87,11 @@ proc flow::check_constraints {} {
     # lists the port as lacking an input delay and the registers it reaches
     # as unconstrained, so these names are let through when a bounded path
     # reaches them.
-    set exempt {}
-    foreach port $::flow_async_inputs {
+    set async_inputs {}
+    if {[info exists ::flow_async_inputs]} {
+        set async_inputs $::flow_async_inputs
+    }
+    foreach port $async_inputs {
         set paths [find_timing_paths -from [get_ports $port] -path_delay max \
                        -group_path_count 1000 -endpoint_path_count 1]
         if {![llength $paths]} {

@@ -172,9 +172,11 @@ tapcell -distance $tap_distance \
 
 # Power grid. M1 and M2 follow the rows, and M5 and M6 straps cover the
 # whole core and run over the macros, whose M4 supply pins join the M5
-# straps. A strap pair every 5.4 um (20 rows) puts three pairs over each
-# 256x128 SRAM and one over each register file. The M6 straps are the
-# partition's supply pins, for the top's grid to land on.
+# straps. The M5 pairs stand every 2.7 um, six over each 256x128 SRAM
+# and two over each register file. At twice that pitch the estimated
+# static drop at 52 mW was 1.1%, over the partition's 1.0%, and at 2.7 um
+# it is 0.7%. The M6 straps are the partition's supply pins, for the
+# top's grid to land on.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -183,7 +185,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core_grid -voltage_domains CORE -pins $supply_pin_layer
 add_pdn_stripe -grid core_grid -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core_grid -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core_grid -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core_grid -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core_grid -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core_grid -layers {M1 M2}
 add_pdn_connect -grid core_grid -layers {M2 M5}
@@ -235,22 +237,19 @@ set tracks [lsort -integer [[$block findTrackGrid $pin_tech_layer] getGridX]]
 set track_index 0
 set pin_x [expr {$core_width / 2 - ([llength $ports] - 1) * $pin_pitch / 2}]
 foreach name $ports {
+    # the first free track at or after pin_x
     while 1 {
-        while {[um [lindex $tracks $track_index]] < $pin_x - 1e-6} {
-            incr track_index
-        }
-        set pin_x [um [lindex $tracks $track_index]]
-        set blocked 0
+        set track_x [um [lindex $tracks $track_index]]
+        set blocked [expr {$track_x < $pin_x - 1e-6}]
         foreach strap $straps {
             lassign $strap low high
-            if {$pin_x > $low && $pin_x < $high} {
-                set pin_x $high
+            if {$track_x > $low && $track_x < $high} {
                 set blocked 1
-                break
             }
         }
         if {!$blocked} break
+        incr track_index
     }
-    place_pin -pin_name $name -layer $pin_layer -location [list $pin_x $core_height] -force_to_die_boundary
-    set pin_x [expr {$pin_x + $pin_pitch}]
+    place_pin -pin_name $name -layer $pin_layer -location [list $track_x $core_height] -force_to_die_boundary
+    set pin_x [expr {$track_x + $pin_pitch}]
 }

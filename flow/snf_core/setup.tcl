@@ -63,9 +63,10 @@ set place_density 0.6
 set scan_chains 2
 set scan_strips 10
 
-# Hold is repaired with 20 ps in hand at the fast corner: extraction at
-# sign-off and the top's flat timing read a few ps worse than the flow.
-set hold_margin 20
+# Hold is repaired with 25 ps in hand at the fast corner. With 20 ps,
+# routing and extraction left 7 ps at the input ports, and sign-off's own
+# extraction 2 ps.
+set hold_margin 25
 
 # Signals and clocks are routed up to M6. The straps take part of M5 and
 # M6, so global routing leaves a quarter of each layer free.
