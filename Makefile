@@ -71,7 +71,7 @@ final-%: route-%
 
 views-%: final-%
 	@$(STAGE)/views $(RESULTS)/$*/final/final.odb $(RESULTS)/$*/route/route.spef $($*_SDC) \
-	    $(FLOW_LIB) flow/views.tcl $(LAYOUT_TOOL_FILE) -- \
+	    $(FLOW_LIB) flow/views.tcl scripts/abstract_pins.py $(LAYOUT_TOOL_FILE) -- \
 	    sh -c "for corner in SS TT FF; do \
 	               $(FLOW_ENV) FLOW_CORNER=\$$corner $(run_layout) flow/views.tcl || exit 1; done"
 
@@ -106,36 +106,47 @@ elmshorn_snf_SDC := $(wildcard constraints/elmshorn_snf_*.sdc)
 # partition is routed
 place-views-%: place-%
 	@$(STAGE)/place_views $(RESULTS)/$*/place/place.odb $($*_SDC) $(FLOW_LIB) \
-	    flow/$*/setup.tcl flow/views.tcl $(LAYOUT_TOOL_FILE) -- \
+	    flow/$*/setup.tcl flow/views.tcl scripts/abstract_pins.py $(LAYOUT_TOOL_FILE) -- \
 	    sh -c "for corner in SS TT FF; do \
 	               $(FLOW_ENV) FLOW_CORNER=\$$corner FLOW_VIEW_STAGE=place $(run_layout) flow/views.tcl || exit 1; done"
 
-snf_core_PLACE_VIEWS := $(addprefix $(RESULTS)/snf_core/place_views/snf_core,.lef _slow.lib _typical.lib _fast.lib)
+# The top is laid out against the partition's routed views: their
+# abstract shows the partition's own wires near its edge, and their clock
+# pin carries the insertion delay that the top's tree balances.
+# PARTITION_VIEWS=place_views takes the placed partition's views instead,
+# so that the top can be placed before the partition is routed, as CI does.
+# Such a top is not fit for routing, since the partition's edge is not yet
+# known.
+PARTITION_VIEWS ?= views
+snf_core_TOP_VIEWS := $(addprefix $(RESULTS)/snf_core/$(PARTITION_VIEWS)/snf_core,.lef _slow.lib _typical.lib _fast.lib)
+TOP_STAGES := synth-elmshorn_snf floorplan-elmshorn_snf place-elmshorn_snf cts-elmshorn_snf route-elmshorn_snf
 
 # The top's stages rerun when a partition view changes. The views count
 # only in the top's own stamps, hence private.
-synth-elmshorn_snf: place-views-snf_core
-synth-elmshorn_snf floorplan-elmshorn_snf place-elmshorn_snf: private FLOW_LIB += $(snf_core_PLACE_VIEWS)
-picture-elmshorn_snf: export PICTURE_LEFS = $(RESULTS)/snf_core/place_views/snf_core.lef
-
-# From the clock tree on, the top reads the partition's routed views, whose
-# clock pin carries the insertion delay that the top's tree balances.
-snf_core_VIEWS := $(addprefix $(RESULTS)/snf_core/views/snf_core,.lef _slow.lib _typical.lib _fast.lib)
-cts-elmshorn_snf: views-snf_core
-cts-elmshorn_snf route-elmshorn_snf: private FLOW_LIB += $(snf_core_VIEWS)
-cts-elmshorn_snf route-elmshorn_snf: private FLOW_ENV += FLOW_PARTITION_VIEWS=views
-routed-picture-elmshorn_snf: export PICTURE_LEFS = $(RESULTS)/snf_core/views/snf_core.lef
+synth-elmshorn_snf: $(subst _,-,$(PARTITION_VIEWS))-snf_core
+$(TOP_STAGES): private FLOW_LIB += $(snf_core_TOP_VIEWS)
+$(TOP_STAGES): private FLOW_ENV += FLOW_PARTITION_VIEWS=$(PARTITION_VIEWS)
+picture-elmshorn_snf: export PICTURE_LEFS = $(RESULTS)/snf_core/$(PARTITION_VIEWS)/snf_core.lef
 
 # The top's GDS takes each partition's layout from the partition's GDS.
 final-elmshorn_snf: route-elmshorn_snf final-snf_core
-	@$(STAGE)/final $(RESULTS)/elmshorn_snf/route/route.def $(RESULTS)/snf_core/final/final.gds \
-	    $(RESULTS)/snf_core/views/snf_core.lef scripts/gds.py -- \
+	@scripts/stage.sh $(RESULTS)/elmshorn_snf/final $(RESULTS)/elmshorn_snf/route/route.def \
+	    $(RESULTS)/snf_core/final/final.gds $(RESULTS)/snf_core/views/snf_core.lef scripts/gds.py -- \
 	    sh -c "cp $(RESULTS)/elmshorn_snf/route/route.odb $(RESULTS)/elmshorn_snf/final/final.odb && \
 	           cp $(RESULTS)/elmshorn_snf/route/route.def $(RESULTS)/elmshorn_snf/final/final.def && \
 	           cp $(RESULTS)/elmshorn_snf/route/route.v $(RESULTS)/elmshorn_snf/final/final.v && \
 	           klayout -zz -r scripts/gds.py -rd def=$(RESULTS)/elmshorn_snf/final/final.def \
 	               -rd gds=$(RESULTS)/elmshorn_snf/final/final.gds \
 	               -rd blocks=snf_core:$(RESULTS)/snf_core/views/snf_core.lef:$(RESULTS)/snf_core/final/final.gds"
+
+# The strip is about 1,016 um long, so its picture takes one pixel a um.
+routed-picture-elmshorn_snf: final-elmshorn_snf
+	@scripts/stage.sh $(RESULTS)/elmshorn_snf/routed_picture $(RESULTS)/elmshorn_snf/final/final.def \
+	    $(RESULTS)/snf_core/views/snf_core.lef scripts/picture.tcl -- \
+	    env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RESULTS)/elmshorn_snf/final/final.def \
+	    PICTURE_LEFS=$(RESULTS)/snf_core/views/snf_core.lef \
+	    PICTURE_PNG=$(RESULTS)/elmshorn_snf/routed_picture/final.png PICTURE_RESOLUTION=1.0 \
+	    openroad -exit scripts/picture.tcl
 
 # Continuous integration, stopping at the first failure. The top is placed
 # as well, since the floorplan check holds both levels to their targets.
@@ -150,7 +161,7 @@ ci:
 	$(MAKE) --no-print-directory eqcheck-snf_core
 	signoff run signoff/snf_core.toml --early $(RESULTS)/snf_core/place/place.def \
 	    -j $(SIGNOFF_JOBS) --out $(CI_OUT)/core_early
-	$(MAKE) --no-print-directory place-elmshorn_snf
+	$(MAKE) --no-print-directory place-elmshorn_snf PARTITION_VIEWS=place_views
 	signoff run signoff/elmshorn_snf.toml --early $(RESULTS)/elmshorn_snf/synth/synth.v \
 	    -j $(SIGNOFF_JOBS) --out $(CI_OUT)/top_early
 	python3 scripts/check_floorplan.py --results $(RESULTS)

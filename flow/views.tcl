@@ -42,9 +42,13 @@ if {$stage eq "final"} {
 set names {SS slow TT typical FF fast}
 write_timing_model -library_name ${top_module}_[dict get $names $corner] \
     $dir/${top_module}_[dict get $names $corner].lib
-# The abstract keeps the real shapes within 1 um of the edge and closes
-# the rest. With each used layer closed over the whole die, the router
-# could reach no pin on the edge from the top.
+
+# The abstract keeps the exact shapes within 1 um of the edge and closes
+# the rest. With each used layer closed over the whole die the top's router
+# could reach no pin on the edge, and with the shapes near the edge merged
+# it left spacing violations at the pins. The block's own wire on a pin is
+# moved into the pin, since the top's wire to that pin touches it.
 if {$corner eq "SS"} {
-    write_abstract_lef -edge_detail 1.0 $dir/$top_module.lef
+    write_abstract_lef -bloat_factor 0 -edge_detail 1.0 $dir/$top_module.lef
+    puts [exec python3 scripts/abstract_pins.py $dir/$top_module.lef 1.0]
 }

@@ -47,14 +47,58 @@ if {[llength $cores] != 4} {
     flow::fail "[llength $cores] instances of $partition_master, not 4"
 }
 
+# Track pitch across the pins of a macro, on the layer of its clock pin.
+# The router reaches a macro's pins only where they lie on the top's
+# tracks, so each macro is placed on a multiple of this pitch.
+proc pin_pitch {master} {
+    foreach mpin [[$master findMTerm clk] getMPins] {
+        foreach box [$mpin getGeometry] {
+            set layer [$box getTechLayer]
+            if {[$layer getDirection] eq "VERTICAL"} {
+                return [um [$layer getPitchX]]
+            }
+            return [um [$layer getPitchY]]
+        }
+    }
+    flow::fail "[$master getName] has no clock pin shape"
+}
+
+# A value rounded up or down (rounding ceil or floor) to a whole number
+# of pitches
+proc on_pitch {value pitch rounding} {
+    set steps [expr {$value / $pitch}]
+    if {abs($steps - round($steps)) < 1e-6} {
+        set steps [expr {round($steps)}]
+    }
+    return [expr {[tcl::mathfunc::$rounding $steps] * $pitch}]
+}
+
+# The fewest rows that are also a whole number of pitches
+proc row_pitch {row_height pitch} {
+    set rows 1
+    while {abs($rows * $row_height / $pitch - round($rows * $row_height / $pitch)) > 1e-6} {
+        incr rows
+    }
+    return [expr {$rows * $row_height}]
+}
+
+# The die is six times as long as it is high, in whole sites, and longer
+# than a partition by a whole number of the partition's pin pitches, so
+# that core 3 ends flush with its east edge.
+set partition_pitch [pin_pitch $partition]
 set die_height [expr {($south_channel_rows + $partition_rows + $north_channel_rows) * $row_height}]
-set die_width [expr {floor($aspect_ratio * $die_height / $site_width) * $site_width}]
+set sites [expr {int(floor($aspect_ratio * $die_height / $site_width))}]
+for {set extra 0} {$extra < 100} {incr extra} {
+    set last_x [expr {($sites + $extra) * $site_width - $partition_width}]
+    if {abs([on_pitch $last_x $partition_pitch round] - $last_x) < 1e-6} break
+}
+if {$extra == 100} {
+    flow::fail "no die length in whole sites puts $partition_master on its pin pitch"
+}
+set die_width [expr {($sites + $extra) * $site_width}]
 set channel_width [expr {ceil($side_channel / $site_width) * $site_width}]
-set hub_width [expr {$die_width - 4 * $partition_width - 2 * $channel_width}]
 set south_height [expr {$south_channel_rows * $row_height}]
 set partition_top [expr {$south_height + $partition_height}]
-puts [format "FLOW-PLAN: die %.3f x %.3f um, partitions %.3f x %.3f um, hub %.3f um wide" \
-          $die_width $die_height $partition_width $partition_height $hub_width]
 
 initialize_floorplan -site [$tap_site getName] \
     -die_area [list 0 0 $die_width $die_height] \
@@ -62,13 +106,16 @@ initialize_floorplan -site [$tap_site getName] \
 source $flow::platform/openRoad/make_tracks.tcl
 
 # Partitions: two on each side of the hub, all upright, so that every
-# one has its pins on the north channel.
-set hub_left [expr {2 * $partition_width + $channel_width}]
-set hub_right [expr {$hub_left + $hub_width}]
+# one has its pins on the north channel. Each sits on its pin pitch, and
+# the side channels are at least as wide as planned.
 set partition_x [list 0 \
-    [expr {$partition_width + $channel_width}] \
-    $hub_right \
-    [expr {$hub_right + $partition_width + $channel_width}]]
+    [on_pitch [expr {$partition_width + $channel_width}] $partition_pitch ceil] \
+    [on_pitch [expr {$last_x - $partition_width - $channel_width}] $partition_pitch floor] \
+    $last_x]
+set hub_left [expr {[lindex $partition_x 1] + $partition_width}]
+set hub_right [lindex $partition_x 2]
+puts [format "FLOW-PLAN: die %.3f x %.3f um, partitions %.3f x %.3f um, hub %.3f um wide" \
+          $die_width $die_height $partition_width $partition_height [expr {$hub_right - $hub_left}]]
 foreach inst $cores x $partition_x {
     place_macro -macro_name [$inst getName] -location [list $x $south_height] -orientation R0 -exact
     puts [format "FLOW-PLAN: %s at x %.3f um" [$inst getName] $x]
@@ -81,7 +128,8 @@ lassign [instances_by_index $list_master $list_pattern] west_bank east_bank
 set sram [$db findMaster $list_master]
 set sram_width [um [$sram getWidth]]
 set sram_height [um [$sram getHeight]]
-set sram_y [expr {round(($die_height - $sram_height) / 2 / $row_height) * $row_height}]
+set sram_step [row_pitch $row_height [pin_pitch $sram]]
+set sram_y [expr {round(($die_height - $sram_height) / 2 / $sram_step) * $sram_step}]
 set west_x [expr {ceil(($hub_left + 2 * $macro_halo) / $site_width) * $site_width}]
 set east_x [expr {floor(($hub_right - 2 * $macro_halo - $sram_width) / $site_width) * $site_width}]
 place_macro -macro_name [$west_bank getName] -location [list $west_x $sram_y] -orientation MY -exact
@@ -165,15 +213,16 @@ add_pdn_stripe -grid top_grid -layer M8 -width $strap_width -spacing [expr {$m8_
 add_pdn_stripe -grid top_grid -layer M9 -width 1.2 -spacing 9.6 -pitch 21.6 -offset 4.0
 
 # Cut pitches above M6 keep the deck's 45 nm between V6 and V7 cuts and
-# 57 nm between V8 cuts. The V6 cuts between wide straps are 288 nm bars,
-# which the default array sets only 34 nm apart.
+# 57 nm between V8 cuts, which the default arrays break. The V6 cuts
+# between wide straps are 288 nm bars, which the default array sets only
+# 34 nm apart. The V8 cuts, 40 nm square, go at 0.114 um.
 set v6_pitch {0.34 0.08}
 add_pdn_connect -grid top_grid -layers {M1 M2}
 add_pdn_connect -grid top_grid -layers {M2 M5}
 add_pdn_connect -grid top_grid -layers {M5 M6}
 add_pdn_connect -grid top_grid -layers {M6 M7} -cut_pitch $v6_pitch
 add_pdn_connect -grid top_grid -layers {M7 M8} -cut_pitch {0.08 0.08}
-add_pdn_connect -grid top_grid -layers {M8 M9} -cut_pitch {0.1 0.1}
+add_pdn_connect -grid top_grid -layers {M8 M9} -cut_pitch 0.114
 
 define_pdn_grid -name partition_grid -voltage_domains CORE -macro -cells $partition_master
 add_pdn_connect -grid partition_grid -layers {M6 M7} -cut_pitch $v6_pitch

@@ -3,11 +3,21 @@
 set top_module elmshorn_snf
 set sdc_file constraints/elmshorn_snf_func.sdc
 
-# The partitions are read as their placed views until they are routed.
-set flow::blocks [list snf_core $::env(FLOW_RESULTS)/snf_core/place_views]
+# The partitions are read as their routed views (FLOW_PARTITION_VIEWS=views)
+# or, before they are routed, as their placed views.
+set partition_views place_views
+if {[info exists ::env(FLOW_PARTITION_VIEWS)]} {
+    set partition_views $::env(FLOW_PARTITION_VIEWS)
+}
+set flow::blocks [list snf_core $::env(FLOW_RESULTS)/snf_core/$partition_views]
 
 # The resets are asynchronous inputs, bounded by set_max_delay alone.
 set ::flow_async_inputs {rst_n presetn}
+
+# Inputs that the logic never reads: the byte offset of the APB address,
+# apb_penable (the slave starts on apb_psel) and the zero bit of each
+# sensor event slot
+set ::flow_unread_inputs {apb_paddr[0] apb_paddr[1] apb_penable sensor_tdata[14] sensor_tdata[30]}
 
 # Scan shift paths stay timed in the layout flow, so that hold repair
 # covers them; the sign-off modes hold scan_en by case analysis.
@@ -57,6 +67,10 @@ set scan_chains 2
 set scan_chain_clocks {8 clk 9 pclk}
 set scan_no_end {*_sync*stage1*}
 set scan_strips 10
+
+# Hold is repaired with 20 ps in hand at the fast corner, since sign-off's
+# extraction reads a few ps worse than the flow's.
+set hold_margin 20
 
 # routing: signals and clocks to M7; M8 and M9 carry only the grid
 set route_layers M2-M7

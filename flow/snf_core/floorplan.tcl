@@ -172,11 +172,11 @@ tapcell -distance $tap_distance \
 
 # Power grid. M1 and M2 follow the rows, and M5 and M6 straps cover the
 # whole core and run over the macros, whose M4 supply pins join the M5
-# straps. The M5 pairs stand every 2.7 um, six over each 256x128 SRAM
-# and two over each register file. At twice that pitch the estimated
-# static drop at 52 mW was 1.1%, over the partition's 1.0%, and at 2.7 um
-# it is 0.7%. The M6 straps are the partition's supply pins, for the
-# top's grid to land on.
+# straps. The M5 pairs stand every 2.7 um, six over each 256x128 SRAM,
+# and the register files have M5 pairs of their own. At twice that pitch
+# the estimated static drop at 52 mW was 1.1%, over the partition's 1.0%,
+# and at 2.7 um it is 0.7%. The M6 straps are the partition's supply
+# pins, for the top's grid to land on.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -192,8 +192,19 @@ add_pdn_connect -grid core_grid -layers {M2 M5}
 add_pdn_connect -grid core_grid -layers {M5 M6}
 
 define_pdn_grid -name memory_grid -voltage_domains CORE -macro \
-    -cells [list $synapse_master $membrane_master] -halo [lrepeat 4 $macro_halo]
+    -cells $synapse_master -halo [lrepeat 4 $macro_halo]
 add_pdn_connect -grid memory_grid -layers {M4 M5}
+
+# A register file draws about 8 mA on 6 um of width, and most of its drop
+# lies in the M5 to M6 vias above it. With the core's two or three pairs
+# over it the drop was 1.04%, so it gets five pairs of its own. The grid
+# has no halo, because the halos of two abutting banks cut each other's
+# straps.
+define_pdn_grid -name bank_grid -voltage_domains CORE -macro \
+    -cells $membrane_master
+add_pdn_stripe -grid bank_grid -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offset 0.3
+add_pdn_connect -grid bank_grid -layers {M4 M5}
+add_pdn_connect -grid bank_grid -layers {M5 M6}
 pdngen
 
 # Pins: every port on the north edge, in interface groups, centred on the
