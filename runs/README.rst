@@ -64,3 +64,33 @@ produce the figure.
      - \-
      - \-
      - 2,013
+   * - Top, first routing pass against the placed partition's abstract
+       (``2026-12-21-top-first-pass``, first)
+     - elmshorn_snf
+     - routed
+     - 0 (worst +77.6)
+     - 0
+     - 0 (FF +17.5)
+     - 0
+     - 1,455 at sign-off, 0 in the router
+     - 2,233
+   * - Top against the routed partition's abstract, exact edge and folded
+       pins (``2026-12-21-top-first-pass``, second)
+     - elmshorn_snf
+     - routed
+     - 0 (worst +144.5)
+     - 0
+     - 0 (FF +16.7)
+     - 0
+     - 0
+     - 2,189
+   * - Top with its own buffers on the SRAM clock pins, on the rebuilt
+       partition (``2026-12-21-top-first-pass``, fourth)
+     - elmshorn_snf
+     - routed, GDS
+     - 0 (worst +168.1)
+     - 0
+     - 0 (FF +16.4)
+     - 0
+     - 0
+     - 2,226
