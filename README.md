@@ -9,38 +9,44 @@ configures it and loads the synapses. It is implemented in ASAP7 for 850 MHz at
 the slow corner (SS, 0.63 V, 100 C), with five lanes a core (set by the trial
 synthesis), 42 SRAMs of 256x128 and 16 register files of 32x46.
 
-![Placed top: four partitions and the hub with the two event-list SRAMs](doc/images/elmshorn_snf_placed.png)
+![Routed top: four partitions and the hub with the two event-list SRAMs](doc/images/elmshorn_snf.png)
 
 The design is specified in `doc/` (Specification, Interface, Design review,
-Integration notes). It is **not signed off**: the partition and the top have
-been placed at every target below, the partition has been routed, and no whole
-sign-off run has passed yet.
+Integration notes). It is **not signed off**. Both levels have been routed to
+GDS. The partition's whole sign-off run failed three checks, which were then
+fixed and passed again with `--only` (the run record's row is still missing),
+and the top has passed seven of its checks. No whole run has passed yet.
 
 ## Targets and results
 
-Figures are from commit `6e3e9ca` unless the row says otherwise, from the CI
-run of that commit on a clean clone (`make ci`) and the runs in `runs/`.
+Figures are from commit `edfed07` and the runs named in the last column; each
+run's record is in `runs/`.
 
 | Target | Limit | Measured | Where from |
 |---|---|---|---|
-| Core clock at SS, placed, partition | 1.176 ns, WNS >= -59 ps | WNS 0, worst slack +22.4 ps | `make place-snf_core` |
-| Core clock at SS, placed, top | 1.176 ns, WNS >= -59 ps | WNS 0, worst slack +61.0 ps | `make place-elmshorn_snf` |
-| Window bus and credits across the top | one cycle each | worst +255 ps (window bus to core 3), +288 ps (credits) | placed top, `runs/` |
-| Hold at FF | met | partition routed: +14.8 ps; top: not routed yet | `make route-snf_core` |
-| Accumulate phase (`bench_step_cycles`) | at most 700 | 646 | sign-off bench run, `+test=workload` |
+| Clock at SS, partition | 1.176 ns | setup slack +43.0 ps (routed, extracted, 5% OCV) | sign-off slack check, `runs/2026-12-21-snf_core-first-pass.rst` |
+| Clock at SS, top | 1.176 ns | setup slack +168.1 ps (routed, partitions by their views) | sign-off slack check, `runs/2026-12-21-top-first-pass.rst` |
+| Clock, flat across the hierarchy | 1.176 ns, hold met | setup +66.2 ps at SS, hold +16.1 ps at FF (func) | `make flat-timing` on the final results of 10:00 |
+| Hold at FF | met | partition +10.6 ps, top +16.4 ps | sign-off slack check |
+| Placed timing at SS (first-pass goal) | WNS >= -59 ps | WNS 0 at both levels (worst +22.4 and +61.0 ps) | CI run of commit `6e3e9ca` |
+| Accumulate phase (`bench_step_cycles`) | at most 700 | 646 | sign-off bench check, `+test=workload` |
 | Timestep period (`period_cycles`) | none | 710 | same run |
-| Cells, partition | plan 26,000 (ceiling 52,000) | 27,865 (LANES = 5) | synthesis, `runs/2026-12-21-lanes-trial.rst` |
+| Cells, partition | plan 26,000 (ceiling 52,000) | 27,865 (LANES = 5) | sign-off size check, `runs/2026-12-21-lanes-trial.rst` |
 | Cells, top's own logic | plan 14,000 (ceiling 28,000) | 10,865 | synthesis of the top |
-| SLVT share | at most 32% | 0% at both levels (RVT and LVT only) | placed summaries |
-| Partition utilisation | 53% | 53.51% | `scripts/check_floorplan.py` |
+| SLVT share | at most 32% | 0% at both levels (RVT and LVT only) | `make vt-share` |
+| Partition utilisation | 53% | 53.51% placed, 54.3% routed | `scripts/check_floorplan.py`, sign-off placement check |
 | Outline | six to one | 1015.74 x 169.29 um, 6.000 to 1 | `scripts/check_floorplan.py` |
-| Channels between partitions | at most 10 um | 9.99 north, 5.94 south, 4.05 between | `scripts/check_floorplan.py` |
-| Port budgets | sensor and spike 470 ps, APB 4.5 ns | constraints pass the early sign-off check; placed slack positive on every port | `signoff run --early` |
+| Channels between partitions | at most 10 um | 9.99 north, 5.94 south, about 4.05 between | `scripts/check_floorplan.py` |
+| Port budgets | sensor and spike 470 ps, APB 4.5 ns | SDCs pass the sign-off sdc check; every port path has positive slack | sign-off sdc and slack checks |
+| Static IR drop, partition | 1.0% | 0.54% (after the strap and pin fix; 2.6% in the first run) | sign-off ir check |
+| Static IR drop, top | 2.0% | not run yet | |
+| Clock slew at TT | at most 60 ps | partition 35.0 ps, top 30.7 ps | sign-off clocks check |
+| DRC, LVS, routing | clean | partition clean; top routing clean, its DRC and LVS not run yet | sign-off drc, lvs, routing checks |
 | Coverage | 90% of lines and branches | 99.1% lines, 98.9% branches | sign-off coverage check |
 | Mutants | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 | sign-off mutant check |
-| Equivalence, placed partition | proved | proved | `make eqcheck-snf_core` |
-| Static IR drop | 1.0% partition, 2.0% top | not run yet | |
-| DRC, LVS, antenna | clean | not run yet at five lanes | |
+| Gate-level simulation, equivalence | pass | partition: gatesim, equiv and rtl pass; top: not run yet | sign-off checks |
+| Scan shift through every chain | every chain shifts | 2 partition chains and 10 top chains, 0 wrong bits | `make scan-shift` |
+| Four-state reset | no control output unknown | pass | `make fourstate` |
 | Change order (east spike pins, 590/645 ps) | signed off | not started | |
 
 ## What is closed and what is open
@@ -48,14 +54,15 @@ run of that commit on a clean clone (`make ci`) and the runs in `runs/`.
 Closed: the specification and interface, the review table, the reference model
 and its generated cases, the two Murphi models (`make model`), the full RTL of
 both levels, the self-checking testbench (twelve runs), the constraints of both
-modes, the flow of both levels through placement with the partition's placed
-timing view, scan flop swap and stitching, the partition's clock tree and
-routing, the floorplan check and CI.
+modes, the flow of both levels to GDS with the partition's views, scan flop
+swap and stitching, the project's own checks (floorplan, scan shift, flat
+timing, SLVT share, four-state reset) and CI.
 
-Open: the top's clock tree, routing and GDS; whole sign-off runs of both levels
-(gate simulation, timing with extracted parasitics at every corner, IR drop,
-DRC and LVS); flat timing across the hierarchy and the scan shift simulation;
-RTL freeze; the change-order ECO. The pending list is `signoff/pending`.
+Open: a whole sign-off run of the partition that passes with its record row
+(`runs/signoff.csv`), a whole sign-off run of the top (gate simulation,
+equivalence, crossings, power, IR drop, DRC and LVS of the top have not run),
+RTL freeze, and the change-order ECO. `signoff/pending` lists the open items
+that the sign-off command reports.
 
 ## Building and testing
 
@@ -67,7 +74,7 @@ It runs the model's self-test, the sign-off command's function checks of the
 top (lock, design, bench, coverage, mutants), the partition through global and
 detailed placement with its proof against the RTL, early sign-off of both
 levels, the top through placement, and `scripts/check_floorplan.py`. It takes
-about 20 minutes.
+about 20 to 25 minutes.
 
 Other targets: `make help` lists them. `make model` runs the Murphi models
 (needs the Debian package rumur). `make signoff` rebuilds every level to GDS and
