@@ -17,7 +17,7 @@ for file in "$@"; do
 done
 
 # eqcheck refuses paths through links and inputs in its own folder
-work=$(realpath -m "$results/$block/eqcheck/work")
+work=$(realpath -m "$results/$block/equiv/work")
 rm -rf "$work"
 mkdir -p "$work/in"
 
