@@ -27,7 +27,7 @@ help:
 	@echo "  route-BLOCK       global and detailed routing to M6, fill, extracted timing"
 	@echo "  final-BLOCK       the routed layout as final DEF, netlist and GDS"
 	@echo "  views-BLOCK       LEF abstract and Liberty models at SS, TT and FF"
-	@echo "  eqcheck-BLOCK     the placed netlist proved equal to the RTL"
+	@echo "  equiv-BLOCK       the placed netlist proved equal to the RTL"
 	@echo "  picture-BLOCK     a picture of the placed layout"
 	@echo "  routed-picture-BLOCK  a picture of the routed layout, about 1000 pixels wide"
 	@echo "  ci-BLOCK          what CI runs: placement, then the proof"
@@ -75,8 +75,8 @@ views-%: final-%
 	    sh -c "for corner in SS TT FF; do \
 	               $(FLOW_ENV) FLOW_CORNER=\$$corner $(run_layout) flow/views.tcl || exit 1; done"
 
-eqcheck-%: place-%
-	@$(STAGE)/eqcheck $($*_RTL) $(RESULTS)/$*/place/place.v $(RESULTS)/$*/synth/stamp \
+equiv-%: place-%
+	@$(STAGE)/equiv $($*_RTL) $(RESULTS)/$*/place/place.v $(RESULTS)/$*/synth/stamp \
 	    $(EQUIV_SCRIPTS) $(SYNTH_TOOL_FILE) $(EQUIV_TOOL_FILE) -- \
 	    $(run_equivalence) $* place $(RESULTS) $(THREADS) $($*_RTL)
 
@@ -91,7 +91,7 @@ routed-picture-%: final-%
 	    PICTURE_PNG=$(RESULTS)/$*/routed_picture/final.png PICTURE_RESOLUTION=0.25 \
 	    openroad -exit scripts/picture.tcl
 
-ci-snf_core: eqcheck-snf_core
+ci-snf_core: equiv-snf_core
 
 clean-%:
 	rm -rf $(RESULTS)/$*
@@ -158,7 +158,7 @@ ci:
 	signoff run signoff/elmshorn_snf.toml --only lock,design,bench,coverage,mutants \
 	    -j $(SIGNOFF_JOBS) --out $(CI_OUT)/top_function
 	signoff run signoff/snf_core.toml --only lock,design -j $(SIGNOFF_JOBS) --out $(CI_OUT)/core_function
-	$(MAKE) --no-print-directory eqcheck-snf_core
+	$(MAKE) --no-print-directory equiv-snf_core
 	signoff run signoff/snf_core.toml --early $(RESULTS)/snf_core/place/place.def \
 	    -j $(SIGNOFF_JOBS) --out $(CI_OUT)/core_early
 	$(MAKE) --no-print-directory place-elmshorn_snf PARTITION_VIEWS=place_views
