@@ -20,9 +20,10 @@ The whole sign-off of the partition was then run once:
    signoff run signoff/snf_core.toml -j 8
 
 It took 47 minutes and ended in ``SIGNOFF FAIL``, with 25 checks passed and
-``clocks``, ``ir`` and ``record`` failed. After the fixes below, every check
-that the new layout touches was run again with ``--only``, and all of them
-passed.
+``clocks``, ``ir`` and ``record`` failed. The fixes below went onto commit
+``f812ad7``, which had meanwhile halved the partition's M5 strap pitch and
+raised its hold margin. Every check that the new layout touches was then run
+again with ``--only`` (listed at the end), and all of them passed.
 
 What failed
 -----------
@@ -41,21 +42,53 @@ What failed
 Clock slew
 ----------
 
-All 45 pins over the limit hung on one leaf, ``clkbuf_leaf_50_clk``
-(``BUFx12f_ASAP7_75t_L``). It drove 49 of the window buffer's input registers,
-which stand in a line under the pins from x = 100.5 to 154.9 um, and it sat at
-the east end of that line. Every clock pin off that leaf read 35 ps or less at
-TT. The
-tree builder had aimed its leaves at 37.5 ps only where the rows had room, and
-its own report gave 130.5 ps as the largest slew at a register.
+All 45 pins over the limit hung on one leaf buffer. It drove 49 of the window
+buffer's input registers, which stand in a line under the pins from
+x = 100.5 to 154.9 um, and it sat at the east end of that line. Every clock pin
+off that leaf read 35 ps or less at TT.
 
-The clock tree step now asks for ``-max_sink_slew 50`` (ps, at SS, where the
-tree is built), which leaves room for the slower corner and for sign-off's
-extraction reading a little worse than the flow's. In a trial on the
-floorplan of commit ``f812ad7`` the long leaf did not come back even without
-the setting (38.6 ps at TT in the flow's own timing), so the setting is kept
-as a bound on the tree rather than left to how the sinks happen to cluster.
-Sign-off then read 44.6 ps, and 35.0 ps on the final layout.
+The tree builder fills a leaf with as many registers as the fanout limit
+allows, so a line of input registers can end up on a single leaf. The clock
+tree step now takes at most 24 registers a leaf (``-sink_clustering_size 24``).
+We tried bounds on the first pass's floorplan and on the final one, with the
+flow's own extraction at TT:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Floorplan
+     - Registers a leaf
+     - Worst clock-pin slew at TT (ps)
+     - Placed cells
+   * - First pass
+     - no bound
+     - 63.3 (a leaf of 48 over 54 um)
+     - 32,689
+   * - First pass
+     - 16
+     - 48.3
+     - 33,328
+   * - First pass
+     - 24
+     - 39.7
+     - 32,646
+   * - First pass
+     - 32
+     - 65.7 (a leaf of 32 over 35 um of configuration inputs)
+     - 33,262
+   * - Final
+     - no bound
+     - 43.2
+     - 34,241
+   * - Final
+     - 24
+     - 49.9 (a clock gate, on a leaf of 11)
+     - 34,443
+
+A bound of 24 removes the long leaves on both floorplans, and 32 still lets a
+line of input registers share one. On the final floorplan the tree happened to
+meet the limit without a bound too, so the bound guards against the case
+rather than fixing this one layout.
 
 Static drop
 -----------
@@ -70,16 +103,17 @@ pitch crossed it. Where there was one, its whole current went up through
 three M5 to M6 vias of two cuts each, and the check's current file shows
 2.9 mA in one of them.
 
-Commit ``f812ad7`` halved the core's M5 pitch to 2.7 um. A rerun of ``clocks``
-and ``ir`` on that layout read 1.036% on VDD and 1.030% on VSS, still at the
+Commit ``f812ad7`` halved the core's M5 pitch to 2.7 um. A rerun of ``ir`` on
+a layout with that pitch read 1.036% on VDD and 1.030% on VSS, still at the
 register files, which had two or three pairs each.
 
 The register files now have a macro grid of their own, with M5 pairs every
 1.35 um (five over each) joined to their M4 rails and to the M6 straps. This
 gives each bank 55 M4 to M5 and 15 M5 to M6 vias on each net, against 22 to 33
-and 6 to 9 at the 2.7 um pitch. A first try of this grid with a 2 um halo left the abutting banks 1
-and 2 only three pairs each, because each bank's halo cut the other's straps,
-and our own estimate of the drop came out worse than without it. The grid has
+and 6 to 9 at the 2.7 um pitch. A first try of this grid with a 2 um halo left
+the abutting banks 1 and 2 only three pairs each, because each bank's halo cut
+the other's straps, and our own estimate of the drop came out worse than
+without it. The grid has
 no halo now, and every bank has its five pairs. Sign-off read 0.521% on VDD and
 0.538% on VSS.
 
@@ -93,20 +127,20 @@ check passes, so the item stands in ``signoff/pending``.
 Before and after
 ----------------
 
-Figures are sign-off's. The middle column is the rerun of ``clocks`` and
-``ir`` alone, on commit ``f812ad7`` with the clock tree setting.
+Figures are sign-off's. The middle column is a rerun of ``ir`` on commit
+``f812ad7``, before the register files had a grid of their own.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - First pass
-     - 2.7 um pitch and tree setting
+     - 2.7 um pitch
      - Final
    * - Clock slew at TT (ps, at most 60)
      - 64.9
-     - 44.6
-     - 35.0
+     - \-
+     - 39.0
    * - Static drop, VDD and VSS (%, at most 1.0)
      - 2.53, 2.63
      - 1.036, 1.030
@@ -114,31 +148,31 @@ Figures are sign-off's. The middle column is the rerun of ``clocks`` and
    * - Setup slack, func at SS (ps)
      - +41.7
      - \-
-     - +43.0
+     - +48.6
    * - Hold slack, func at FF (ps)
      - +14.1
      - \-
-     - +10.6
+     - +16.8
    * - Placed cells
      - 32,689
      - \-
-     - 33,381
+     - 34,443
    * - Cell area (um2, no fill, decap or taps)
      - 5,155.6
      - \-
-     - 5,194.5
+     - 5,292.8
    * - Utilisation (%)
      - 54.20
      - \-
-     - 54.31
+     - 54.58
    * - Power (mW)
      - 79.33
      - \-
-     - 79.33
+     - 79.40
    * - Signal wire (um)
      - 411,749
      - \-
-     - 409,458
+     - 416,201
    * - Router violations
      - 0
      - \-
@@ -146,12 +180,12 @@ Figures are sign-off's. The middle column is the rerun of ``clocks`` and
    * - DRC markers judged, and in stock rules
      - 0, 34,188
      - \-
-     - 0, 48,752
+     - 0, 48,807
 
-The extra cells are mostly hold buffers (2,537 against 1,752), after commit
-``f812ad7`` raised the flow's hold margin from 20 to 25 ps. The stock-rule markers grew in the via
-enclosure rules ``V4.M5.AUX.2``, ``V5.M6.AUX.2`` and ``V2.M3.AUX.2``, which
-follow the number of supply vias.
+The extra cells are mostly hold buffers (3,397 against 1,752), after commit
+``f812ad7`` raised the flow's hold margin from 20 to 25 ps. The stock-rule
+markers grew in the via enclosure rules ``V4.M5.AUX.2``, ``V5.M6.AUX.2`` and
+``V2.M3.AUX.2``, which follow the number of supply vias.
 
 The routed layout
 -----------------
@@ -181,5 +215,5 @@ What failed or was not checked
   typical views with a 10% derate.
 - ``levels``, ``goals`` and ``faults`` have nothing to judge at this level,
   and the kit has no antenna rules.
-- Hold at FF fell from +14.1 to +10.6 ps. Flat timing at the top can read a
-  few ps worse than the partition alone, which this run did not check.
+- Hold at FF is +16.8 ps. Flat timing at the top can read a few ps worse
+  than the partition alone, which this run did not check.

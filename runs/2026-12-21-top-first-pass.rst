@@ -2,14 +2,15 @@ Top level: clock tree, routing and first checks
 ===============================================
 
 The top ``elmshorn_snf`` was taken for the first time from placement through
-the clock tree, setup and hold repair at SS and FF, global and detailed routing
-to M7, fill and a GDS that takes the four partitions from the partition's own
-GDS. It was then held to the sign-off checks that need no verdict from the
-partition: slack, electrical, clocks, placement, routing, macros and grid. The
-partition was the five-lane ``snf_core`` as built in ``build/snf_core`` at the
-time of each run. Each run below is one pass of ``make routed-picture-elmshorn_snf``
-(for the last two with make's ``-o`` on the partition's stages, so that the
-partition stayed as it had been built) and, where it got that far, one run of
+the clock tree, setup and hold repair at SS and FF, global and detailed
+routing to M7, fill and a GDS that takes the four partitions from the
+partition's own GDS. It was then held to the sign-off checks that need no
+verdict from the partition: slack, electrical, clocks, placement, routing,
+macros and grid. The partition was the five-lane ``snf_core`` as built in
+``build/snf_core`` at the time of each run. Each run below is one pass of
+``make routed-picture-elmshorn_snf`` (for the third, fourth and sixth with
+make's ``-o`` on the partition's stages, so that the partition stayed as it
+had been built) and, where it got that far, one run of
 
 .. code-block:: sh
 
@@ -26,8 +27,8 @@ about 240 ps after the root and the hub's flops about 500 ps after it. The two
 event-list SRAMs are taken off the clock net while the tree is built and then
 hang, each through a buffer of its own, on the nearest leaf of the hub's
 register tree. ``pclk`` gets a small tree of its own at the hub's south side
-(its buffers lie below y = 20 um), with 4 ps of skew. Setup and hold are then repaired at SS and FF with
-20 ps of hold margin.
+(its buffers lie below y = 20 um), with 4 ps of skew. Setup and hold are then
+repaired at SS and FF with 20 ps of hold margin.
 
 Signals and clocks are routed on M2 to M7. The power grid of the floorplan
 stays as it was, with M8 straps over the partitions' M6 straps joined through
@@ -112,14 +113,24 @@ of its own on the leaf, and the worst clock slew fell to 32.0 ps.
 made with``), because the partition's views had been rebuilt between the top's
 floorplan and the check. The top was laid out again against them.
 
+**Core 3 short of the east edge.** Rounding the partitions onto their pin
+pitch left core 3 0.036 um short of the die's east edge, and the floorplan
+check of CI failed on it (``top channels: ... partitions 0.00 and 0.04 um from
+the ends``). The die's length is now the first whole number of sites, from six
+times its height up, that is a partition plus a whole number of pin pitches
+long: 1,015.848 um instead of 1,015.740 um (6.001 to 1), with a hub of
+56.47 um. The floorplan check then passed every item, and the fifth sign-off
+run passed all seven checks again.
+
 Figures
 -------
 
 Slack is from sign-off, at SS for setup and at FF for hold, in the functional
 mode. No run had a negative slack, so WNS and TNS were 0 throughout. In the
-last run the shift mode had +987.4 ps of setup at SS and the same hold, the
-clock reached the hub's flops 465 ps after the root at SS with 14.6 ps of
-skew, and the standard cells took 2,226 um2.
+last run the shift mode had +980.7 ps of setup at SS and the same hold, the
+clock reached the hub's flops 532 ps after the root at SS with 25.6 ps of
+skew (11.7 ps among the port registers), and the standard cells took
+2,259 um2.
 
 .. list-table::
    :header-rows: 1
@@ -154,18 +165,29 @@ skew, and the standard cells took 2,226 um2.
      - 30.7
      - 0
      - all pass
+   * - fifth: core 3 flush with the east edge
+     - +153.8
+     - +16.6
+     - 30.6
+     - 0
+     - all pass
+   * - sixth: the same flow against the partition rebuilt after the fifth
+     - +152.2
+     - +17.3
+     - 33.2
+     - 0
+     - all pass
 
 Global routing
 --------------
 
 No gcell edge overflowed its tracks. Global routing reported 1 to 7 edges over
-the capacity that the 25% reserve leaves, all with free tracks, at the corner
-where the hub meets the north channel, and the incremental route after repair
-none.
+the capacity that the 25% reserve leaves, all with free tracks, where the hub
+meets the north channel (6 in the fifth run, before and after repair).
 
 We counted the routed wires that cross the north channel (from the
 partitions' edge at y = 159.30 um to the die's edge at 169.29 um) on a
-vertical line next to the hub, from the final DEF:
+vertical line next to the hub, in the fifth run's final DEF:
 
 .. list-table::
    :header-rows: 1
@@ -177,29 +199,29 @@ vertical line next to the hub, from the final DEF:
      - Nets
      - M4 and M6 against 364 tracks
    * - x = 478.7 um, 1 um west of the hub
-     - 63
-     - 90
-     - 73
-     - 219
-     - 163 (45%)
-   * - x = 537.0 um, 1 um east of the hub
-     - 60
-     - 95
-     - 69
-     - 221
+     - 79
+     - 96
+     - 68
+     - 233
      - 164 (45%)
+   * - x = 537.2 um, 1 um east of the hub
+     - 67
+     - 96
+     - 71
+     - 228
+     - 167 (46%)
    * - x = 450 um, between the hub and core 1's pins
      - 56
-     - 56
-     - 59
-     - 171
-     - 115 (32%)
+     - 65
+     - 52
+     - 173
+     - 117 (32%)
 
 The specification's estimate was 192 signals next to the hub, within 218
 tracks (60%) of M4 and M6. The router also takes M2 in the channel's rows, so
-M4 and M6 hold 163 to 164 wires there, well inside that budget. M6 also
+M4 and M6 hold 164 to 167 wires there, well inside that budget. M6 also
 carries one VDD and one VSS strap of the grid through the channel. The counts
-include the clock (7 and 5 wires).
+include the clock (10 and 12 wires next to the hub).
 
 What is not checked
 -------------------

@@ -94,3 +94,43 @@ produce the figure.
      - 0
      - 0
      - 2,226
+   * - Top with core 3 flush with the east edge
+       (``2026-12-21-top-first-pass``, fifth)
+     - elmshorn_snf
+     - routed, GDS
+     - 0 (worst +153.8)
+     - 0
+     - 0 (FF +16.6)
+     - 0
+     - 0
+     - 2,256
+   * - Top against the partition rebuilt after that
+       (``2026-12-21-top-first-pass``, sixth)
+     - elmshorn_snf
+     - routed, GDS
+     - 0 (worst +152.2)
+     - 0
+     - 0 (FF +17.3)
+     - 0
+     - 0
+     - 2,259
+   * - Five lanes, first pass and whole sign-off, which failed on clock slew
+       and static drop (``2026-12-21-snf_core-first-pass``, commit ``f1e9660``)
+     - snf_core
+     - routed, GDS, sign-off
+     - 0 (worst +41.7)
+     - 0
+     - 0 (FF +14.1)
+     - 0
+     - 0
+     - 5,156
+   * - Five lanes, leaves of 24 registers and a grid of their own for the
+       register files (``2026-12-21-snf_core-first-pass``, final)
+     - snf_core
+     - routed, GDS, sign-off
+     - 0 (worst +48.6)
+     - 0
+     - 0 (FF +16.8)
+     - 0
+     - 0
+     - 5,293

@@ -19,28 +19,28 @@ and the top has passed seven of its checks. No whole run has passed yet.
 
 ## Targets and results
 
-Figures are from commit `edfed07` and the runs named in the last column; each
+Figures are from commit `e2cbecc` and the runs named in the last column; each
 run's record is in `runs/`.
 
 | Target | Limit | Measured | Where from |
 |---|---|---|---|
-| Clock at SS, partition | 1.176 ns | setup slack +43.0 ps (routed, extracted, 5% OCV) | sign-off slack check, `runs/2026-12-21-snf_core-first-pass.rst` |
-| Clock at SS, top | 1.176 ns | setup slack +168.1 ps (routed, partitions by their views) | sign-off slack check, `runs/2026-12-21-top-first-pass.rst` |
+| Clock at SS, partition | 1.176 ns | setup slack +48.6 ps (routed, extracted, 5% OCV) | sign-off slack check, `runs/2026-12-21-snf_core-first-pass.rst` |
+| Clock at SS, top | 1.176 ns | setup slack +152.2 ps (routed, partitions by their views) | sign-off slack check, `runs/2026-12-21-top-first-pass.rst` |
 | Clock, flat across the hierarchy | 1.176 ns, hold met | setup +66.2 ps at SS, hold +16.1 ps at FF (func) | `make flat-timing` on the final results of 10:00 |
-| Hold at FF | met | partition +10.6 ps, top +16.4 ps | sign-off slack check |
+| Hold at FF | met | partition +16.8 ps, top +17.3 ps | sign-off slack check |
 | Placed timing at SS (first-pass goal) | WNS >= -59 ps | WNS 0 at both levels (worst +22.4 and +61.0 ps) | CI run of commit `6e3e9ca` |
 | Accumulate phase (`bench_step_cycles`) | at most 700 | 646 | sign-off bench check, `+test=workload` |
 | Timestep period (`period_cycles`) | none | 710 | same run |
 | Cells, partition | plan 26,000 (ceiling 52,000) | 27,865 (LANES = 5) | sign-off size check, `runs/2026-12-21-lanes-trial.rst` |
 | Cells, top's own logic | plan 14,000 (ceiling 28,000) | 10,865 | synthesis of the top |
 | SLVT share | at most 32% | 0% at both levels (RVT and LVT only) | `make vt-share` |
-| Partition utilisation | 53% | 53.51% placed, 54.3% routed | `scripts/check_floorplan.py`, sign-off placement check |
+| Partition utilisation | 53% | 53.51% placed, 54.6% routed | `scripts/check_floorplan.py`, sign-off placement check |
 | Outline | six to one | 1015.74 x 169.29 um, 6.000 to 1 | `scripts/check_floorplan.py` |
 | Channels between partitions | at most 10 um | 9.99 north, 5.94 south, about 4.05 between | `scripts/check_floorplan.py` |
 | Port budgets | sensor and spike 470 ps, APB 4.5 ns | SDCs pass the sign-off sdc check; every port path has positive slack | sign-off sdc and slack checks |
 | Static IR drop, partition | 1.0% | 0.54% (after the strap and pin fix; 2.6% in the first run) | sign-off ir check |
 | Static IR drop, top | 2.0% | not run yet | |
-| Clock slew at TT | at most 60 ps | partition 35.0 ps, top 30.7 ps | sign-off clocks check |
+| Clock slew at TT | at most 60 ps | partition 39.0 ps, top 33.2 ps | sign-off clocks check |
 | DRC, LVS, routing | clean | partition clean; top routing clean, its DRC and LVS not run yet | sign-off drc, lvs, routing checks |
 | Coverage | 90% of lines and branches | 99.1% lines, 98.9% branches | sign-off coverage check |
 | Mutants | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 | sign-off mutant check |
