@@ -42,7 +42,7 @@ What failed
 Clock slew
 ----------
 
-All 45 pins over the limit hung on one leaf buffer. It drove 49 of the window
+All 45 pins over the limit hung on one leaf buffer. It drove 48 of the window
 buffer's input registers, which stand in a line under the pins from
 x = 100.5 to 154.9 um, and it sat at the east end of that line. Every clock pin
 off that leaf read 35 ps or less at TT.

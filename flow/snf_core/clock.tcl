@@ -2,7 +2,7 @@
 # window buffer, and fans out to the lane columns, the membrane banks and
 # the clock gates behind them.
 
-# A leaf drives at most 24 registers. Without a bound, one leaf took 49
+# A leaf drives at most 24 registers. Without a bound, one leaf took 48
 # of the window buffer's input registers, which stand in a 55 um line
 # under the pins, from one end of the line, and their clock slew read
 # 65 ps at TT against the 60 ps limit.

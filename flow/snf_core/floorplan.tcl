@@ -174,9 +174,9 @@ tapcell -distance $tap_distance \
 # whole core and run over the macros, whose M4 supply pins join the M5
 # straps. The M5 pairs stand every 2.7 um, six over each 256x128 SRAM,
 # and the register files have M5 pairs of their own. At twice that pitch
-# the estimated static drop at 52 mW was 1.1%, over the partition's 1.0%,
-# and at 2.7 um it is 0.7%. The M6 straps are the partition's supply
-# pins, for the top's grid to land on.
+# sign-off read 2.6% of static drop against the partition's 1.0%, and at
+# 2.7 um without the register files' own pairs 1.04%. The M6 straps are
+# the partition's supply pins, for the top's grid to land on.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
