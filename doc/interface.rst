@@ -161,6 +161,10 @@ access that ends with ``apb_pslverr`` has no effect: nothing is written, no
 memory is accessed and no address register is incremented. The one exception
 is an access cut short by a core-domain reset, described under Resets below.
 
+The slave starts an access on ``apb_psel`` in the setup phase and never
+reads ``apb_penable``. Its ``apb_pready`` rises three ``pclk`` cycles after
+that phase at the earliest, so it always falls in the access phase.
+
 Scan
 ----
 

@@ -73,3 +73,41 @@ scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "each reset is synchronised by two flops in its own domain, and the APB side also synchronises rst_n"
+
+# Ports that the interface leaves unread or fixed (Interface, sections
+# Sensor stream, Spike stream and APB port).
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "byte address of a word register: bits 1:0 are ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["sensor_tdata[14]", "sensor_tdata[30]"]
+reason = "each sensor event is {valid, 1'b0, source[13:0]}: the zero bit of each event slot is not read"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_penable"]
+reason = "an access starts on apb_psel in the setup phase and apb_pready rises three pclk cycles later at the earliest, always in the access phase, so the phase is known without apb_penable"
+
+[[allow]]
+what = "constant_output"
+names = ["spike_tdata[10]", "spike_tdata[11]", "spike_tdata[12]", "spike_tdata[13]", "spike_tdata[14]"]
+reason = "a spike word is the 10-bit neuron number and the no-spike flag in bit 15; bits 14:10 are zero"
+
+# The APB bridge's four-phase handshake (Specification, section Clocking and test).
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_slave.request", "u_apb_target.acknowledge"]
+reason = "request and acknowledge are levels, each taken by two flops in the receiving domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_slave.request_write", "u_apb_slave.request_address", "u_apb_slave.request_data"]
+reason = "held from before the request rises until the acknowledge has fallen; the core side takes them on its synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_target.response_error", "u_apb_target.response_data"]
+reason = "held from before the acknowledge rises until the next request; the pclk side takes them on its synchronised acknowledge"
