@@ -61,7 +61,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=clustered",
+      "+test=conflicts",
+      "+test=spike_backpressure",
+      "+test=sensor_errors",
+      "+test=tlast_meets_spike",
+      "+test=config_running",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=registers",
+      "+test=random +seed=7",
+      "+test=contention"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_core0"
