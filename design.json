@@ -83,7 +83,8 @@
       "+test=apb_reset",
       "+test=registers",
       "+test=random +seed=7",
-      "+test=contention"
+      "+test=contention",
+      "+test=arbitration"
     ],
     "timescale": "1ns/1ps"
   },

@@ -72,7 +72,8 @@
       "+test=apb_reset",
       "+test=registers",
       "+test=random +seed=7",
-      "+test=contention"
+      "+test=contention",
+      "+test=arbitration"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_core0"

@@ -258,7 +258,9 @@ Crossbar and membrane banks
 Five lanes with four entry slots give 20 match queues. A neuron's local number
 ``t = target[7:0]`` places it in bank ``t[1:0]``, word ``t[7:3]`` and half
 ``t[2]``, so consecutive neurons fall in different banks. Each bank has a
-round-robin arbiter over the queue heads that target it. The grant pops the
+round-robin arbiter over the queue heads that target it. A bank grants one
+head in every cycle in which any head requests it, and a requesting head waits
+for at most ``4 * LANES - 1`` = 19 grants to other queues. The grant pops the
 queue in the same cycle, and the granted update is registered into the bank.
 The queue heads are registered, so the loop from head register through bank
 decode, arbiter, grant and pop back to the head register closes within one

@@ -1174,7 +1174,7 @@ module tb;
         valid_percent = 50;
         ready_percent = 50;
       end
-      "smoke", "conflicts", "tlast_meets_spike", "contention": ;
+      "smoke", "conflicts", "tlast_meets_spike", "contention", "arbitration": ;
       default:
         fail($sformatf("unknown test %s", test_name));
     endcase

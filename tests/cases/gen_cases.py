@@ -24,6 +24,10 @@ OP_READ_AT_MOST = 7
 # cycles. A bound on STEP_CYCLES adds the larger figure to the group bound.
 PIPELINE_CYCLES = 20
 
+# A requesting queue head waits for at most one grant to each other queue of
+# its bank, then takes its own, and the bank grants one head a cycle.
+GRANT_WAIT_CYCLES = snf.WORD_ENTRIES * snf.LANES
+
 ALL_CORES = (1 << snf.CORES) - 1
 
 
@@ -884,8 +888,94 @@ neurons that the load targets.
     return case
 
 
+def arbitration():
+    case = Case("arbitration", 10, """
+A bank that lanes 0 to 2 keep busy while lanes 3 and 4 wait for it, so that
+the step time shows how the bank's arbiter shares its grants. The single step
+lists 64 sources, which fill the first eight list words and so make eight
+windows. The eight buffer entries take them all at once, so no lane ever
+waits for a window. Every lane of every core holds the same 64 sources in 16
+words, and every entry matches. In core c the flood bank is bank c and the
+second bank is bank c + 1 (mod 4). All targets lie in neurons 0 to 63.
+
+Lanes 0 to 2 target only the flood bank, 192 updates. Lanes 3 and 4 target
+the flood bank with word 0 (one entry in each of their eight queues, 8
+updates) and the second bank with words 1 to 15 (120 updates). These queue
+behind the flood-bank heads, so no second-bank entry reaches a queue head
+before the flood-bank entry in front of it has been granted, and lanes 3 and
+4 stall once those queues are full.
+
+The bound follows from the round-robin grant. The flood bank has requests in
+every cycle until its 200 updates are done, since lanes 0 to 2 push up to 12
+entries a cycle against one grant. It is therefore busy in every cycle from
+its first request and finishes 200 cycles after it. Each of the eight
+flood-bank heads of lanes 3 and 4 waits for at most 19 grants to other
+queues (4 x LANES - 1) and is granted within 20 cycles. From then on the
+second bank serves only lanes 3 and 4, which hold second-bank entries at
+their queue heads until all 120 are granted, so it finishes 140 cycles after
+the first request at the latest. check.hex requires STEP_CYCLES to be at most
+the larger of the two, 200, plus 20 cycles of pipeline.
+
+An arbiter that granted the lowest requesting queue first would serve the
+heads of lanes 3 and 4 only after all 192 updates of lanes 0 to 2, and the
+120 updates of the second bank would follow them, about 320 cycles in all.
+Each core tests the arbiter of its own flood bank.
+""")
+    rng = case.random
+    sources = [500 + 3 * index for index in range(snf.WINDOW_SLOTS * snf.WINDOW_BUFFER)]
+    flood_lanes = 3
+    head_entries = snf.WORD_ENTRIES
+    targets = 64
+
+    def target(bank):
+        return bank + snf.BANKS * rng.randrange(targets // snf.BANKS)
+
+    def weight():
+        return rng.choice([value for value in range(-128, 128) if value])
+
+    case.thresholds(ALL_CORES, [100, 150, 200, 250] * 4)
+    case.leak(ALL_CORES, 10)
+
+    banks = []
+    for core in range(snf.CORES):
+        flood = core
+        second = (core + 1) % snf.BANKS
+        banks.append((flood, second))
+        lanes = []
+        for lane in range(snf.LANES):
+            lane_banks = [flood if lane < flood_lanes or index < head_entries else second
+                          for index in range(len(sources))]
+            lanes.append([snf.Synapse(source, target(bank), weight())
+                          for source, bank in zip(sources, lane_banks)])
+        case.load(1 << core, lanes)
+
+    case.step(sources)
+    case.run()
+
+    record = case.fabric.records[-1]
+    assert record.windows == snf.WINDOW_BUFFER
+    bounds = []
+    for core, (flood, second) in enumerate(banks):
+        updates = record.bank_updates[core]
+        flood_updates = updates[flood]
+        second_updates = updates[second]
+        waiting_lanes = snf.LANES - flood_lanes
+        assert flood_updates == len(sources) * flood_lanes + head_entries * waiting_lanes
+        assert second_updates == (len(sources) - head_entries) * waiting_lanes
+        assert sum(updates) == flood_updates + second_updates
+        bounds.append(max(flood_updates, GRANT_WAIT_CYCLES + second_updates))
+    bound = max(bounds) + PIPELINE_CYCLES
+    case.figures["bound_checked"] = bound
+
+    case.read_status()
+    case.read_at_most(snf.STEP_CYCLES, bound)
+    for core in range(snf.CORES):
+        case.read_membranes(core, 0, targets)
+    return case
+
+
 CASES = [smoke, workload, clustered, conflicts, spike_backpressure, sensor_errors,
-         config_running, tlast_meets_spike, contention]
+         config_running, tlast_meets_spike, contention, arbitration]
 
 
 def main():
