@@ -2,7 +2,7 @@
 # Prove a stage's netlist equal to the RTL with eqcheck. Scan is held off
 # (scan_en = 0), and the scan outputs, which the RTL ties low, are taken
 # off both designs.
-#   tools/eqcheck.sh BLOCK STAGE RESULTS THREADS RTL...
+#   [EQUIV_CLOCKS="clk pclk"] tools/eqcheck.sh BLOCK STAGE RESULTS THREADS RTL...
 set -euo pipefail
 
 block=$1
@@ -16,20 +16,28 @@ for file in "$@"; do
     rtl+=("$root/$file")
 done
 
-# eqcheck refuses paths through links and inputs in its own folder
-work=$(realpath -m "$results/$block/equiv/work")
+# eqcheck refuses paths through links and inputs in its own folder. The
+# placed netlist is proved in equiv, any later stage's in equiv_STAGE.
+folder=equiv
+if [ "$stage" != place ]; then
+    folder=equiv_$stage
+fi
+work=$(realpath -m "$results/$block/$folder/work")
 rm -rf "$work"
 mkdir -p "$work/in"
 
-# slow corner, where the memories have no function and stay black boxes
-mapfile -t libs < <(tclsh <<'TCL'
+# slow corner, where the memories and hardened blocks have no function
+# and stay black boxes. The block's settings name its hardened blocks.
+mapfile -t libs < <(FLOW_RESULTS=$results FLOW_BLOCK=$block tclsh <<'TCL'
 source flow/lib/platform.tcl
+source flow/$::env(FLOW_BLOCK)/setup.tcl
 puts [join [flow::corner_libs SS] \n]
 TCL
 )
 lib_args=()
-for lib in "${libs[@]}"; do
-    lib_args+=(--lib "$lib")
+for index in "${!libs[@]}"; do
+    libs[$index]=$(realpath "${libs[$index]}")
+    lib_args+=(--lib "${libs[$index]}")
 done
 
 gatesyn ref --top "$block" "${lib_args[@]}" --remove-port scan_out \
@@ -53,7 +61,17 @@ cp -r "$results/$block/synth/stages" "$work/in/stages"
     echo "mode: settled"
     echo "golden_x: free"
     echo "coarse_cells: true"
-    echo "clock: ['clk']"
+    # EQUIV_CLOCKS names the clock ports where there are several. The
+    # control rule then stays off, and crossings are left to sign-off.
+    read -ra clocks <<< "${EQUIV_CLOCKS:-clk}"
+    printf "clock: ['%s'" "${clocks[0]}"
+    for clock in "${clocks[@]:1}"; do
+        printf ", '%s'" "$clock"
+    done
+    echo "]"
+    if [ ${#clocks[@]} -gt 1 ]; then
+        echo "control_rule: off"
+    fi
     echo "constants: {scan_en: 0}"
     echo "hints: ['in/stages']"
     echo "threads: $threads"
