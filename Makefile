@@ -14,6 +14,8 @@ snf_core_SDC := $(wildcard constraints/snf_core_*.sdc)
 
 FLOW_ENV = env FLOW_BLOCK=$* FLOW_RESULTS=$(RESULTS) FLOW_THREADS=$(THREADS)
 FLOW_LIB := $(wildcard flow/lib/*.tcl) /opt/signoff/sdc.tcl
+# a block's own scripts, less the ECO, which only the ECO stage reads
+BLOCK_TCL = $(filter-out flow/$*/eco.tcl,$(wildcard flow/$*/*.tcl))
 STAGE = scripts/stage.sh $(RESULTS)/$*
 
 .PHONY: help ci ci-snf_core clean-snf_core
@@ -34,6 +36,11 @@ help:
 	@echo "  ci                the model's tests, function and early sign-off of both levels, the"
 	@echo "                    partition placed and proved, the top placed, and the floorplan check"
 	@echo "  clean-BLOCK       removes $(RESULTS)/BLOCK"
+	@echo "The top's change-order ECO, on its signed-off database:"
+	@echo "  eco-elmshorn_snf        spike pins moved to the east third, their nets repaired and routed"
+	@echo "  eco-final-elmshorn_snf  the ECO's DEF, netlist and GDS"
+	@echo "  equiv-eco-elmshorn_snf  the ECO's netlist proved equal to the RTL"
+	@echo "  floorplan-check-eco     the ECO's layout held to the floorplan targets"
 	@echo "Each stage writes its log, reports, database and DEF to $(RESULTS)/BLOCK/STAGE."
 
 synth-%:
@@ -43,22 +50,22 @@ synth-%:
 
 floorplan-%: synth-%
 	@$(STAGE)/floorplan $(RESULTS)/$*/synth/synth.v $($*_SDC) $(FLOW_LIB) \
-	    $(wildcard flow/$*/*.tcl) flow/floorplan.tcl scripts/scan_swap.tcl $(LAYOUT_TOOL_FILE) -- \
+	    $(BLOCK_TCL) flow/floorplan.tcl scripts/scan_swap.tcl $(LAYOUT_TOOL_FILE) -- \
 	    $(FLOW_ENV) $(run_layout) flow/floorplan.tcl
 
 place-%: floorplan-%
 	@$(STAGE)/place $(RESULTS)/$*/floorplan/floorplan.odb $($*_SDC) $(FLOW_LIB) \
-	    $(wildcard flow/$*/*.tcl) flow/place.tcl scripts/scan_stitch.tcl $(LAYOUT_TOOL_FILE) -- \
+	    $(BLOCK_TCL) flow/place.tcl scripts/scan_stitch.tcl $(LAYOUT_TOOL_FILE) -- \
 	    $(FLOW_ENV) $(run_layout) flow/place.tcl
 
 cts-%: place-%
 	@$(STAGE)/cts $(RESULTS)/$*/place/place.odb $($*_SDC) $(FLOW_LIB) \
-	    $(wildcard flow/$*/*.tcl) flow/cts.tcl $(LAYOUT_TOOL_FILE) -- \
+	    $(BLOCK_TCL) flow/cts.tcl $(LAYOUT_TOOL_FILE) -- \
 	    $(FLOW_ENV) $(run_layout) flow/cts.tcl
 
 route-%: cts-%
 	@$(STAGE)/route $(RESULTS)/$*/cts/cts.odb $($*_SDC) $(FLOW_LIB) \
-	    $(wildcard flow/$*/*.tcl) flow/route.tcl $(LAYOUT_TOOL_FILE) -- \
+	    $(BLOCK_TCL) flow/route.tcl $(LAYOUT_TOOL_FILE) -- \
 	    $(FLOW_ENV) $(run_layout) flow/route.tcl
 
 final-%: route-%
@@ -99,7 +106,7 @@ clean-%:
 # top level
 
 elmshorn_snf_RTL := $(COMMON_RTL) $(sort $(wildcard rtl/top/*.sv))
-elmshorn_snf_SDC := $(wildcard constraints/elmshorn_snf_*.sdc)
+elmshorn_snf_SDC := $(filter-out constraints/elmshorn_snf_eco_%.sdc,$(wildcard constraints/elmshorn_snf_*.sdc))
 
 # Views of a placed partition (ideal clock, estimated wires), one corner a
 # session, so that the top can be synthesized and placed before the
@@ -148,6 +155,46 @@ routed-picture-elmshorn_snf: final-elmshorn_snf
 	    PICTURE_PNG=$(RESULTS)/elmshorn_snf/routed_picture/final.png PICTURE_RESOLUTION=1.0 \
 	    openroad -exit scripts/picture.tcl
 
+# change order ECO of the top
+
+# The ECO is a script on the signed-off database. It moves the spike pins,
+# their buffers and the repair's own cells, and leaves the frozen stages,
+# constraints and scripts as they are.
+elmshorn_snf_ECO_SDC := $(wildcard constraints/elmshorn_snf_eco_*.sdc)
+
+eco-elmshorn_snf: eco-%: final-%
+	@$(STAGE)/eco $(RESULTS)/$*/final/final.odb $($*_ECO_SDC) $($*_SDC) $(FLOW_LIB) \
+	    flow/$*/setup.tcl flow/$*/eco.tcl $(LAYOUT_TOOL_FILE) -- \
+	    $(FLOW_ENV) $(run_layout) flow/$*/eco.tcl
+eco-elmshorn_snf: private FLOW_LIB += $(snf_core_TOP_VIEWS)
+eco-elmshorn_snf: private FLOW_ENV += FLOW_PARTITION_VIEWS=$(PARTITION_VIEWS)
+
+# The ECO's GDS, with the partitions' GDS as signed off
+eco-final-elmshorn_snf: eco-final-%: eco-% final-snf_core
+	@$(STAGE)/eco_final $(RESULTS)/$*/eco/eco.def \
+	    $(RESULTS)/snf_core/final/final.gds $(RESULTS)/snf_core/views/snf_core.lef scripts/gds.py -- \
+	    sh -c "cp $(RESULTS)/$*/eco/eco.odb $(RESULTS)/$*/eco_final/eco_final.odb && \
+	           cp $(RESULTS)/$*/eco/eco.def $(RESULTS)/$*/eco_final/eco_final.def && \
+	           cp $(RESULTS)/$*/eco/eco.v $(RESULTS)/$*/eco_final/eco_final.v && \
+	           klayout -zz -r scripts/gds.py -rd def=$(RESULTS)/$*/eco_final/eco_final.def \
+	               -rd gds=$(RESULTS)/$*/eco_final/eco_final.gds \
+	               -rd blocks=snf_core:$(RESULTS)/snf_core/views/snf_core.lef:$(RESULTS)/snf_core/final/final.gds"
+
+# The ECO's netlist proved equal to the unchanged RTL, on both clocks
+elmshorn_snf_CLOCKS := clk pclk
+
+equiv-eco-elmshorn_snf: equiv-eco-%: eco-%
+	@$(STAGE)/equiv_eco $($*_RTL) $(RESULTS)/$*/eco/eco.v $(RESULTS)/$*/synth/stamp \
+	    $(snf_core_TOP_VIEWS) $(EQUIV_SCRIPTS) $(SYNTH_TOOL_FILE) $(EQUIV_TOOL_FILE) -- \
+	    env FLOW_PARTITION_VIEWS=$(PARTITION_VIEWS) EQUIV_CLOCKS="$($*_CLOCKS)" \
+	    $(run_equivalence) $* eco $(RESULTS) $(THREADS) $($*_RTL)
+
+# The ECO's layout held to the floorplan targets, with the spike pins at
+# their new site
+floorplan-check-eco:
+	@if python3 scripts/check_floorplan.py --results $(RESULTS) --eco; then echo "CHECK PASS floorplan-eco"; \
+	else echo "CHECK FAIL floorplan-eco"; exit 1; fi
+
 # Continuous integration, stopping at the first failure. The top is placed
 # as well, since the floorplan check holds both levels to their targets.
 CI_OUT ?= $(RESULTS)/ci
@@ -174,9 +221,9 @@ ci:
 CHECKS_OUT ?= $(RESULTS)/checks
 CHECK_THREADS := 4
 CHECK_STAGE ?=
-OWN_CHECKS := scan-shift flat-timing vt-share fourstate floorplan-check
+OWN_CHECKS := scan-shift flat-timing vt-share fourstate floorplan-check floorplan-check-eco
 
-.PHONY: scan-shift flat-timing vt-share fourstate floorplan-check own-checks signoff
+.PHONY: scan-shift flat-timing vt-share fourstate floorplan-check floorplan-check-eco own-checks signoff
 
 scan-shift:
 	python3 scripts/scan_shift.py --results $(RESULTS) --out $(CHECKS_OUT)/scan_shift \
@@ -205,21 +252,23 @@ own-checks:
 	    $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
 
 # Sign-off from the sources: the partition to its final layout and views,
-# the top to its final layout, the sign-off command on the partition and
-# then the top, and the own checks on the final results. It is not run in
-# CI. The design is signed off only when both levels give SIGNOFF PASS and
-# every check passes, so an open verdict fails here as well.
+# the top to its final layout, the change-order ECO on it with its proof,
+# the sign-off command on the partition, the top and the ECO, and the own
+# checks on the final results. It is not run in CI. The design is signed
+# off only when every level gives SIGNOFF PASS and every check passes, so
+# an open verdict fails here as well.
 SIGNOFF_OUT = $(CHECKS_OUT)/signoff
+SIGNOFF_LEVELS := snf_core elmshorn_snf elmshorn_snf_eco
 
 signoff:
-	$(MAKE) --no-print-directory views-snf_core final-elmshorn_snf
+	$(MAKE) --no-print-directory views-snf_core final-elmshorn_snf eco-final-elmshorn_snf equiv-eco-elmshorn_snf
 	@mkdir -p $(SIGNOFF_OUT); \
-	for level in snf_core elmshorn_snf; do \
+	for level in $(SIGNOFF_LEVELS); do \
 	    signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) 2>&1 | tee $(SIGNOFF_OUT)/$$level.log; \
 	done; \
 	$(MAKE) --no-print-directory own-checks CHECK_STAGE=final 2>&1 | tee $(SIGNOFF_OUT)/checks.log; \
 	echo "sign-off summary:"; status=0; \
-	for level in snf_core elmshorn_snf; do \
+	for level in $(SIGNOFF_LEVELS); do \
 	    verdict=$$(tail -n 1 $(SIGNOFF_OUT)/$$level.log); echo "  $$level: $$verdict"; \
 	    case "$$verdict" in "SIGNOFF PASS"*) ;; *) status=1 ;; esac; \
 	done; \

@@ -1,6 +1,6 @@
 """Hold the placed partition and top to the floorplan and scan targets.
 
-    python3 scripts/check_floorplan.py [--results build] [--core-def DEF] [--top-def DEF]
+    python3 scripts/check_floorplan.py [--results build] [--core-def DEF] [--top-def DEF] [--eco]
 """
 
 import argparse
@@ -22,6 +22,9 @@ CHANNEL_MAX = 10.0
 HUB_MIN = 56.0
 CORE_CHAINS = 2
 TOP_CHAIN_CLOCKS = {8: "clk", 9: "pclk"}
+# After the change order the spike pins lie in the east third of the south
+# edge, all within this distance of its west end (um).
+ECO_SPIKE_REACH = 20.0
 
 PARTITION = "snf_core"
 TOP = "elmshorn_snf"
@@ -609,7 +612,7 @@ def check_partition(report, results, def_path, no_end_pattern):
 # top
 
 
-def check_top(report, results, def_path, partition_design, partition_values):
+def check_top(report, results, def_path, partition_design, partition_values, eco=False):
     values = settings(TOP, results)
     masters = read_lefs(values["flow::lefs"].split())
     design = read_def(def_path, masters)
@@ -660,12 +663,16 @@ def check_top(report, results, def_path, partition_design, partition_values):
                 f"{len(lists)} SRAMs in the hub, pins facing {' and '.join(sides)}")
 
     # pins: sensor_* north over the hub, apb_* and scan_* south in the
-    # hub's span, spike_* on the south edge in the west third
+    # hub's span, spike_* on the south edge in the west third, or after the
+    # change order in the east third near its west end
+    spike_span = (x0, x0 + width / 3)
+    if eco:
+        spike_span = (x0 + 2 * width / 3, x0 + 2 * width / 3 + ECO_SPIKE_REACH)
     rules = [
         ("sensor_*", "north", hub_span),
         ("apb_*", "south", hub_span),
         ("scan_*", "south", hub_span),
-        ("spike_*", "south", (x0, x0 + width / 3)),
+        ("spike_*", "south", spike_span),
     ]
     for pattern, edge, (low, high) in rules:
         edge_y = y1 if edge == "north" else y0
@@ -734,16 +741,20 @@ def main():
     parser.add_argument("--results", default="build")
     parser.add_argument("--core-def")
     parser.add_argument("--top-def")
+    parser.add_argument("--eco", action="store_true",
+                        help="hold the top to the change order's spike pins; the top defaults to the ECO's layout")
     args = parser.parse_args()
     core_def = args.core_def or os.path.join(args.results, PARTITION, "place", "place.def")
     top_def = args.top_def or os.path.join(args.results, TOP, "place", "place.def")
+    if args.eco and not args.top_def:
+        top_def = os.path.join(args.results, TOP, "eco_final", "eco_final.def")
 
     report = Report()
     try:
         top_values = settings(TOP, args.results)
         partition_values = settings(PARTITION, args.results)
         partition = check_partition(report, args.results, core_def, top_values["scan_no_end"])
-        check_top(report, args.results, top_def, partition, partition_values)
+        check_top(report, args.results, top_def, partition, partition_values, args.eco)
     except (OSError, KeyError, ValueError, RuntimeError, AttributeError) as error:
         report.item("floorplan check", False, f"{type(error).__name__}: {error}")
 

@@ -1,0 +1,198 @@
+Top: the change-order ECO
+=========================
+
+The change order moves the spike port to the east third of the south edge
+and raises the stream budgets, to 645 ps each way for the spike port and
+590 ps for the sensor port. The ECO is ``flow/elmshorn_snf/eco.tcl`` on the
+signed-off database ``build/elmshorn_snf/final/final.odb``, run by
+``make eco-elmshorn_snf`` with the constraints
+``constraints/elmshorn_snf_eco_func.sdc`` and ``_eco_shift.sdc``. These
+source the frozen modes and set the two ports' delays again. The frozen
+RTL, constraints and scripts are unchanged, and ``make final-elmshorn_snf``
+printed "up to date" for every stage of both levels before and after the
+work.
+
+What the ECO does
+-----------------
+
+The 19 spike pins move from x = 325.3 to 332.6 um to x = 683.2 to 690.3 um on
+the south edge. They start 6 um east of two thirds of the die (677.2 um), in
+the frozen order, on M5 tracks that the supply straps leave free. The cells
+that serve only the port go with them: the port buffer of each pin, the
+buffers and inverters behind each output back to the first cell that also
+drives other logic, the two buffers behind ``spike_tready`` up to its first
+gate, and the tie cell of ``spike_tdata[14:10]``. That is 67 cells. Each
+chain is spread evenly along its way from the cell that stays (at the
+output registers, at y = 130 um in the hub) down the hub and east along the
+south channel to its pin.
+
+Every other cell is locked, and every other cell and net is kept from
+sizing and buffering, so the repair works on 81 nets alone. After the repair
+each moved or new cell takes the nearest free sites, where only fill stood,
+and the fill on those sites is removed. The changed nets are routed again
+(``global_route -end_incremental`` and ``detailed_route``), the gaps get fill
+named ``ECO_FILL_*``, and the stage runs the same checks as the route stage.
+It took 16 s.
+
+.. list-table:: Changes against the signed-off database
+   :header-rows: 1
+
+   * - Figure
+     - Count
+   * - cells added (buffers)
+     - 34
+   * - cells moved
+     - 53
+   * - added plus moved, against the limit of 291 (2% of 14,565 logic cells)
+     - 87
+   * - cells resized
+     - 35
+   * - cells removed (repeaters that the repair took out)
+     - 14
+   * - nets routed again
+     - 115
+   * - fill removed and added
+     - 67 and 235
+   * - cells on clock nets changed
+     - 0 of 3,142
+
+The sign-off ``frozen`` check gave the same counts (``cells_added`` 34,
+``cells_moved`` 53, ``cells_resized`` 35, ``cells_removed`` 14) and passed
+``ports``, ``clock_tree``, ``logic`` and ``outline``. Fill is not counted
+there. The stage itself fails when the sum passes 2% of the logic cells or
+when any cell on a clock net differs. Both were seen to fail on a copy of
+the script, once with the limit cut to 0.5% (``FLOW-FAIL: 87 cells added or
+moved, over 72``) and once with a clock leaf buffer resized before the
+comparison (``FLOW-FAIL: 1 cells on clock nets changed, such as
+clkbuf_leaf_84_clk``).
+
+Slack
+-----
+
+Setup at SS and hold at FF in the functional mode, in ps. The flow's figures
+are from its own extraction at the end of the route and ECO stages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout and budgets
+     - Worst setup
+     - Spike output
+     - ``spike_tready`` to its registers
+     - Sensor inputs
+     - Worst hold
+   * - signed-off layout, 470 ps budgets (flow)
+     - +134.4
+     - +247.6
+     - +227.2
+     - +263.2
+     - +16.0
+   * - signed-off layout, new budgets (flow)
+     - +52.2
+     - +72.6
+     - +52.2
+     - +143.2
+     - +16.0
+   * - ECO, new budgets (flow)
+     - +38.3
+     - +53.3
+     - +38.3
+     - +143.4
+     - +16.0
+   * - ECO, new budgets (sign-off)
+     - +36.4
+     - \-
+     - \-
+     - \-
+     - +17.3
+
+The worst path of the ECO runs from ``spike_tready`` through five buffers
+and the output stage's enable logic to ``u_spike_port.out_data[10]``. The
+shift mode has +980.7 ps of setup at SS in sign-off.
+
+Proof and checks
+----------------
+
+``make equiv-eco-elmshorn_snf`` proves the ECO's netlist equal to the
+unchanged RTL in 11 s, with scan held off, both clocks named and the
+partitions compared at their pins. With one inverter of
+``spike_tdata[0]``'s path swapped for a buffer in a copy of the netlist, the
+same job ended NOT-EQUIVALENT at ``spike_tdata[0]``.
+
+``python3 scripts/check_floorplan.py --eco`` holds the ECO's layout to the
+floorplan targets with the spike pins in the east third, within 20 um of its
+west end. It passes on the ECO and fails on the signed-off layout
+(``FAIL top pins spike_*: 19 of 19 pins misplaced``).
+
+Two runs of the ECO's configuration ``signoff/elmshorn_snf_eco.toml``:
+
+.. code-block:: text
+
+   signoff run signoff/elmshorn_snf_eco.toml --only frozen,sdc,slack,routing,placement,clocks,equiv -j 4
+   PASS  placement    4 of 4 items passed
+   ERROR frozen       error run: ... incompatible database schema revision 0.139 > 0.129
+   PASS  equiv        6 of 6 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  sdc          21 of 21 items passed
+
+   signoff run signoff/elmshorn_snf_eco.toml --only frozen,goals -j 4
+   PASS  frozen       4 of 4 items passed
+   ERROR goals        1 of 2 items passed
+           error bench_step_cycles: this run measured no figure bench_step_cycles
+
+The goals run left the bench out, so only the ECO's own goal
+(``cells_added + cells_moved`` at most 291, measured 87) was judged. A third
+run, with ``--only electrical,constrained,exceptions,macros,grid,structure,antenna``,
+passed all six and gave N/A for ``antenna``, since the kit has no antenna
+rules.
+
+What failed on the way
+----------------------
+
+**Repair across the whole top.** With the other cells only locked, the first
+repair added 1,339 buffers on 153 nets and resized 426 cells all over the
+top, and the estimated setup slack fell to -79.8 ps. Locking holds cells in
+place but does not stop their sizing or the buffering of their nets. Every
+cell and net outside the ECO is now kept from both while the repair runs.
+
+**Repeaters left behind.** Moving the port buffers alone left each spike
+output's repeaters in the west part of the south channel, so the paths ran
+west and back east. The estimate read -147.4 ps before repair. The chains
+now move with their pins, spread along the way.
+
+**The input chain.** With only the buffer at ``spike_tready`` moved, the
+repair could not size the buffers behind it, and the path stayed at
+-2.7 ps on estimated wires. Those buffers now join the chain. The estimate
+at the end of the repair then reads -24.8 ps, while the extracted layout
+reads +38.3 ps in the flow and +36.4 ps in sign-off. The estimated clock
+insertion delay at the port registers is about 100 ps longer than the
+extracted one, so the port paths read worse in the estimate.
+
+**The start of the frozen check.** The check could not read ``final.odb``
+(database schema 0.139 against 0.129), so the configuration names the
+``final.def`` that the same stage wrote from it.
+
+**The proof of the top.** The project's proof wrapper had only been used on
+the partition. On the top it first stopped because the partition's Liberty
+was not read (``there is no module ... 'snf_core'``), and then gave no answer
+after 539 s with ``clk`` as its only clock. It now reads the hardened blocks
+that the block's settings name and takes the clocks from ``EQUIV_CLOCKS``
+(``clk pclk`` for the top, with the control rule off), which proved the ECO
+in 11 s. The partition's proof still passes with it.
+
+What is not checked
+-------------------
+
+- No whole sign-off run of the ECO was made: ``drc``, ``lvs``, ``power``,
+  ``ir``, ``gatesim``, ``rtl``, ``crossings``, ``bench``, ``lock``,
+  ``levels``, ``rebuilt`` and ``record`` have not run on it.
+- The sign-off port budgets hold the new values in the shift mode only. In
+  the functional mode the locked entries (470 ps) come first and bind, which
+  the ECO's constraints meet with room. A run with the frozen constraints in
+  the ECO's configuration failed only in the shift mode (``max at least
+  0.59`` and ``max at least 0.645``), which showed this.
+- The top's slack comes from the partition's Liberty views, and paths through
+  the event-list SRAMs rest on their typical-only model, so they are
+  estimates. The flat timing check was not run on the ECO.
