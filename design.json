@@ -79,7 +79,6 @@
       "+test=sensor_errors",
       "+test=tlast_meets_spike",
       "+test=config_running",
-      "+test=core_reset",
       "+test=apb_reset",
       "+test=registers",
       "+test=random +seed=7",

@@ -158,7 +158,8 @@ module tb;
     OP_POLL_SET,
     OP_POLL_CLEAR,
     OP_CAPTURE,
-    OP_READ_AT_MOST
+    OP_READ_AT_MOST,
+    OP_STEP_AT_MOST
   } op_kind_t;
 
   typedef struct {
@@ -172,6 +173,9 @@ module tb;
 
   op_t ops[$];
   logic [31:0] captured[$];
+
+  // STEP_CYCLES of each step of a paced run
+  int unsigned paced_step_cycles[$];
   string ops_label = "";
 
   function automatic void add(op_kind_t kind, logic [11:0] address, logic [31:0] data = 32'h0,
@@ -217,6 +221,7 @@ module tb;
       4'd5: add(OP_POLL_SET, address, 32'h0, data);
       4'd6: add(OP_POLL_CLEAR, address, 32'h0, data);
       4'd7: add(OP_READ_AT_MOST, address, data);
+      4'd8: add(OP_STEP_AT_MOST, address, data);
       default: fail($sformatf("%s word %0d: unknown operation %0d", ops_label, index,
                               word[47:44]));
     endcase
@@ -243,6 +248,18 @@ module tb;
     captured.delete();
     for (int i = 0; i < ops.size(); i++) begin
       op = ops[i];
+
+      // no access, the value was read during the run
+      if (op.kind == OP_STEP_AT_MOST) begin
+        if (op.address >= paced_step_cycles.size())
+          fail($sformatf("%s: no STEP_CYCLES read after step %0d, the run was not paced", op_text(i),
+                         op.address));
+        else if (paced_step_cycles[op.address] > op.data)
+          fail($sformatf("%s: STEP_CYCLES of step %0d expected at most %0d, seen %0d", op_text(i),
+                         op.address, op.data, paced_step_cycles[op.address]));
+        continue;
+      end
+
       write = op.kind == OP_WRITE || op.kind == OP_WRITE_REFUSED;
       for (int attempt = 0; ; attempt++) begin
         u_apb.access(write, op.address, write ? op.data : 32'h0, data, response);
@@ -1023,6 +1040,7 @@ module tb;
   typedef enum int {
     DURING_IDLE,
     DURING_STEP_CYCLES,
+    DURING_PACED_STEPS,
     DURING_REFUSED,
     DURING_APB_RESETS
   } activity_t;
@@ -1033,7 +1051,9 @@ module tb;
 
   // Starts the run and streams the loaded case while comparing spikes. The APB
   // port meanwhile idles, reads STEP_CYCLES back to back, makes the accesses
-  // that a running fabric must refuse, or takes the APB reset trials.
+  // that a running fabric must refuse, or takes the APB reset trials. A paced
+  // run holds back each step's sensor beats until STEP_CYCLES of the step
+  // before has been read, so that no later step can have changed it.
   task automatic stream_case(input activity_t activity);
     longint unsigned progress_cycle;
     int unsigned progress_mark;
@@ -1046,6 +1066,10 @@ module tb;
     add_write(ADDR_CTRL, CTRL_RUN);
     run_ops();
     accesses = u_apb.accesses;
+
+    paced_step_cycles.delete();
+    if (activity == DURING_PACED_STEPS)
+      u_sensor.steps_allowed = 1;
 
     @(negedge clk);
     u_sensor.valid_percent = valid_percent;
@@ -1068,6 +1092,17 @@ module tb;
           if (captured[0] > step_cycles_max)
             step_cycles_max = captured[0];
         end
+        DURING_PACED_STEPS: begin
+          if (u_spikes.steps_seen > paced_step_cycles.size()) begin
+            ops_label = "STEP_CYCLES after a step";
+            add(OP_CAPTURE, ADDR_STEP_CYCLES);
+            run_ops();
+            paced_step_cycles.push_back(captured[0]);
+            u_sensor.steps_allowed = paced_step_cycles.size() + 1;
+          end else begin
+            @(posedge clk);
+          end
+        end
         DURING_REFUSED: begin
           add_refused_round();
           run_ops();
@@ -1087,6 +1122,14 @@ module tb;
     end
     if (activity == DURING_REFUSED)
       note($sformatf("%0d accesses made while running", u_apb.accesses - accesses));
+    if (activity == DURING_PACED_STEPS) begin
+      ops_label = "STEP_CYCLES after the last step";
+      add(OP_CAPTURE, ADDR_STEP_CYCLES);
+      run_ops();
+      paced_step_cycles.push_back(captured[0]);
+      foreach (paced_step_cycles[step])
+        note($sformatf("STEP_CYCLES of step %0d: %0d", step, paced_step_cycles[step]));
+    end
   endtask
 
   // Stops the fabric and performs the case's checks.
@@ -1174,7 +1217,9 @@ module tb;
         valid_percent = 50;
         ready_percent = 50;
       end
-      "smoke", "conflicts", "tlast_meets_spike", "contention", "arbitration": ;
+      "arbitration":
+        activity = DURING_PACED_STEPS;
+      "smoke", "conflicts", "tlast_meets_spike", "contention": ;
       default:
         fail($sformatf("unknown test %s", test_name));
     endcase
@@ -1194,7 +1239,9 @@ module tb;
     if (test_name == "registers")
       add_reset_value_checks();
     run_ops();
-    if (test_name == "core_reset")
+    // The register run also carries the core-reset sequences, since the
+    // sign-off bench takes at most twelve runs.
+    if (test_name == "core_reset" || test_name == "registers")
       core_reset_sequences();
 
     add_setup();

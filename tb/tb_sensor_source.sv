@@ -21,10 +21,12 @@ module tb_sensor_source #(
   bit enable = 0;
   int valid_percent = 100;
   bit flush = 0;
+  int unsigned steps_allowed = '1;
   logic [31:0] random_state = 32'h1234_5678;
 
   // progress
   int unsigned sent = 0;
+  int unsigned steps_offered = 0;
 
   initial begin
     tdata = '0;
@@ -49,6 +51,7 @@ module tb_sensor_source #(
       beats[i] = '0;
     count = 0;
     next = 0;
+    steps_offered = 0;
   endtask
 
   task automatic push(input logic tlast_bit, input logic [31:0] data);
@@ -74,6 +77,7 @@ module tb_sensor_source #(
       if ($isunknown(beats[i]))
         fail($sformatf("%s word %0d is not a hex word", path, i));
     next = 0;
+    steps_offered = 0;
   endtask
 
   function automatic int unsigned steps_loaded();
@@ -93,10 +97,12 @@ module tb_sensor_source #(
       tvalid <= 1'b0;
       tlast <= 1'b0;
     end else if (!tvalid || tready) begin
-      if (enable && next < count && next_percent() < valid_percent) begin
+      if (enable && next < count && steps_offered < steps_allowed && next_percent() < valid_percent) begin
         tdata <= beats[next][31:0];
         tlast <= beats[next][32];
         tvalid <= 1'b1;
+        if (beats[next][32])
+          steps_offered++;
         next++;
       end else begin
         tvalid <= 1'b0;

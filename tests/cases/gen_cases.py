@@ -19,6 +19,7 @@ OP_READ = 2
 OP_WRITE_ERROR = 3
 OP_READ_ERROR = 4
 OP_READ_AT_MOST = 7
+OP_STEP_AT_MOST = 8
 
 # The specification estimates the pipeline of an accumulate phase at 10 to 20
 # cycles. A bound on STEP_CYCLES adds the larger figure to the group bound.
@@ -69,6 +70,10 @@ class Case:
     def read_at_most(self, address, limit):
         """A read whose value must not exceed limit, for counts that the model only bounds."""
         self.operations.append((OP_READ_AT_MOST, address, limit))
+
+    def step_at_most(self, step, limit):
+        """STEP_CYCLES as read after the given step must not exceed limit (a paced run)."""
+        self.operations.append((OP_STEP_AT_MOST, step, limit))
 
     def select(self, mask):
         if mask != self.mask:
@@ -890,87 +895,122 @@ neurons that the load targets.
 
 def arbitration():
     case = Case("arbitration", 10, """
-A bank that lanes 0 to 2 keep busy while lanes 3 and 4 wait for it, so that
-the step time shows how the bank's arbiter shares its grants. The single step
-lists 64 sources, which fill the first eight list words and so make eight
-windows. The eight buffer entries take them all at once, so no lane ever
-waits for a window. Every lane of every core holds the same 64 sources in 16
-words, and every entry matches. In core c the flood bank is bank c and the
-second bank is bank c + 1 (mod 4). All targets lie in neurons 0 to 63.
+Banks that one lane keeps busy while another lane waits for them, so that
+each step's time shows how the bank arbiters share their grants. Every core
+holds the same load, and each of the four steps gives the four banks of
+every core new roles. In step s bank s is the low bank, where lane 4 floods
+while lane 0 waits, and bank s + 2 (mod 4) is the high bank, where lane 1
+floods while lane 3 waits. Lane 2 holds nothing.
 
-Lanes 0 to 2 target only the flood bank, 192 updates. Lanes 3 and 4 target
-the flood bank with word 0 (one entry in each of their eight queues, 8
-updates) and the second bank with words 1 to 15 (120 updates). These queue
-behind the flood-bank heads, so no second-bank entry reaches a queue head
-before the flood-bank entry in front of it has been granted, and lanes 3 and
-4 stall once those queues are full.
+Each step lists 64 sources of its own, which fill eight list words and so
+make eight windows, all taken by the eight buffer entries at once. A
+flooding lane holds 16 words for each step that all match. A waiting lane
+also holds 16: one that does not match, one for the flooded bank, 12 for a
+second bank of its own (bank s + 1 for lane 0, bank s + 3 for lane 3) and two
+that do not match. Its first word lets the flood reach the bank first, and
+its second-bank entries queue behind the flooded-bank heads.
 
-The bound follows from the round-robin grant. The flood bank has requests in
-every cycle until its 200 updates are done, since lanes 0 to 2 push up to 12
-entries a cycle against one grant. It is therefore busy in every cycle from
-its first request and finishes 200 cycles after it. Each of the eight
-flood-bank heads of lanes 3 and 4 waits for at most 19 grants to other
-queues (4 x LANES - 1) and is granted within 20 cycles. From then on the
-second bank serves only lanes 3 and 4, which hold second-bank entries at
-their queue heads until all 120 are granted, so it finishes 140 cycles after
-the first request at the latest. check.hex requires STEP_CYCLES to be at most
-the larger of the two, 200, plus 20 cycles of pipeline.
+The bound follows from the round-robin grant. A lane starts each step at
+word 0 and passes the 16 words of each earlier step, one a cycle, so the
+four busy lanes reach the step's own words together. A flooding lane pushes
+up to four entries a cycle against one grant, so its bank has requests in
+every cycle until its 68 updates (64 of the flooding lane, 4 of the waiting
+lane) are done. Each head of the waiting lane waits for at most 19 grants to
+other queues (4 x LANES - 1) and is granted within 20 cycles of its request,
+one cycle after the flood began. From then on the second bank serves only
+the waiting lane's 48 updates, so it finishes within 69 cycles. check.hex
+requires STEP_CYCLES of each step to be at most the earlier words plus 69,
+plus 20 cycles of pipeline. The bench sends a step's sensor beats only after
+it has read STEP_CYCLES of the step before, so each value belongs to a known
+step.
 
-An arbiter that granted the lowest requesting queue first would serve the
-heads of lanes 3 and 4 only after all 192 updates of lanes 0 to 2, and the
-120 updates of the second bank would follow them, about 320 cycles in all.
-Each core tests the arbiter of its own flood bank.
+An arbiter that grants the lowest requesting queue first keeps lane 3 off
+the high bank until lane 1's flood is done, and one that never returns to a
+low queue while a higher queue requests keeps lane 0 off the low bank until
+lane 4's flood is done. A full queue stops the waiting lane about four words
+in, so most of its 48 second-bank updates follow the flood instead of
+running beside it, and the step exceeds the bound. Over the four steps every
+bank of every core is once the low and once the high bank.
 """)
-    rng = case.random
-    sources = [500 + 3 * index for index in range(snf.WINDOW_SLOTS * snf.WINDOW_BUFFER)]
-    flood_lanes = 3
-    head_entries = snf.WORD_ENTRIES
-    targets = 64
 
-    def target(bank):
-        return bank + snf.BANKS * rng.randrange(targets // snf.BANKS)
+    rng = case.random
+    steps = snf.BANKS
+    sources_per_step = snf.WINDOW_SLOTS * snf.WINDOW_BUFFER
+    words_per_step = sources_per_step // snf.WORD_ENTRIES
+    second_words = 12
+    lead_words = 1
+    low_wait, high_wait, low_flood, high_flood = 0, 3, 1, snf.LANES - 1
+    busy_lanes = (low_wait, low_flood, high_wait, high_flood)
+    targets = 64
+    last = steps - 1
+
+    def target(bank, step):
+        first = targets if step == last else 0
+        return first + bank + snf.BANKS * rng.randrange(targets // snf.BANKS)
 
     def weight():
         return rng.choice([value for value in range(-128, 128) if value])
 
-    case.thresholds(ALL_CORES, [100, 150, 200, 250] * 4)
+    # Only the last step's neurons can fire, since a spike would add a window
+    # to the next step's list.
+    quiet = [snf.POTENTIAL_MAX] * (targets // snf.GROUP_SIZE)
+    case.thresholds(ALL_CORES, quiet + [100, 150, 200, 250] + quiet * 2)
     case.leak(ALL_CORES, 10)
 
-    banks = []
-    for core in range(snf.CORES):
-        flood = core
-        second = (core + 1) % snf.BANKS
-        banks.append((flood, second))
-        lanes = []
-        for lane in range(snf.LANES):
-            lane_banks = [flood if lane < flood_lanes or index < head_entries else second
-                          for index in range(len(sources))]
-            lanes.append([snf.Synapse(source, target(bank), weight())
-                          for source, bank in zip(sources, lane_banks)])
-        case.load(1 << core, lanes)
+    step_sources = []
+    lanes = [[] for _ in range(snf.LANES)]
+    unlisted = []
+    for step in range(steps):
+        sources = [500 + 256 * step + 3 * index for index in range(sources_per_step)]
+        step_sources.append(sources)
+        low, low_second, high, high_second = [(step + offset) % snf.BANKS for offset in range(4)]
 
-    case.step(sources)
+        # An entry without a bank gets a source that the step does not list.
+        for lane in busy_lanes:
+            if lane in (low_flood, high_flood):
+                flooded = high if lane == low_flood else low
+                entries = [(source, flooded) for source in sources]
+            else:
+                flooded, second = (low, low_second) if lane == low_wait else (high, high_second)
+                banks = [None] * (snf.WORD_ENTRIES * lead_words)
+                banks += [flooded] * snf.WORD_ENTRIES
+                banks += [second] * (snf.WORD_ENTRIES * second_words)
+                banks += [None] * (sources_per_step - len(banks))
+                entries = list(zip(sources, banks))
+            for source, bank in entries:
+                if bank is None:
+                    source += 1
+                    bank = rng.randrange(snf.BANKS)
+                    unlisted.append(source)
+                lanes[lane].append(snf.Synapse(source, target(bank, step), weight()))
+        case.step(sources)
+    assert all(len(lanes[lane]) == steps * sources_per_step for lane in busy_lanes)
+    case.load(ALL_CORES, lanes)
     case.run()
 
-    record = case.fabric.records[-1]
-    assert record.windows == snf.WINDOW_BUFFER
     bounds = []
-    for core, (flood, second) in enumerate(banks):
-        updates = record.bank_updates[core]
-        flood_updates = updates[flood]
-        second_updates = updates[second]
-        waiting_lanes = snf.LANES - flood_lanes
-        assert flood_updates == len(sources) * flood_lanes + head_entries * waiting_lanes
-        assert second_updates == (len(sources) - head_entries) * waiting_lanes
-        assert sum(updates) == flood_updates + second_updates
-        bounds.append(max(flood_updates, GRANT_WAIT_CYCLES + second_updates))
-    bound = max(bounds) + PIPELINE_CYCLES
-    case.figures["bound_checked"] = bound
+    for step, record in enumerate(case.fabric.records):
+        assert record.windows == snf.WINDOW_BUFFER
+        low, low_second, high, high_second = [(step + offset) % snf.BANKS for offset in range(4)]
+        flood_updates = sources_per_step + snf.WORD_ENTRIES
+        second_updates = snf.WORD_ENTRIES * second_words
+        for updates in record.bank_updates:
+            assert updates[low] == updates[high] == flood_updates, updates
+            assert updates[low_second] == updates[high_second] == second_updates, updates
+        earlier_words = words_per_step * step
+        second_done = lead_words + GRANT_WAIT_CYCLES + second_updates
+        bound = earlier_words + max(flood_updates, second_done) + PIPELINE_CYCLES
+        bounds.append(bound)
+        case.figures[f"step{step}_bound_checked"] = bound
+    assert not set(unlisted) & {source for sources in step_sources for source in sources}
+    spikes = case.spike_counts()
+    assert not any(spikes[:last]) and spikes[last], spikes
 
     case.read_status()
-    case.read_at_most(snf.STEP_CYCLES, bound)
+    for step, bound in enumerate(bounds):
+        case.step_at_most(step, bound)
     for core in range(snf.CORES):
-        case.read_membranes(core, 0, targets)
+        case.read_membranes(core, 0, 2 * targets)
     return case
 
 
