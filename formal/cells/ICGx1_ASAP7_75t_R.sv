@@ -1,0 +1,11 @@
+// Clock gate for the proofs, always open
+module ICGx1_ASAP7_75t_R (
+  output logic GCLK,
+  input  logic ENA,
+  input  logic SE,
+  input  logic CLK
+);
+
+  assign GCLK = CLK;
+
+endmodule
