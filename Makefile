@@ -40,6 +40,7 @@ help:
 	@echo "  eco-elmshorn_snf        spike pins moved to the east third, their nets repaired and routed"
 	@echo "  eco-final-elmshorn_snf  the ECO's DEF, netlist and GDS"
 	@echo "  equiv-eco-elmshorn_snf  the ECO's netlist proved equal to the RTL"
+	@echo "  eco-picture-elmshorn_snf  a picture of the ECO's layout"
 	@echo "  floorplan-check-eco     the ECO's layout held to the floorplan targets"
 	@echo "Each stage writes its log, reports, database and DEF to $(RESULTS)/BLOCK/STAGE."
 
@@ -179,6 +180,15 @@ eco-final-elmshorn_snf: eco-final-%: eco-% final-snf_core
 	           klayout -zz -r scripts/gds.py -rd def=$(RESULTS)/$*/eco_final/eco_final.def \
 	               -rd gds=$(RESULTS)/$*/eco_final/eco_final.gds \
 	               -rd blocks=snf_core:$(RESULTS)/snf_core/views/snf_core.lef:$(RESULTS)/snf_core/final/final.gds"
+
+# The ECO's layout, drawn like the top's routed picture
+eco-picture-elmshorn_snf: eco-final-elmshorn_snf
+	@scripts/stage.sh $(RESULTS)/elmshorn_snf/eco_picture $(RESULTS)/elmshorn_snf/eco_final/eco_final.def \
+	    $(RESULTS)/snf_core/views/snf_core.lef scripts/picture.tcl -- \
+	    env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RESULTS)/elmshorn_snf/eco_final/eco_final.def \
+	    PICTURE_LEFS=$(RESULTS)/snf_core/views/snf_core.lef \
+	    PICTURE_PNG=$(RESULTS)/elmshorn_snf/eco_picture/eco.png PICTURE_RESOLUTION=1.0 \
+	    openroad -exit scripts/picture.tcl
 
 # The ECO's netlist proved equal to the unchanged RTL, on both clocks
 elmshorn_snf_CLOCKS := clk pclk

@@ -207,7 +207,11 @@ add_pdn_stripe -grid top_grid -layer M1 -width 0.018 -pitch 0.54 -offset 0 -foll
 add_pdn_stripe -grid top_grid -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top_grid -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top_grid -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m8_pitch -offset $m6_offset
-add_pdn_stripe -grid top_grid -layer M7 -width 0.288 -spacing 0.224 -pitch $m8_pitch -offset 2.0
+# The M7 straps stand at half the M8 pitch. A partition's current reaches
+# its M6 pins only where an M7 strap crosses them, and with 10.8 um between
+# those joins the pins' own resistance gave 2.08% of static drop at the
+# middle of core 2.
+add_pdn_stripe -grid top_grid -layer M7 -width 0.288 -spacing 0.224 -pitch [expr {$m8_pitch / 2}] -offset 2.0
 add_pdn_stripe -grid top_grid -layer M8 -width $strap_width -spacing [expr {$m8_step - $strap_width}] \
     -pitch $m8_pitch -offset $m8_offset
 add_pdn_stripe -grid top_grid -layer M9 -width 1.2 -spacing 9.6 -pitch 21.6 -offset 4.0
