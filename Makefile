@@ -136,6 +136,10 @@ $(TOP_STAGES): private FLOW_LIB += $(snf_core_TOP_VIEWS)
 $(TOP_STAGES): private FLOW_ENV += FLOW_PARTITION_VIEWS=$(PARTITION_VIEWS)
 picture-elmshorn_snf: export PICTURE_LEFS = $(RESULTS)/snf_core/$(PARTITION_VIEWS)/snf_core.lef
 
+# The top's hand-off views read the partitions' routed views.
+views-elmshorn_snf: private FLOW_LIB += $(snf_core_TOP_VIEWS)
+views-elmshorn_snf: private FLOW_ENV += FLOW_PARTITION_VIEWS=$(PARTITION_VIEWS)
+
 # The top's GDS takes each partition's layout from the partition's GDS.
 final-elmshorn_snf: route-elmshorn_snf final-snf_core
 	@scripts/stage.sh $(RESULTS)/elmshorn_snf/final $(RESULTS)/elmshorn_snf/route/route.def \
