@@ -235,9 +235,9 @@ ci:
 CHECKS_OUT ?= $(RESULTS)/checks
 CHECK_THREADS := 4
 CHECK_STAGE ?=
-OWN_CHECKS := scan-shift flat-timing vt-share fourstate floorplan-check floorplan-check-eco
+OWN_CHECKS := scan-shift flat-timing flat-timing-eco vt-share fourstate floorplan-check floorplan-check-eco
 
-.PHONY: scan-shift flat-timing vt-share fourstate floorplan-check floorplan-check-eco own-checks signoff
+.PHONY: scan-shift flat-timing flat-timing-eco vt-share fourstate floorplan-check floorplan-check-eco own-checks signoff
 
 scan-shift:
 	python3 scripts/scan_shift.py --results $(RESULTS) --out $(CHECKS_OUT)/scan_shift \
@@ -246,6 +246,10 @@ scan-shift:
 flat-timing:
 	env FLAT_RESULTS=$(RESULTS) FLAT_OUT=$(CHECKS_OUT)/flat_timing FLAT_JOBS=$(CHECK_THREADS) \
 	    FLAT_STAGE=$(CHECK_STAGE) sta -no_init -exit scripts/flat_timing.tcl
+
+flat-timing-eco:
+	env FLAT_RESULTS=$(RESULTS) FLAT_OUT=$(CHECKS_OUT)/flat_timing_eco FLAT_JOBS=$(CHECK_THREADS) \
+	    FLAT_ECO=1 sta -no_init -exit scripts/flat_timing.tcl
 
 vt-share:
 	python3 scripts/vt_share.py --results $(RESULTS) $(if $(CHECK_STAGE),--stage $(CHECK_STAGE))

@@ -7,6 +7,11 @@ proc setting {name default} {
     return $default
 }
 
+# FLAT_ECO=1 takes the top's change-order revision, with its own SDC.
+proc sdc_revision {} {
+    return [expr {[setting FLAT_ECO 0] ? "_eco" : ""}]
+}
+
 set partition snf_core
 set top elmshorn_snf
 set results [setting FLAT_RESULTS build]
@@ -64,7 +69,7 @@ if {$role eq "time"} {
     # Port budgets count from the mean clock arrival, which the flat run
     # takes over the registers of both levels.
     set ::clock_tree_built $::env(FLAT_TREE)
-    read_sdc constraints/${top}_$mode.sdc
+    read_sdc constraints/${top}[sdc_revision]_$mode.sdc
     if {$::clock_tree_built} {
         set_propagated_clock [all_clocks]
     }
@@ -116,7 +121,7 @@ proc item {ok name detail} {
 }
 
 proc finish {} {
-    puts "CHECK [expr {$::failures ? "FAIL" : "PASS"}] flat_timing"
+    puts "CHECK [expr {$::failures ? "FAIL" : "PASS"}] flat_timing[sdc_revision]"
     exit [expr {$::failures ? 1 : 0}]
 }
 
@@ -125,6 +130,13 @@ proc finish {} {
 # stage to take.
 proc level_files {level} {
     global results out
+    if {$level eq $::top && [sdc_revision] ne ""} {
+        set netlist $results/$level/eco/eco.v
+        if {![file exists $netlist]} {
+            return {}
+        }
+        return [list eco $netlist $results/$level/eco/eco.spef {}]
+    }
     foreach stage [setting FLAT_STAGE {final route place}] {
         set netlist $results/$level/$stage/$stage.v
         if {![file exists $netlist]} continue
