@@ -117,9 +117,10 @@ Review of the plan
        low. The held read data has no reset. ``apb_pslverr`` ends only an
        unacknowledged request. ``rst_n`` stays low for at least three
        ``pclk`` periods.
-     - ``+test=core_reset`` and ``+test=apb_reset``, which reset each domain
-       alone in each phase of the handshake and access the port in the first
-       cycle after the reset.
+     - The ``rst_n`` sequences (``+test=core_reset``, which sign-off runs
+       inside ``+test=registers``) and ``+test=apb_reset``, which reset each
+       domain alone in each phase of the handshake and access the port in
+       the first cycle after the reset.
    * - DR-09
      - A threshold written during a stalled fire phase applied to some words
        and cores and not to others. A lane length lowered in mid-step could

@@ -1,10 +1,9 @@
 Integration notes for ELMSHORN-SNF
 ==================================
 
-ELMSHORN-SNF (``elmshorn_snf``) is a hard block of about 1,011 x 169 um (an
-estimate until the layout's figures in runs/ replace it) that holds the
-processor's spiking neuron fabric, with 1,024 neurons and 40,960 synapses. It
-sits between the sensor front end to the north and the MCU subsystem to the
+ELMSHORN-SNF (``elmshorn_snf``) is a hard block of 1015.85 x 169.29 um that
+holds the processor's spiking neuron fabric, with 1,024 neurons and 40,960
+synapses. It sits between the sensor front end to the north and the MCU subsystem to the
 south, takes sensor events on an AXI4-Stream input, sends spikes on an
 AXI4-Stream output and is configured over APB. Inside it are four hardened
 neuron cores (``snf_core``) and the top's own logic in a hub in the middle of
@@ -117,16 +116,27 @@ GDS and its sign-off configuration, so that the chip can take either.
 The second revision is an ECO on the signed-off database of the first. Its
 clock tree is frozen, with no clock cell added, removed, resized or moved, the
 partitions stay as signed off, and at most 2% of the top's instances are added
-or moved. The spike output registers stay at the hub's south side, and both
-pin sites are about 170 um from them, so the change moves 19 pins and
-re-buffers their nets. At about two buffers a net this is some 40 instances
-(an estimate), well within 2% of the top's 14,000 planned cells (280). The
-revision is proved equivalent to the unchanged RTL and signed off against the same limits with
-the new pins and budgets.
+or moved. The revision is proved equivalent to the unchanged RTL and signed off
+against the same limits with the new pins and budgets.
+
+The layout placed the spike output registers at y = 130 um in the hub rather
+than at its south side, so each spike net runs about 290 um to the first site
+and about 330 um to the second. The ECO moves the 19 pins to x = 683.23 to
+690.24 um, 6 um east of the start of the east third, and takes along the 67
+cells that serve only the port (its port buffers, the repeaters behind them and
+the tie cell of the constant bits). It then repairs those nets with every other
+cell and net held, and places the new cells on free sites in place of fill.
+The ECO of commit ``13cb8a0`` added 32 cells and moved 53, against a limit of
+291 (2% of the 14,561 logic cells), and changed no cell on a clock net. Its
+setup slack at SS with the new budgets is +38.0 ps in the flow's own
+extraction.
 
 Inside the block the tighter budgets leave 556 ps for the sensor port, whose
-registers sit directly behind its pins, and 501 ps for the spike port, whose
-route along the south channel needs about 150 to 200 ps (an estimate).
+registers sit directly behind its pins, and 501 ps for the spike port. The
+sign-off command's port check holds the SDC to the locked 470 ps in the
+functional mode and to 590 and 645 ps only in the shift mode, because a later
+entry can only tighten a locked one of the same name. The ECO's functional SDC
+sets 590 and 645 ps, and its slack is timed with them.
 
 Power and IR drop
 -----------------
@@ -146,15 +156,20 @@ The memories count 3.0 mW for each 256x128 SRAM and 0.8 mW for each 32x46
 register file, so a core's macros draw 33.2 mW and the block's 138.8 mW before
 any standard cell. The top's IR run loads each
 partition's M6 pins with that partition's full power, its macros and its
-cells, as its own run measured it on the top's workload. The figure for the
-whole block comes from the workload run on the final netlist with extracted
-parasitics, and is not available yet.
+cells, as its own run measured it on the top's workload: 79.4 mW a
+partition, and 331.3 mW for the whole block at TT. The top's M7 straps stand
+every 5.4 um over the partitions, so that no point of a partition's M6 pins is
+far from a join to the top's grid.
 
 Hand-off views
 --------------
 
-Each revision is handed over with the views below, all built by the Makefile
-from a clean checkout.
+The first revision is handed over with the views below, built by the
+Makefile from a clean checkout (``make final-elmshorn_snf views-elmshorn_snf``
+writes them to ``build/elmshorn_snf/final``, ``route`` and ``views``). The
+second revision's GDS, DEF, netlist and SPEF come from ``make
+eco-final-elmshorn_snf`` (``build/elmshorn_snf/eco`` and ``eco_final``). ASAP7
+has one set of extraction rules, so one SPEF serves every corner.
 
 .. list-table::
    :header-rows: 1
@@ -170,7 +185,7 @@ from a clean checkout.
    * - netlist
      - Verilog of the final layout, with the scan chains
    * - SPEF
-     - parasitics for each corner
+     - parasitics, one set for every corner
    * - SDC
      - the constraints of the ``func`` and ``shift`` modes
    * - sign-off configuration
@@ -186,18 +201,10 @@ loads.
 What is open
 ------------
 
-At this revision the RTL and the testbench are complete, and every bench run
-passes on the RTL. The layout of the five-lane design and its sign-off have
-not finished. Every size and power figure above and in the specification is
-an estimate until the runs replace it.
-
-* ``LANES`` (lanes per core) was set to 5 after the trial synthesis, which
-  gives 40,960 synapses and 58 memories (42 SRAMs of 256x128 and 16 register
-  files of 32x46). The partition keeps one row of SRAMs, and the block grows
-  from the plan's 942 x 157 um to about 1,011 x 169 um.
-* The outline joins the block's limits at RTL freeze.
-* The block's power, and with it the measured IR drop, comes from the
-  workload run on the final netlist.
 * The scan ports have no budget in the specification. The chip's test plan
   must give one before the shift-mode constraints of the top are final.
-* The second revision starts from the signed-off database of the first.
+* The second revision's hand-off views other than its GDS (LEF, Liberty) are
+  not built yet. Its pins differ from the first revision's only in the spike
+  pins' positions.
+* The sign-off command holds the second revision's functional SDC only to the
+  first revision's 470 ps stream budgets, as said under Change order.
