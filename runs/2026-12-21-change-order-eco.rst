@@ -182,12 +182,35 @@ that the block's settings name and takes the clocks from ``EQUIV_CLOCKS``
 (``clk pclk`` for the top, with the control rule off), which proved the ECO
 in 11 s. The partition's proof still passes with it.
 
+On the rebuilt top
+------------------
+
+The top's whole sign-off run then failed static drop, and its M7 straps went
+to half the pitch (``2026-12-21-whole-signoff``). The ECO ran again, unchanged,
+on the rebuilt database of commit ``13cb8a0``:
+
+.. code-block:: text
+
+   FLOW-ECO: moved, before repair: setup -159.7 ps, hold 47.2 ps at SS
+   FLOW-ECO: repaired: setup -22.4 ps, hold 47.2 ps at SS
+   FLOW-ECO: 85 cells placed on free sites, 68 fill cells removed
+   FLOW-ECO: added 32, moved 53, resized 37, removed 14 of 14561 logic cells; fill added 240, removed 68
+
+The extracted layout reads +38.0 ps of setup at SS and +16.0 ps of hold at FF
+in the flow, and the flat timing of the revision with its partitions
+(``make flat-timing-eco``) reads +40.0 ps and +16.0 ps in the functional mode
+and +979.3 and +18.7 ps in shift. ``make equiv-eco-elmshorn_snf`` proves it
+equal to the RTL.
+
+.. image:: ../doc/images/elmshorn_snf_eco.png
+   :alt: The change-order revision: the spike pins and their route along the south channel to the east third
+
+The whole sign-off run of this revision, ``signoff run
+signoff/elmshorn_snf_eco.toml --record``, has not landed.
+
 What is not checked
 -------------------
 
-- No whole sign-off run of the ECO was made: ``drc``, ``lvs``, ``power``,
-  ``ir``, ``gatesim``, ``rtl``, ``crossings``, ``bench``, ``lock``,
-  ``levels``, ``rebuilt`` and ``record`` have not run on it.
 - The sign-off port budgets hold the new values in the shift mode only. In
   the functional mode the locked entries (470 ps) come first and bind, which
   the ECO's constraints meet with room. A run with the frozen constraints in
@@ -195,4 +218,6 @@ What is not checked
   0.59`` and ``max at least 0.645``), which showed this.
 - The top's slack comes from the partition's Liberty views, and paths through
   the event-list SRAMs rest on their typical-only model, so they are
-  estimates. The flat timing check was not run on the ECO.
+  estimates.
+- The revision's LEF and Liberty views are not built; its GDS, DEF, netlist
+  and SPEF are.

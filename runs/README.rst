@@ -134,3 +134,53 @@ produce the figure.
      - 0
      - 0
      - 5,293
+   * - Five lanes, whole sign-off run, which failed only its record row
+       (``2026-12-21-whole-signoff``, commit ``ca39929``)
+     - snf_core
+     - routed, GDS, sign-off
+     - 0 (worst +48.6)
+     - 0
+     - 0 (FF +16.8)
+     - 0
+     - 0
+     - 5,293
+   * - Five lanes, whole sign-off run, ``SIGNOFF PASS``
+       (``2026-12-21-whole-signoff``, commit ``5c0781e``)
+     - snf_core
+     - routed, GDS, sign-off
+     - 0 (worst +48.6)
+     - 0
+     - 0 (FF +16.8)
+     - 0
+     - 0
+     - 5,293
+   * - Top, whole sign-off run, which failed static drop at 2.08%
+       (``2026-12-21-whole-signoff``, commit ``88ca173``)
+     - elmshorn_snf
+     - routed, GDS, sign-off
+     - 0 (worst +152.2)
+     - 0
+     - 0 (FF +17.3)
+     - 0
+     - 0
+     - 2,259
+   * - Top with M7 straps every 5.4 um, whole sign-off run
+       (``2026-12-21-whole-signoff``, commit ``13cb8a0``)
+     - elmshorn_snf
+     - routed, GDS, sign-off
+     - 0 (worst +143.8)
+     - 0
+     - 0 (FF +16.8)
+     - 0
+     - 0
+     - 2,257
+   * - Change-order ECO on that top (``2026-12-21-change-order-eco`` and
+       ``2026-12-21-whole-signoff``, commit ``13cb8a0``)
+     - elmshorn_snf
+     - ECO, GDS, sign-off
+     - 0 (worst +38.0, flow)
+     - 0
+     - 0 (FF +16.0, flow)
+     - 0
+     - 0
+     - 2,262

@@ -1,4 +1,21 @@
 name,figure,value
+elmshorn_snf,bench_clustered_period_cycles,306
+elmshorn_snf,bench_clustered_step_cycles,252
+elmshorn_snf,bench_period_cycles,710
+elmshorn_snf,bench_step_cycles,646
+elmshorn_snf,cell_area_um2,2257.41
+elmshorn_snf,core_area_um2,171973
+elmshorn_snf,die_area_um2,171973
+elmshorn_snf,excepted_endpoints,324
+elmshorn_snf,exceptions,14
+elmshorn_snf,hold_slack_ns,0.016773
+elmshorn_snf,max_delays_ns,1.176
+elmshorn_snf,period_ns,1.176
+elmshorn_snf,power_mw,331.286
+elmshorn_snf,setup_slack_ns,0.143783
+elmshorn_snf,synth_cells,10779
+elmshorn_snf,timed_endpoints,13462
+elmshorn_snf,wire_length_um,235960
 snf_core,bench_clustered_period_cycles,306
 snf_core,bench_clustered_step_cycles,252
 snf_core,bench_period_cycles,710
