@@ -206,7 +206,29 @@ equal to the RTL.
    :alt: The change-order revision: the spike pins and their route along the south channel to the east third
 
 The whole sign-off run of this revision, ``signoff run
-signoff/elmshorn_snf_eco.toml --record``, has not landed.
+signoff/elmshorn_snf_eco.toml --record``, from a clean clone of commit
+``13cb8a0``: It took 95 minutes at ``-j 6`` beside the top's run and gave ``SIGNOFF PASS
+elmshorn_snf_eco: 30 passed``, and wrote the revision's rows of
+``runs/signoff.csv``.
+
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed, 215 s
+           ports : 0 changes; clock_tree : 0 changes; logic : 0 changes; outline : 0 changes
+   PASS  slack        36 of 36 items passed
+           setup/func/SS : 0.034422 ns (at least 0), spike_tready to u_spike_port.out_data[10]$_SDFFE_PP0P_/D
+           output_setup/func/SS : 0.059714 ns (at least 0), u_spike_port.out_data[3]$_SDFFE_PP0P_/QN to spike_tdata[3]
+   PASS  ir           2 of 2 items passed, 1412 s
+           drop/VDD : 1.5943 % (at most 2); drop/VSS : 1.628 % (at most 2)
+   PASS  drc          3 of 3 items passed, 5444 s
+   PASS  goals        2 of 2 items passed, 0 s
+           bench_step_cycles : 646 (at most 700)
+           eco_cells_changed : 85 (at most 291)
+   SIGNOFF PASS elmshorn_snf_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Hold is +16.8 ps at FF. The worst setup path now starts at ``spike_tready``,
+whose two buffers moved east with its pin, and ends at the spike port's
+output register in the hub.
 
 What is not checked
 -------------------

@@ -134,8 +134,10 @@ own-checks CHECK_STAGE=final``) all pass on this layout, with flat timing at
 Change-order ECO
 ----------------
 
-The ECO's whole run, on the ECO of commit ``13cb8a0``, has not landed; see the
-ECO's own record.
+The ECO's whole run, on the ECO of commit ``13cb8a0``, gave ``SIGNOFF PASS
+elmshorn_snf_eco: 30 passed``, with setup +34.4 ps at SS, hold +16.8 ps at FF,
+85 cells added or moved against 291 and no change to ports, clock tree, logic
+or outline (``2026-12-21-change-order-eco``).
 
 RTL freeze
 ----------

@@ -178,9 +178,9 @@ produce the figure.
        ``2026-12-21-whole-signoff``, commit ``13cb8a0``)
      - elmshorn_snf
      - ECO, GDS, sign-off
-     - 0 (worst +38.0, flow)
+     - 0 (worst +34.4)
      - 0
-     - 0 (FF +16.0, flow)
+     - 0 (FF +16.8)
      - 0
      - 0
      - 2,262

@@ -32,3 +32,21 @@ snf_core,setup_slack_ns,0.048609
 snf_core,synth_cells,27868
 snf_core,timed_endpoints,27534
 snf_core,wire_length_um,416201
+elmshorn_snf_eco,bench_clustered_period_cycles,306
+elmshorn_snf_eco,bench_clustered_step_cycles,252
+elmshorn_snf_eco,bench_period_cycles,710
+elmshorn_snf_eco,bench_step_cycles,646
+elmshorn_snf_eco,cell_area_um2,2262.13
+elmshorn_snf_eco,core_area_um2,171973
+elmshorn_snf_eco,die_area_um2,171973
+elmshorn_snf_eco,eco_cells_changed,85
+elmshorn_snf_eco,excepted_endpoints,324
+elmshorn_snf_eco,exceptions,14
+elmshorn_snf_eco,hold_slack_ns,0.016818
+elmshorn_snf_eco,max_delays_ns,1.176
+elmshorn_snf_eco,period_ns,1.176
+elmshorn_snf_eco,power_mw,331.286
+elmshorn_snf_eco,setup_slack_ns,0.034422
+elmshorn_snf_eco,synth_cells,10779
+elmshorn_snf_eco,timed_endpoints,13462
+elmshorn_snf_eco,wire_length_um,236902

@@ -17,7 +17,8 @@ change needs a reason from a report, a review or a failing test, named in its
 commit. The first revision is signed off: the partition's whole sign-off run
 gave `SIGNOFF PASS` on commit `5c0781e` and the top's on commit `13cb8a0`, and
 every one of the project's own checks passes on that layout.
-The change-order revision has no landed whole sign-off run yet.
+The change-order revision is signed off as well: its whole sign-off run gave
+`SIGNOFF PASS` on the ECO of commit `13cb8a0`.
 
 ## Targets and results
 
@@ -51,8 +52,8 @@ recorded sign-off figures.
 | Scan shift through every chain | every chain shifts | 2 partition chains and 10 top chains, 0 wrong bits | `make scan-shift CHECK_STAGE=final` |
 | Four-state reset | no control output unknown | pass | `make fourstate` |
 | Change order: spike pins in the east third | close to its west end | 683.23 to 690.24 um (the third starts at 677.23) | `make floorplan-check-eco` |
-| Change order: instances added or moved | at most 2% | 32 added and 53 moved of 14,561 logic cells; no clock cell changed | ECO stage and sign-off frozen check |
-| Change order: budgets 590 ps (sensor) and 645 ps (spike) | met | +38.0 ps setup slack at SS in the flow; +40.0 ps flat | ECO stage and `make flat-timing-eco`, commit `13cb8a0` |
+| Change order: instances added or moved | at most 2% | 32 added and 53 moved of 14,561 logic cells (85 against 291); no clock cell changed | ECO stage, sign-off frozen check and goal |
+| Change order: budgets 590 ps (sensor) and 645 ps (spike) | met | setup slack +34.4 ps at SS, hold +16.8 ps at FF; +40.0 ps and +16.0 ps flat | ECO whole sign-off run and `make flat-timing-eco`, commit `13cb8a0` |
 | Change order: proof against the unchanged RTL | equivalent | equivalent | `make equiv-eco-elmshorn_snf` and the sign-off equiv check |
 
 ## What is closed and what is open
@@ -67,12 +68,12 @@ own constraints, proof and sign-off configuration, the project's own checks
 (floorplan, scan shift, flat timing, SLVT share, four-state reset) and CI. The
 partition has passed a whole sign-off run (`SIGNOFF PASS`, commit `5c0781e`).
 The top has passed a whole sign-off run (`SIGNOFF PASS`, commit `13cb8a0`),
-with the partition's run as its levels check.
+with the partition's run as its levels check, and so has the change-order
+revision (`SIGNOFF PASS`, 30 checks with frozen and its goal, ECO of commit
+`13cb8a0`).
 
 Open and known weaknesses:
 
-- A whole sign-off run of the change-order revision
-  (`signoff/elmshorn_snf_eco.toml`) has not landed.
 - The sign-off command holds the change-order revision's functional SDC only
   to the locked 470 ps stream budgets, since an entry can only tighten a locked
   one of the same name. It holds 590 and 645 ps in the shift mode. The
