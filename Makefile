@@ -40,6 +40,7 @@ help:
 	@echo "  eco-elmshorn_snf        spike pins moved to the east third, their nets repaired and routed"
 	@echo "  eco-final-elmshorn_snf  the ECO's DEF, netlist and GDS"
 	@echo "  equiv-eco-elmshorn_snf  the ECO's netlist proved equal to the RTL"
+	@echo "  eco-views-elmshorn_snf   the ECO's LEF abstract and Liberty models at SS, TT and FF"
 	@echo "  eco-picture-elmshorn_snf  a picture of the ECO's layout"
 	@echo "  floorplan-check-eco     the ECO's layout held to the floorplan targets"
 	@echo "Each stage writes its log, reports, database and DEF to $(RESULTS)/BLOCK/STAGE."
@@ -185,6 +186,15 @@ eco-final-elmshorn_snf: eco-final-%: eco-% final-snf_core
 	               -rd gds=$(RESULTS)/$*/eco_final/eco_final.gds \
 	               -rd blocks=snf_core:$(RESULTS)/snf_core/views/snf_core.lef:$(RESULTS)/snf_core/final/final.gds"
 
+# The ECO's hand-off views, one corner a session, with its own constraints
+eco-views-elmshorn_snf: eco-views-%: eco-%
+	@$(STAGE)/eco_views $(RESULTS)/$*/eco/eco.odb $(RESULTS)/$*/eco/eco.spef $($*_ECO_SDC) $($*_SDC) \
+	    $(FLOW_LIB) flow/views.tcl scripts/abstract_pins.py $(LAYOUT_TOOL_FILE) -- \
+	    sh -c "for corner in SS TT FF; do \
+	               $(FLOW_ENV) FLOW_CORNER=\$$corner FLOW_VIEW_STAGE=eco $(run_layout) flow/views.tcl || exit 1; done"
+eco-views-elmshorn_snf: private FLOW_LIB += $(snf_core_TOP_VIEWS)
+eco-views-elmshorn_snf: private FLOW_ENV += FLOW_PARTITION_VIEWS=$(PARTITION_VIEWS)
+
 # The ECO's layout, drawn like the top's routed picture
 eco-picture-elmshorn_snf: eco-final-elmshorn_snf
 	@scripts/stage.sh $(RESULTS)/elmshorn_snf/eco_picture $(RESULTS)/elmshorn_snf/eco_final/eco_final.def \
@@ -279,7 +289,8 @@ SIGNOFF_OUT = $(CHECKS_OUT)/signoff
 SIGNOFF_LEVELS := snf_core elmshorn_snf elmshorn_snf_eco
 
 signoff:
-	$(MAKE) --no-print-directory views-snf_core final-elmshorn_snf eco-final-elmshorn_snf equiv-eco-elmshorn_snf
+	$(MAKE) --no-print-directory views-snf_core final-elmshorn_snf views-elmshorn_snf \
+	    eco-final-elmshorn_snf eco-views-elmshorn_snf equiv-eco-elmshorn_snf
 	@mkdir -p $(SIGNOFF_OUT); \
 	for level in $(SIGNOFF_LEVELS); do \
 	    signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) 2>&1 | tee $(SIGNOFF_OUT)/$$level.log; \

@@ -20,21 +20,41 @@ read_db $results/$stage/$stage.odb
 flow::read_libs $corner
 source $flow::platform/liberty_suppressions.tcl
 
+# FLOW_VIEW_STAGE=eco gives the change order's revision, with its own
+# constraints and parasitics.
+if {$stage eq "eco"} {
+    set sdc_file constraints/${top_module}_eco_func.sdc
+}
+
 # The model must not carry the port drivers in its arcs, because the top
-# times its own drivers, so the SDC is read from a copy without them.
-set channel [open $sdc_file]
-set text [read $channel]
-close $channel
-regsub -all -line {^set_driving_cell .*$} $text {} text
+# times its own drivers, so the SDC is read from a copy without them. A
+# constraints file that it sources is copied into it the same way.
+proc model_sdc {path} {
+    set channel [open $path]
+    set text [read $channel]
+    close $channel
+    regsub -all -line {^set_driving_cell .*$} $text {} text
+    set lines {}
+    foreach line [split $text \n] {
+        if {[regexp {^source (constraints/\S+\.sdc)\s*$} $line -> sourced]} {
+            lappend lines [model_sdc $sourced]
+        } else {
+            lappend lines $line
+        }
+    }
+    return [join $lines \n]
+}
 set channel [open $dir/${top_module}_model.sdc w]
-puts $channel $text
+puts $channel [model_sdc $sdc_file]
 close $channel
 
-set ::clock_tree_built [expr {$stage eq "final"}]
+set ::clock_tree_built [expr {$stage ne "place"}]
 flow::read_constraints $dir/${top_module}_model.sdc
 flow::set_rc
 if {$stage eq "final"} {
     read_spef $results/route/route.spef
+} elseif {$stage eq "eco"} {
+    read_spef $results/eco/eco.spef
 } else {
     estimate_parasitics -placement
 }
