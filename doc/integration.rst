@@ -167,8 +167,9 @@ Hand-off views
 The first revision is handed over with the views below, built by the
 Makefile from a clean checkout (``make final-elmshorn_snf views-elmshorn_snf``
 writes them to ``build/elmshorn_snf/final``, ``route`` and ``views``). The
-second revision's GDS, DEF, netlist and SPEF come from ``make
-eco-final-elmshorn_snf`` (``build/elmshorn_snf/eco`` and ``eco_final``). ASAP7
+second revision's come from ``make eco-final-elmshorn_snf
+eco-views-elmshorn_snf`` (``build/elmshorn_snf/eco``, ``eco_final`` and
+``eco_views``), with its own constraints. ASAP7
 has one set of extraction rules, so one SPEF serves every corner.
 
 .. list-table::
@@ -203,8 +204,5 @@ What is open
 
 * The scan ports have no budget in the specification. The chip's test plan
   must give one before the shift-mode constraints of the top are final.
-* The second revision's hand-off views other than its GDS (LEF, Liberty) are
-  not built yet. Its pins differ from the first revision's only in the spike
-  pins' positions.
 * The sign-off command holds the second revision's functional SDC only to the
   first revision's 470 ps stream budgets, as said under Change order.

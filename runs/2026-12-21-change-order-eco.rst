@@ -241,5 +241,5 @@ What is not checked
 - The top's slack comes from the partition's Liberty views, and paths through
   the event-list SRAMs rest on their typical-only model, so they are
   estimates.
-- The revision's LEF and Liberty views are not built; its GDS, DEF, netlist
-  and SPEF are.
+- The revision's LEF and Liberty views (``make eco-views-elmshorn_snf``)
+  were built after this run and are not read by any check.

@@ -79,8 +79,6 @@ Open and known weaknesses:
   one of the same name. It holds 590 and 645 ps in the shift mode. The
   revision's functional SDC sets 590 and 645 ps, and its slack is timed with
   them.
-- The change-order revision's LEF and Liberty views are not built; its GDS,
-  DEF, netlist and SPEF are.
 - One mutant of the top's draw survives (a lane's `words_left` stuck at 1 in
   its merge condition). No input reaches it, which `make proofs` shows on the
   RTL.
@@ -115,11 +113,13 @@ about 20 to 25 minutes.
 Other targets: `make help` lists them. `make model` runs the Murphi models
 (needs the Debian package rumur), and `make proofs` the lane proofs (needs
 SymbiYosys). `make final-elmshorn_snf views-elmshorn_snf` builds the first
-revision's GDS and hand-off views, and `make eco-final-elmshorn_snf` the
-change-order revision's GDS from it. `make signoff` rebuilds every level and
-the ECO to GDS from a clean checkout and runs the sign-off command on the
-partition, the top and the ECO (`signoff/elmshorn_snf_eco.toml`), then the
-project's own checks.
+revision's GDS and hand-off views, and `make eco-final-elmshorn_snf
+eco-views-elmshorn_snf` the change-order revision's from it. `make signoff`
+rebuilds every level and the ECO to GDS from a clean checkout and runs the
+sign-off command on the partition, the top and the ECO
+(`signoff/elmshorn_snf_eco.toml`), then the project's own checks. It takes
+about three hours and has not been run as one command; the figures above come
+from the same sign-off runs made level by level from clean clones.
 
 Required tools: the installed sign-off command `signoff`, which is the
 project's sign-off; the synthesis, layout, simulation and equivalence tools
