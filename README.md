@@ -35,7 +35,7 @@ recorded sign-off figures.
 | Accumulate phase (`bench_step_cycles`) | at most 700 | 646 | sign-off bench check, `+test=workload` |
 | Timestep period (`period_cycles`) | none | 710 | same run |
 | Cells, partition | plan 26,000 (ceiling 52,000) | 27,868 (LANES = 5) | sign-off size check |
-| Cells, top's own logic | plan 14,000 (ceiling 28,000) | 10,865 synthesized, 14,565 routed | synthesis, `make vt-share` |
+| Cells, top's own logic | plan 14,000 (ceiling 28,000) | 10,779 synthesized, 14,565 routed | sign-off size check, `make vt-share` |
 | SLVT share | at most 32% | 0% at both levels (RVT and LVT only) | `make vt-share` |
 | Partition utilisation | 53% | 53.53% (cells, taps and macros over the core) | `make floorplan-check` |
 | Outline | six to one | 1015.85 x 169.29 um, 6.001 to 1 | `make floorplan-check` |
