@@ -62,3 +62,9 @@ macro_mw.fakeram_256x128 = 3.0
 [[goal]]
 figure = "bench_step_cycles"
 max = 700
+
+# outline of four partitions at 53% utilisation, the hub and the channels,
+# six to one
+[[goal]]
+figure = "die_area_um2"
+max = 173600

@@ -30,3 +30,9 @@ top_supply_layer = "M6"
 [power]
 macro_mw.fakeram_256x128 = 3.0
 macro_mw.fakeregfile_32x46 = 0.8
+
+# outline at the specification's 53% utilisation (cells, taps and macros
+# over the core): 19,523 um2 of them at LANES = 5
+[[goal]]
+figure = "die_area_um2"
+max = 36840

@@ -38,7 +38,7 @@ recorded sign-off figures.
 | Cells, top's own logic | plan 14,000 (ceiling 28,000) | 10,779 synthesized, 14,565 routed | sign-off size check, `make vt-share` |
 | SLVT share | at most 32% | 0% at both levels (RVT and LVT only) | `make vt-share` |
 | Partition utilisation | 53% | 53.53% (cells, taps and macros over the core) | `make floorplan-check` |
-| Outline | six to one | 1015.85 x 169.29 um, 6.001 to 1 | `make floorplan-check` |
+| Outline | six to one; die area at most 173,600 um2 (top) and 36,840 um2 (partition), locked goals | 1015.85 x 169.29 um, 6.001 to 1, 171,973 um2; partition 237.82 x 153.36 um, 36,471 um2 | `make floorplan-check`; die area from the whole sign-off run of the top, commit `13cb8a0` |
 | Channels between partitions | at most 10 um | 9.99 north, 5.94 south, 4.06 between | `make floorplan-check` |
 | Port budgets | sensor and spike 470 ps, APB 4.5 ns | held by the SDCs, every port path with positive slack | sign-off sdc and slack checks |
 | Static IR drop, partition | 1.0% | 0.54% | whole sign-off run, commit `5c0781e` |
@@ -91,8 +91,6 @@ Open and known weaknesses:
   estimates.
 - The scan ports carry 200 ps budgets until the chip's test plan gives
   theirs.
-- The block's outline (1015.848 x 169.29 um, the partition 237.816 x
-  153.36 um) is not yet among the locked limits.
 - Code that repeats: the checks at the end of the place, clock-tree, route
   and ECO stages, and the walk over free pin tracks in the ECO and the
   floorplans. The scripts of the signed-off revision stay as they are, so that
