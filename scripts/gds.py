@@ -105,5 +105,9 @@ for name, _, path in blocks:
         copies[index] = copy.cell_index()
     print(f"gds: {name} taken from {path}")
 
-layout.write(globals()["gds"])
+# no timestamps, so that a rebuild gives the same file
+save_options = pya.SaveLayoutOptions()
+save_options.format = "GDS2"
+save_options.gds2_write_timestamps = False
+layout.write(globals()["gds"], save_options)
 print(f"gds: {top.name} written to {globals()['gds']}, {layout.cells()} cells")
