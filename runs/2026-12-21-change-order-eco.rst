@@ -34,81 +34,68 @@ and the fill on those sites is removed. The changed nets are routed again
 named ``ECO_FILL_*``, and the stage runs the same checks as the route stage.
 It took 16 s.
 
-.. list-table:: Changes against the signed-off database
+.. list-table:: Changes against the signed-off database (ECO stage on the layout of commit ``13cb8a0``)
    :header-rows: 1
 
    * - Figure
      - Count
    * - cells added (buffers)
-     - 34
+     - 32
    * - cells moved
      - 53
    * - added plus moved, against the limit of 291 (2% of 14,565 logic cells)
-     - 87
+     - 85
    * - cells resized
-     - 35
+     - 37
    * - cells removed (repeaters that the repair took out)
      - 14
    * - nets routed again
-     - 115
+     - 99
    * - fill removed and added
-     - 67 and 235
+     - 68 and 240
    * - cells on clock nets changed
      - 0 of 3,142
 
-The sign-off ``frozen`` check gave the same counts (``cells_added`` 34,
-``cells_moved`` 53, ``cells_resized`` 35, ``cells_removed`` 14) and passed
-``ports``, ``clock_tree``, ``logic`` and ``outline``. Fill is not counted
-there. The stage itself fails when the sum passes 2% of the logic cells or
-when any cell on a clock net differs. Both were seen to fail on a copy of
-the script, once with the limit cut to 0.5% (``FLOW-FAIL: 87 cells added or
-moved, over 72``) and once with a clock leaf buffer resized before the
+The counts are the stage's own (``FLOW-ECO`` lines of its log). The sign-off
+``frozen`` check of the revision's whole run gave the same counts and passed
+``ports``, ``clock_tree``, ``logic`` and ``outline``; its goal
+``eco_cells_changed`` read 85. Fill is not counted there. The stage itself
+fails when the sum passes 2% of the logic cells or when any cell on a clock
+net differs. Both were seen to fail on a copy of the script, once with the
+limit cut to 0.5% and once with a clock leaf buffer resized before the
 comparison (``FLOW-FAIL: 1 cells on clock nets changed, such as
 clkbuf_leaf_84_clk``).
 
 Slack
 -----
 
-Setup at SS and hold at FF in the functional mode, in ps. The flow's figures
-are from its own extraction at the end of the route and ECO stages.
+Setup at SS and hold at FF in the functional mode, in ps, on the layout of
+commit ``13cb8a0``. The flow's figures are from its own extraction at the end
+of the route and ECO stages (``summary.txt`` of each), and the sign-off
+figures from the revision's whole run.
 
 .. list-table::
    :header-rows: 1
 
    * - Layout and budgets
      - Worst setup
-     - Spike output
-     - ``spike_tready`` to its registers
-     - Sensor inputs
      - Worst hold
-   * - signed-off layout, 470 ps budgets (flow)
-     - +134.4
-     - +247.6
-     - +227.2
-     - +263.2
+     - Run
+   * - first revision, 470 ps budgets
+     - +137.7
      - +16.0
-   * - signed-off layout, new budgets (flow)
-     - +52.2
-     - +72.6
-     - +52.2
-     - +143.2
+     - route stage (flow)
+   * - ECO, new budgets
+     - +38.0
      - +16.0
-   * - ECO, new budgets (flow)
-     - +38.3
-     - +53.3
-     - +38.3
-     - +143.4
-     - +16.0
-   * - ECO, new budgets (sign-off)
-     - +36.4
-     - \-
-     - \-
-     - \-
-     - +17.3
+     - ECO stage (flow)
+   * - ECO, new budgets
+     - +34.4
+     - +16.8
+     - whole sign-off run of ``signoff/elmshorn_snf_eco.toml``
 
-The worst path of the ECO runs from ``spike_tready`` through five buffers
-and the output stage's enable logic to ``u_spike_port.out_data[10]``. The
-shift mode has +980.7 ps of setup at SS in sign-off.
+The worst path of the ECO runs from ``spike_tready`` through its buffers and
+the output stage's enable logic to ``u_spike_port.out_data[10]``.
 
 Proof and checks
 ----------------
@@ -143,7 +130,7 @@ Two runs of the ECO's configuration ``signoff/elmshorn_snf_eco.toml``:
            error bench_step_cycles: this run measured no figure bench_step_cycles
 
 The goals run left the bench out, so only the ECO's own goal
-(``cells_added + cells_moved`` at most 291, measured 87) was judged. A third
+(``cells_added + cells_moved`` at most 291) was judged. A third
 run, with ``--only electrical,constrained,exceptions,macros,grid,structure,antenna``,
 passed all six and gave N/A for ``antenna``, since the kit has no antenna
 rules.
@@ -164,9 +151,9 @@ now move with their pins, spread along the way.
 
 **The input chain.** With only the buffer at ``spike_tready`` moved, the
 repair could not size the buffers behind it, and the path stayed at
--2.7 ps on estimated wires. Those buffers now join the chain. The estimate
-at the end of the repair then reads -24.8 ps, while the extracted layout
-reads +38.3 ps in the flow and +36.4 ps in sign-off. The estimated clock
+-2.7 ps on estimated wires. Those buffers now join the chain. On the layout of commit ``13cb8a0`` the
+estimate at the end of the repair reads -22.4 ps, while the extracted layout
+reads +38.0 ps in the flow and +34.4 ps in sign-off. The estimated clock
 insertion delay at the port registers is about 100 ps longer than the
 extracted one, so the port paths read worse in the estimate.
 
