@@ -245,9 +245,9 @@ ci:
 CHECKS_OUT ?= $(RESULTS)/checks
 CHECK_THREADS := 4
 CHECK_STAGE ?=
-OWN_CHECKS := scan-shift flat-timing flat-timing-eco vt-share fourstate floorplan-check floorplan-check-eco
+OWN_CHECKS := scan-shift flat-timing flat-timing-eco eco-budgets vt-share fourstate floorplan-check floorplan-check-eco
 
-.PHONY: scan-shift flat-timing flat-timing-eco vt-share fourstate floorplan-check floorplan-check-eco own-checks signoff
+.PHONY: scan-shift flat-timing flat-timing-eco eco-budgets vt-share fourstate floorplan-check floorplan-check-eco own-checks signoff
 
 scan-shift:
 	python3 scripts/scan_shift.py --results $(RESULTS) --out $(CHECKS_OUT)/scan_shift \
@@ -260,6 +260,13 @@ flat-timing:
 flat-timing-eco:
 	env FLAT_RESULTS=$(RESULTS) FLAT_OUT=$(CHECKS_OUT)/flat_timing_eco FLAT_JOBS=$(CHECK_THREADS) \
 	    FLAT_ECO=1 sta -no_init -exit scripts/flat_timing.tcl
+
+# The ECO's stream budgets in its functional SDC, which the sign-off
+# command's locked 470 ps entries would let pass. BUDGET_SDC names
+# another SDC to hold to them.
+eco-budgets:
+	env BUDGET_RESULTS=$(RESULTS) BUDGET_OUT=$(CHECKS_OUT)/eco_budgets BUDGET_SDC=$(BUDGET_SDC) \
+	    sta -no_init -exit scripts/check_eco_budgets.tcl
 
 vt-share:
 	python3 scripts/vt_share.py --results $(RESULTS) $(if $(CHECK_STAGE),--stage $(CHECK_STAGE))
