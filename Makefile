@@ -43,6 +43,12 @@ help:
 	@echo "  eco-views-elmshorn_snf   the ECO's LEF abstract and Liberty models at SS, TT and FF"
 	@echo "  eco-picture-elmshorn_snf  a picture of the ECO's layout"
 	@echo "  floorplan-check-eco     the ECO's layout held to the floorplan targets"
+	@echo "Sign-off and hand-off:"
+	@echo "  signoff           every level to GDS, the sign-off command on each and the own checks"
+	@echo "                    (SIGNOFF_FLAGS=--release for the release bars)"
+	@echo "  handoff-views     the LEF and Liberty views as committed under views/"
+	@echo "  handoff           after signoff: each revision collected for the chip, with its manifest"
+	@echo "  handoff-compare   a rebuilt hand-off held to the committed manifests"
 	@echo "Each stage writes its log, reports, database and DEF to $(RESULTS)/BLOCK/STAGE."
 
 synth-%:
@@ -288,22 +294,36 @@ own-checks:
 
 # Sign-off from the sources: the partition to its final layout and views,
 # the top to its final layout, the change-order ECO on it with its proof,
-# the sign-off command on the partition, the top and the ECO, and the own
-# checks on the final results. It is not run in CI. The design is signed
-# off only when every level gives SIGNOFF PASS and every check passes, so
-# an open verdict fails here as well.
+# the hand-off views, then the sign-off command and the own checks. The
+# partition's run goes first, side by side with the own checks, since the
+# top's and the ECO's levels checks read its verdict; the top and the ECO
+# then run side by side. Thread counts are fixed, so that the sequence
+# repeats exactly, and together they stay within the machine's 15 cores.
+# SIGNOFF_FLAGS=--release applies the release bars. It is not run in CI.
+# The design is signed off only when every level gives SIGNOFF PASS and
+# every check passes, so an open verdict fails here as well.
 SIGNOFF_OUT = $(CHECKS_OUT)/signoff
 SIGNOFF_LEVELS := snf_core elmshorn_snf elmshorn_snf_eco
+SIGNOFF_FLAGS ?=
+snf_core_SIGNOFF_JOBS := 10
+elmshorn_snf_SIGNOFF_JOBS := 7
+elmshorn_snf_eco_SIGNOFF_JOBS := 7
+SIGNOFF_RUN = signoff run signoff/$(1).toml -j $($(1)_SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
+	> $(SIGNOFF_OUT)/$(1).log 2>&1
 
 signoff:
 	$(MAKE) --no-print-directory views-snf_core final-elmshorn_snf views-elmshorn_snf \
-	    eco-final-elmshorn_snf eco-views-elmshorn_snf equiv-eco-elmshorn_snf
-	@mkdir -p $(SIGNOFF_OUT); \
-	for level in $(SIGNOFF_LEVELS); do \
-	    signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) 2>&1 | tee $(SIGNOFF_OUT)/$$level.log; \
-	done; \
-	$(MAKE) --no-print-directory own-checks CHECK_STAGE=final 2>&1 | tee $(SIGNOFF_OUT)/checks.log; \
-	echo "sign-off summary:"; status=0; \
+	    eco-final-elmshorn_snf eco-views-elmshorn_snf equiv-eco-elmshorn_snf handoff-views
+	@rm -rf $(SIGNOFF_OUT); mkdir -p $(SIGNOFF_OUT); \
+	echo "sign-off of snf_core and the own checks, from $$(date +%T)"; \
+	$(call SIGNOFF_RUN,snf_core) & \
+	$(MAKE) --no-print-directory own-checks CHECK_STAGE=final > $(SIGNOFF_OUT)/checks.log 2>&1; \
+	wait; \
+	echo "sign-off of elmshorn_snf and elmshorn_snf_eco, from $$(date +%T)"; \
+	$(call SIGNOFF_RUN,elmshorn_snf) & \
+	$(call SIGNOFF_RUN,elmshorn_snf_eco) & \
+	wait; \
+	echo "sign-off summary, at $$(date +%T):"; status=0; \
 	for level in $(SIGNOFF_LEVELS); do \
 	    verdict=$$(tail -n 1 $(SIGNOFF_OUT)/$$level.log); echo "  $$level: $$verdict"; \
 	    case "$$verdict" in "SIGNOFF PASS"*) ;; *) status=1 ;; esac; \
@@ -315,3 +335,42 @@ signoff:
 
 # protocol models, outside CI
 include formal/model.mk
+
+# hand-off
+# The LEF and Liberty views of every level as committed under views/, and
+# each revision collected for the chip with its manifest. make handoff
+# follows make signoff, since it takes the verdicts, figures and
+# parasitics of the sign-off runs.
+HANDOFF_VIEWS := $(RESULTS)/handoff_views
+HANDOFF_SIGNOFF ?= $(RESULTS)/signoff
+HANDOFF_OUT ?= $(RESULTS)/handoff
+HANDOFF_REVISIONS := elmshorn_snf elmshorn_snf_eco
+HANDOFF_COMMIT ?=
+HANDOFF_MANIFESTS ?= handoff
+HANDOFF_SKIP ?= verdict/*
+
+.PHONY: handoff-views handoff handoff-compare
+
+handoff-views: views-snf_core views-elmshorn_snf eco-views-elmshorn_snf
+	scripts/handoff_views.sh snf_core $(RESULTS)/snf_core/views $(HANDOFF_VIEWS)/snf_core
+	scripts/handoff_views.sh elmshorn_snf $(RESULTS)/elmshorn_snf/views $(HANDOFF_VIEWS)/elmshorn_snf
+	scripts/handoff_views.sh elmshorn_snf $(RESULTS)/elmshorn_snf/eco_views $(HANDOFF_VIEWS)/elmshorn_snf_eco
+
+# Each revision is collected, even after another has failed.
+handoff: handoff-views
+	@status=0; for revision in $(HANDOFF_REVISIONS); do \
+	    rm -f $(HANDOFF_OUT)/$$revision.manifest; \
+	    python3 scripts/handoff.py signoff/$$revision.toml --views $(HANDOFF_VIEWS) \
+	        --signoff $(HANDOFF_SIGNOFF) --out $(HANDOFF_OUT) && \
+	    python3 scripts/manifest.py write $(HANDOFF_OUT)/$$revision $(HANDOFF_OUT)/$$revision.manifest \
+	        $(if $(HANDOFF_COMMIT),--commit $(HANDOFF_COMMIT)) || status=1; \
+	done; exit $$status
+
+# A rebuilt hand-off held to the committed manifests. The verdict files
+# carry each run's own report checksum and run times, so they are left
+# out unless HANDOFF_SKIP is emptied.
+handoff-compare:
+	@status=0; for revision in $(HANDOFF_REVISIONS); do \
+	    python3 scripts/manifest.py compare $(HANDOFF_MANIFESTS)/$$revision.manifest $(HANDOFF_OUT)/$$revision \
+	        --skip $(foreach pattern,$(HANDOFF_SKIP),'$(pattern)') || status=1; \
+	done; exit $$status

@@ -111,3 +111,9 @@ reason = "held from before the request rises until the acknowledge has fallen; t
 scheme = "qualified"
 from = ["u_apb_target.response_error", "u_apb_target.response_data"]
 reason = "held from before the acknowledge rises until the next request; the pclk side takes them on its synchronised acknowledge"
+
+# The committed views equal those that make handoff-views writes from this
+# build.
+[[rebuilt]]
+committed = "views/elmshorn_snf/*"
+built = "build/handoff_views/elmshorn_snf/*"

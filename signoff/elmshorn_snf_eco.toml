@@ -130,3 +130,9 @@ keep = ["ports", "clock_tree", "logic", "outline"]
 figure = "eco_cells_changed"
 value = "cells_added + cells_moved"
 max = 291
+
+# The committed views equal those that make handoff-views writes from this
+# build.
+[[rebuilt]]
+committed = "views/elmshorn_snf_eco/*"
+built = "build/handoff_views/elmshorn_snf_eco/*"

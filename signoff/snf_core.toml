@@ -41,3 +41,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched after the floorplan"
+
+# The committed views equal those that make handoff-views writes from this
+# build.
+[[rebuilt]]
+committed = "views/snf_core/*"
+built = "build/handoff_views/snf_core/*"
