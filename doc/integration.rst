@@ -3,74 +3,113 @@ Integration notes for ELMSHORN-SNF
 
 ELMSHORN-SNF (``elmshorn_snf``) is a hard block of 1015.85 x 169.29 um that
 holds the processor's spiking neuron fabric, with 1,024 neurons and 40,960
-synapses. It sits between the sensor front end to the north and the MCU subsystem to the
-south, takes sensor events on an AXI4-Stream input, sends spikes on an
-AXI4-Stream output and is configured over APB. Inside it are four hardened
-neuron cores (``snf_core``) and the top's own logic in a hub in the middle of
-the strip. The chip sees only the top. Its behaviour at the ports is specified
-in the Interface of ELMSHORN-SNF, and its design in the Specification of
-ELMSHORN-SNF.
+synapses. It sits between the sensor front end to the north and the MCU
+subsystem to the south, takes sensor events on an AXI4-Stream input, sends
+spikes on an AXI4-Stream output and is configured over APB. Inside it are four
+hardened neuron cores (``snf_core``) and the top's own logic in a hub in the
+middle of the strip. The chip sees only the top. Its behaviour at the ports is
+specified in the Interface of ELMSHORN-SNF, and its design in the
+Specification of ELMSHORN-SNF.
 
-Ports and budgets
------------------
+The block is delivered in two revisions, each with its own GDS, views and
+sign-off configuration, so that the chip can take either. The first revision
+has the spike pins in the west third of the south edge. The change-order
+revision, for the next stepping of the MCU subsystem, moves them to the east
+third and widens the budgets of both streams. Everything else is the same in
+both, and where a figure differs, the tables below give it for each.
 
-Budgets are the delay outside the block, each way, counted from the mean clock
-arrival at the block's port registers. Every input is driven by a
-``BUFx4_ASAP7_75t_R`` and every output is loaded with 10 fF. Clock uncertainty
-is 30 ps for setup and 8 ps for hold, with 5% on-chip variation.
+Pins
+----
+
+Every signal pin is on M5, on the north or the south edge. Pins of
+ELMSHORN-SNF lists each pin with its direction, layer, edge and position, one
+section a revision, read from the revision's LEF abstract.
 
 .. list-table::
    :header-rows: 1
 
    * - Port group
      - Pins
-     - Edge
-     - Clock
-     - Budget
-     - After the change order
+     - First revision
+     - Change-order revision
+   * - clock and core reset
+     - ``clk``, ``rst_n``
+     - north, above the hub
+     - unchanged
    * - sensor stream
      - ``sensor_tdata[31:0]``, ``sensor_tvalid``, ``sensor_tlast``,
        ``sensor_tready``
      - north, above the hub
-     - ``clk``
-     - 470 ps
-     - 590 ps
+     - unchanged
    * - spike stream
      - ``spike_tdata[15:0]``, ``spike_tvalid``, ``spike_tlast``,
        ``spike_tready``
      - south, west third, close to its east end
-     - ``clk``
-     - 470 ps
-     - 645 ps, pins in the east third, close to its west end
+     - south, east third, close to its west end
    * - APB
-     - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr[11:0]``,
-       ``apb_pwdata[31:0]``, ``apb_prdata[31:0]``, ``apb_pready``,
-       ``apb_pslverr``
+     - ``pclk``, ``presetn``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``,
+       ``apb_paddr[11:0]``, ``apb_pwdata[31:0]``, ``apb_prdata[31:0]``,
+       ``apb_pready``, ``apb_pslverr``
      - south, below the hub
-     - ``pclk``
-     - 4.5 ns
-     - unchanged
-   * - clocks and resets
-     - ``clk``, ``rst_n`` (north, above the hub), ``pclk``, ``presetn``
-       (south, below the hub)
-     -
-     -
-     -
      - unchanged
    * - scan
      - ``scan_en``, ``scan_in[9:0]``, ``scan_out[9:0]``
      - south, below the hub
-     - both clocks at 10 ns in shift mode
-     - none given yet
      - unchanged
 
-``scan_en`` must be held at 0 in functional operation. In shift mode it is 1,
-both clocks run at 10 ns, and ``scan_in[2c+1:2c]`` and ``scan_out[2c+1:2c]``
-belong to core ``c``, while ``scan_in[8]`` (``clk``) and ``scan_in[9]``
-(``pclk``) are the top's own chains.
+Budgets and port electrical
+---------------------------
 
-Clocks and resets
------------------
+A budget is the delay outside the block, each way, counted from the mean
+clock arrival at the block's port registers (see Clocks). The chip should
+therefore balance its own registers on these paths against that mean, not
+against the block's earliest or latest register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - First revision
+     - Change-order revision
+   * - ``sensor_*``
+     - ``clk``
+     - 470 ps
+     - 590 ps
+   * - ``spike_*``
+     - ``clk``
+     - 470 ps
+     - 645 ps
+   * - ``apb_*``
+     - ``pclk``
+     - 4.5 ns
+     - 4.5 ns
+   * - ``scan_in[8:0]``, ``scan_out[8:0]``
+     - ``clk``
+     - 200 ps
+     - 200 ps
+   * - ``scan_in[9]``, ``scan_out[9]``
+     - ``pclk``
+     - 200 ps
+     - 200 ps
+   * - ``scan_en``
+     - both
+     - 200 ps
+     - 200 ps
+   * - ``rst_n``, ``presetn``
+     - none
+     - asynchronous, 1,176 ps from the pin to the synchronisers
+     - unchanged
+
+The port electrical is the same in both revisions and in both modes: every
+input is driven by a ``BUFx4_ASAP7_75t_R`` and every output is loaded with
+10 fF. Clock uncertainty is 30 ps for setup and 8 ps for hold, with 5%
+on-chip variation. In the shift mode the functional ports keep their
+revision's budgets. The Specification of ELMSHORN-SNF, section Budgets,
+derives the time that each budget leaves inside the block.
+
+Clocks
+------
 
 .. list-table::
    :header-rows: 1
@@ -78,72 +117,58 @@ Clocks and resets
    * - Pin
      - Requirement
    * - ``clk``
-     - 850 MHz (1.176 ns), enters at the north edge above the hub
+     - 850 MHz (1.176 ns) in operation, 100 MHz in shift
    * - ``pclk``
      - 100 MHz (10 ns), asynchronous to ``clk``
-   * - ``rst_n``
-     - active low, asynchronous to either clock, low for at least three
-       ``pclk`` periods
-   * - ``presetn``
-     - active low, asynchronous to either clock, low for at least two
-       ``pclk`` periods
 
-Each reset is synchronised inside the block by two flops in its own domain,
-and every flop resets synchronously. Both clocks must therefore run while
-their resets are low. A reset of one domain alone is allowed at any time. The
-Interface of ELMSHORN-SNF, section Resets, gives what each does and what the
-ports show in the first cycle after it. While the core domain is in reset
-``sensor_tready`` and ``spike_tvalid`` are low, so neither stream transfers,
-and an APB access that the core domain has not answered ends with
-``apb_pslverr``. After a core-domain reset the fabric clears its membranes
-before ``STATUS.READY`` rises, about 35 ``clk`` cycles after the reset ends,
-and software waits for it before it accesses a core.
+``clk`` gets a tree along the north channel that balances each partition's
+clock pin against the partition's own insertion delay, and the hub's
+registers against the partitions. ``pclk`` has a small tree at the hub's
+south side. The clock trees of both revisions are the same, since the change
+order froze them. The table gives the insertion delay from each clock pin to
+the block's registers, which the chip's tree must balance against.
 
-The block's clock tree balances each partition against its own insertion
-delay. The chip sees one ``clk`` pin and one ``pclk`` pin, and the latency that
-the block's Liberty gives at each.
+.. include:: clock_insertion.rst
 
-Change order
-------------
+For example, at SS the hub's port registers see ``clk`` about 533 ps after the
+pin, so a chip register that launches into ``sensor_tdata`` should be clocked
+about 533 ps after the edge at the block's ``clk`` pin, and its data must then
+reach the pin within the budget.
 
-The next stepping of the MCU subsystem moves its spike receiver. The spike
-pins then move from the west third of the south edge (close to its east end)
-to the east third (close to its west end), and the spike port's budgets rise
-to 645 ps each way. The sensor port's budgets rise to 590 ps each way, because
-the front end lengthens its route. Both revisions are delivered, each with its
-GDS and its sign-off configuration, so that the chip can take either.
+Resets
+------
 
-The second revision is an ECO on the signed-off database of the first. Its
-clock tree is frozen, with no clock cell added, removed, resized or moved, the
-partitions stay as signed off, and at most 2% of the top's instances are added
-or moved. The revision is proved equivalent to the unchanged RTL and signed off
-against the same limits with the new pins and budgets.
+``rst_n`` resets the core domain and ``presetn`` the APB domain. Both are
+active low and asynchronous to either clock. Each is synchronised inside the
+block by two flops in its own domain, and every flop resets synchronously, so
+both clocks must run while their resets are low. The power-up sequence is:
 
-The layout placed the spike output registers at y = 130 um in the hub rather
-than at its south side, so each spike net runs about 290 um to the first site
-and about 330 um to the second. The ECO moves the 19 pins to x = 683.23 to
-690.24 um, 6 um east of the start of the east third, and takes along the 67
-cells that serve only the port (its port buffers, the repeaters behind them and
-the tie cell of the constant bits). It then repairs those nets with every other
-cell and net held, and places the new cells on free sites in place of fill.
-The ECO of commit ``13cb8a0`` added 32 cells and moved 53, against a limit of
-291 (2% of the 14,561 logic cells), and changed no cell on a clock net. Its
-setup slack at SS with the new budgets is +38.0 ps in the flow's own
-extraction.
+#. Start ``clk`` and ``pclk`` and hold ``scan_en`` at 0.
+#. Pull ``rst_n`` and ``presetn`` low, ``rst_n`` for at least three ``pclk``
+   periods and ``presetn`` for at least two.
+#. Release both. ``sensor_tready`` rises after the third ``clk`` edge after
+   ``rst_n`` rises, so the first sensor beat can transfer on the fourth. From
+   the second ``pclk`` edge after ``presetn`` rises, an APB access is
+   accepted and completes normally.
+#. Wait for ``STATUS.READY``. The cores clear their membranes first, which
+   takes about 35 ``clk`` cycles after the reset ends. Core-window accesses
+   before that end with ``apb_pslverr``.
 
-Inside the block the tighter budgets leave 556 ps for the sensor port, whose
-registers sit directly behind its pins, and 501 ps for the spike port. The
-sign-off command's port check holds the SDC to the locked 470 ps in the
-functional mode and to 590 and 645 ps only in the shift mode, because a later
-entry can only tighten a locked one of the same name. The ECO's functional SDC
-sets 590 and 645 ps, and its slack is timed with them.
+A reset of one domain alone is allowed at any time. While the core domain is
+in reset ``sensor_tready`` and ``spike_tvalid`` are low, so neither stream
+transfers, and an APB access that the core domain has not answered ends with
+``apb_pslverr``. The Interface of ELMSHORN-SNF, section Resets, gives the
+edges exactly and what the ports show in the first cycle after each reset.
 
 Power and IR drop
 -----------------
 
-The block's supply pins are its M9 straps, and the chip grid feeds them. The
-block is routed to M7 and uses M8 and M9 for its grid. Each partition has its
-supply pins on M6, and the top's M8 straps join them through M7.
+The block's supply pins are its VDD and VSS straps on M9, which alternate
+along the whole strip and each run the die's full height. Pins of
+ELMSHORN-SNF gives their count, width and pitch for each revision, and both
+revisions have the same grid. The block is routed to M7 and uses M8 and M9
+for its grid. Each partition has its supply pins on M6, and the top's M8
+straps join them through M7.
 
 Static IR drop must stay within 3% of the supply on each rail, measured at the
 typical corner (0.7 V, so 21 mV). The drops of the block's two levels add, so
@@ -152,25 +177,73 @@ every top cell and to each partition's M6 pins, and 1.0% (7 mV) inside each
 partition, below its M6 pins. The drop in the chip grid above the block's M9
 pins is outside these shares and belongs to the chip's own budget.
 
-The memories count 3.0 mW for each 256x128 SRAM and 0.8 mW for each 32x46
-register file, so a core's macros draw 33.2 mW and the block's 138.8 mW before
-any standard cell. The top's IR run loads each
-partition's M6 pins with that partition's full power, its macros and its
-cells, as its own run measured it on the top's workload: 79.4 mW a
-partition, and 331.3 mW for the whole block at TT. The top's M7 straps stand
-every 5.4 um over the partitions, so that no point of a partition's M6 pins is
-far from a join to the top's grid.
+The power below splits each level into its standard cells, the power that the
+macros' Liberty views give, and the specification's figures for the macros
+(3.0 mW for each 256x128 SRAM and 0.8 mW for each 32x46 register file). The
+sign-off power and IR checks add the two macro parts, so a register file
+counts about 5.5 mW against the specification's 0.8 mW. The top's IR run
+loads each partition's M6 pins with the partition's whole power from its own
+run. The drops analysed are therefore a bound above the specification's case,
+and the chip should size its grid above the block from the totals below.
+
+.. include:: power_split.rst
+
+Scan
+----
+
+``scan_en`` must be held at 0 in functional operation. In the shift mode it is
+1, both clocks run at 10 ns and every clock gate is open. Capture uses the
+functional paths at the shift period. Chains 2c and 2c+1 run through core c
+(``scan_in[2c+1:2c]`` to ``scan_out[2c+1:2c]``), chain 8 through the top's
+``clk`` flops and chain 9 through its ``pclk`` flops. No chain mixes the two
+clocks, and both revisions have the same chains.
+
+.. include:: scan_chains.rst
+
+Macros
+------
+
+The block holds 42 SRAMs ``fakeram_256x128`` (ten in each core and two in the
+hub) and 16 register files ``fakeregfile_32x46`` (four in each core). They
+are black boxes: the block's GDS holds a cell of each name with no shapes, so
+the chip's GDS merge must supply the ``fakeram_256x128`` and
+``fakeregfile_32x46`` layouts that match the platform's LEF abstracts. The
+block's LVS and DRC took them as their LEF pins. The memories have a typical
+Liberty view only, so every path through them is timed with a 10% derate and
+their timing and power figures are estimates.
+
+Change order
+------------
+
+The change-order revision is an ECO on the signed-off database of the first.
+Its clock tree is frozen, with no clock cell added, removed, resized or moved,
+the partitions stay as signed off, and at most 2% of the top's instances are
+added or moved. The revision is proved equivalent to the unchanged RTL and
+signed off against the same limits with the new pins and budgets.
+
+The layout placed the spike output registers at y = 130 um in the hub rather
+than at its south side, so each spike net runs about 290 um to the first site
+and about 330 um to the second. The ECO moves the 19 pins to the east third,
+6 um east of its start, and takes along the 67 cells that serve only the port
+(its port buffers, the repeaters behind them and the tie cell of the constant
+bits). It then repairs those nets with every other cell and net held, and
+places the new cells on free sites in place of fill. The ECO of commit
+``13cb8a0`` added 32 cells and moved 53, against a limit of 291 (2% of the
+14,561 logic cells), and changed no cell on a clock net. Its setup slack at SS
+with the new budgets is +38.0 ps in the flow's own extraction.
 
 Hand-off views
 --------------
 
-The first revision is handed over with the views below, built by the
-Makefile from a clean checkout (``make final-elmshorn_snf views-elmshorn_snf``
-writes them to ``build/elmshorn_snf/final``, ``route`` and ``views``). The
-second revision's come from ``make eco-final-elmshorn_snf
-eco-views-elmshorn_snf`` (``build/elmshorn_snf/eco``, ``eco_final`` and
-``eco_views``), with its own constraints. ASAP7
-has one set of extraction rules, so one SPEF serves every corner.
+``make signoff`` builds both revisions from a clean checkout and signs them
+off, and ``make handoff`` then collects each revision into a folder of its own
+(``build/handoff/elmshorn_snf`` and ``build/handoff/elmshorn_snf_eco``) with a
+manifest that gives every file's size and SHA-256, the commit built and the
+sign-off runs that judged it. The manifests of the release are committed in
+``handoff/``, and ``make handoff-compare`` holds a rebuilt hand-off to them.
+The LEF and Liberty views of the partition and of both revisions are also
+committed in ``views/``, and each level's sign-off run compares them with the
+rebuilt ones.
 
 .. list-table::
    :header-rows: 1
@@ -178,19 +251,29 @@ has one set of extraction rules, so one SPEF serves every corner.
    * - View
      - Content
    * - GDS
-     - the whole block, partitions merged
+     - the top with the partitions' layout merged in, and the partition's own;
+       memories as empty cells
    * - LEF
-     - abstract with pins on their edges and the M9 supply pins
+     - abstracts of the top and the partition, with pins on their edges and
+       the M9 supply pins
    * - Liberty
-     - slow (SS), typical (TT) and fast (FF) timing models
+     - slow (SS), typical (TT) and fast (FF) timing models of the top and the
+       partition
    * - netlist
-     - Verilog of the final layout, with the scan chains
+     - Verilog of the final layouts with the scan chains, the top with its
+       partitions as instances
    * - SPEF
-     - parasitics, one set for every corner
+     - parasitics of the top and the partition at each corner (ASAP7 has one
+       set of extraction rules, so the three are the same)
    * - SDC
-     - the constraints of the ``func`` and ``shift`` modes
+     - the revision's constraints of the ``func`` and ``shift`` modes, and the
+       partition's
    * - sign-off configuration
-     - the limits and settings that the revision was signed off with
+     - the limits and settings that the revision was signed off with, and each
+       level's verdict and figures
+
+The SDC files call the helper procedures of the sign-off command
+(``at_mean_arrival`` and the like), which the chip's timing run must provide.
 
 Each Liberty view is written in a session that loads only its own corner,
 since with several corners loaded the fast view takes the slow corner's
@@ -199,10 +282,33 @@ constraints without the ports' driving cell, so that no arc counts the
 driver's delay twice. The chip's own timing should add its real drivers and
 loads.
 
-What is open
+Known limits
 ------------
 
-* The scan ports have no budget in the specification. The chip's test plan
-  must give one before the shift-mode constraints of the top are final.
-* The sign-off command holds the second revision's functional SDC only to the
-  first revision's 470 ps stream budgets, as said under Change order.
+* The sign-off command holds the change-order revision's functional SDC only
+  to the first revision's 470 ps stream budgets, because a later entry can
+  only tighten a locked one of the same name. It holds 590 and 645 ps in the
+  shift mode. The revision's own functional SDC sets 590 and 645 ps, and its
+  slack is timed with them (+34.4 ps at SS in its whole sign-off run).
+  ``make eco-budgets`` reads the budgets back from that SDC and fails below
+  590 or 645 ps.
+* The scan ports carry 200 ps budgets, taken from the partitions' ``scan_en``,
+  because the specification gives none. The chip's test plan must give its
+  own before the shift-mode constraints are final.
+* Power and IR drop count each memory with its Liberty power and the
+  specification's figure together, because the sign-off checks add the two.
+  The drops are a bound above the specification's case, and the power a
+  bound above what the specification's memories would draw.
+* The memories have typical views only, so paths through them and their power
+  are estimates, and the power comes from a simulation without cell delays,
+  which leaves out glitch power.
+* The Liberty views give the clock tree paths without derating. The flat
+  timing of both levels reads them with the 5% derate and was run at SS and
+  FF only, so the TT insertion rests on the views alone.
+* The LEF abstract lists the cut ends of the rails and straps at the east and
+  west edges (M1, M2, M6 and M8) as shapes of the VDD and VSS pins, because
+  it keeps the real shapes within 1 um of the edge. They are no connection
+  points, and the chip should connect at the M9 straps only.
+* DRC ran on the windows that the sign-off command samples (77 of 384 in the
+  partition, 347 of 1,734 in the top), not on the whole die, and without the
+  memories' layouts. The chip's DRC and LVS of the merged GDS cover the rest.
