@@ -255,7 +255,10 @@ figure and is compared with the bound that the model computes for its load.
 Crossbar and membrane banks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Five lanes with four entry slots give 20 match queues. A neuron's local number
+Five lanes with four entry slots give 20 match queues. The queue of lane ``l``
+and entry slot ``e`` is queue ``4 * l + e``, and each bank arbiter takes the
+queues as requesters in that order, so lane 0 has queues 0 to 3 and lane 4
+has queues 16 to 19. A neuron's local number
 ``t = target[7:0]`` places it in bank ``t[1:0]``, word ``t[7:3]`` and half
 ``t[2]``, so consecutive neurons fall in different banks. Each bank has a
 round-robin arbiter over the queue heads that target it. A bank grants one

@@ -47,3 +47,8 @@ reason = "scan flops are swapped in and chains stitched after the floorplan"
 [[rebuilt]]
 committed = "views/snf_core/*"
 built = "build/handoff_views/snf_core/*"
+
+# starved match queue, caught by the arbitration run
+[[fault]]
+patch = "tests/faults/starved_queue_17.patch"
+fails = "bench"

@@ -159,7 +159,8 @@ module tb;
     OP_POLL_CLEAR,
     OP_CAPTURE,
     OP_READ_AT_MOST,
-    OP_STEP_AT_MOST
+    OP_STEP_AT_MOST,
+    OP_STEP_AT_LEAST
   } op_kind_t;
 
   typedef struct {
@@ -222,6 +223,7 @@ module tb;
       4'd6: add(OP_POLL_CLEAR, address, 32'h0, data);
       4'd7: add(OP_READ_AT_MOST, address, data);
       4'd8: add(OP_STEP_AT_MOST, address, data);
+      4'd9: add(OP_STEP_AT_LEAST, address, data);
       default: fail($sformatf("%s word %0d: unknown operation %0d", ops_label, index,
                               word[47:44]));
     endcase
@@ -257,6 +259,18 @@ module tb;
         else if (paced_step_cycles[op.address] > op.data)
           fail($sformatf("%s: STEP_CYCLES of step %0d expected at most %0d, seen %0d", op_text(i),
                          op.address, op.data, paced_step_cycles[op.address]));
+        continue;
+      end
+
+      // data holds the earlier step and the cycles by which this one is longer
+      if (op.kind == OP_STEP_AT_LEAST) begin
+        if (op.address >= paced_step_cycles.size() || op.data[31:16] >= op.address)
+          fail($sformatf("%s: no STEP_CYCLES read after step %0d or %0d, or the run was not paced",
+                         op_text(i), op.data[31:16], op.address));
+        else if (paced_step_cycles[op.address] < paced_step_cycles[op.data[31:16]] + op.data[15:0])
+          fail($sformatf("%s: STEP_CYCLES of step %0d expected at least %0d more than step %0d (%0d), seen %0d",
+                         op_text(i), op.address, op.data[15:0], op.data[31:16],
+                         paced_step_cycles[op.data[31:16]], paced_step_cycles[op.address]));
         continue;
       end
 
@@ -575,6 +589,8 @@ module tb;
     add_read(ADDR_MEM_ADDR, 32'd1, 32'hFF, "(MEM_ADDR after three writes from 254)");
     for (int c = 0; c < snf_pkg::CORES; c++) begin
       add_write(ADDR_CORE_MASK, 32'h1 << c);
+      add_write(ADDR_MEM_ADDR, 32'd14);
+      add_write(ADDR_MEM_DATA, 32'((c + 1) * 77));
       add_write(ADDR_MEM_ADDR, 32'd10);
       add_write(ADDR_MEM_DATA, 32'(-(c + 1) * 1000));
     end
@@ -587,6 +603,9 @@ module tb;
       add_write(ADDR_MEM_ADDR, 32'd10);
       add_read(ADDR_MEM_DATA, 32'(-(c + 1) * 1000), 32'hFFFF_FFFF, $sformatf("(core %0d neuron 10)", c));
       add_read(ADDR_MEM_ADDR, 32'd11, 32'hFF, "(MEM_ADDR after a read)");
+      add_write(ADDR_MEM_ADDR, 32'd14);
+      add_read(ADDR_MEM_DATA, 32'((c + 1) * 77), 32'hFFFF_FFFF,
+               $sformatf("(core %0d neuron 14, in the bank word of neuron 10)", c));
     end
 
     // DROP_CLEAR
@@ -821,6 +840,39 @@ module tb;
       fail($sformatf("read acknowledged before the reset returned %08h, not 0000000a (%s)", data, what));
   endtask
 
+  // An access that starts after the APB side has seen rst_n low, which is two
+  // of its edges, and waits until the reset ends must be refused and not
+  // performed. Kind 0 writes CORE_MASK, kind 1 writes CTRL.RUN and kind 2
+  // reads CORE_MASK.
+  int unsigned inside_trials = 0;
+
+  task automatic core_reset_access_inside(input int kind);
+    logic [31:0] data;
+    response_t response;
+    string what;
+
+    what = $sformatf("kind %0d, access begun 40 ns into a reset of 150 ns", kind);
+    ops_label = "before an access inside a reset";
+    add_write(ADDR_CORE_MASK, 32'h0);
+    run_ops();
+
+    @(posedge pclk);
+    fork
+      core_reset_pulse(1'b0, 150.0);
+      begin
+        #(40.0);
+        u_apb.access(kind != 2, kind == 1 ? ADDR_CTRL : ADDR_CORE_MASK, kind == 1 ? CTRL_RUN : 32'h5,
+                     data, response);
+      end
+    join
+    inside_trials++;
+    if (response != RESP_SLVERR)
+      fail($sformatf("access begun in core-domain reset ended %s (%s)", response_name(response), what));
+    add_first_accesses(what);
+    add_poll(ADDR_STATUS, STATUS_READY, 1'b1, "(READY)");
+    run_ops();
+  endtask
+
   // One step of 1,024 ascending sensor events in 512 beats.
   task automatic push_full_step();
     for (int k = 0; k < 512; k++)
@@ -960,6 +1012,10 @@ module tb;
     if (long_met == 0)
       fail("no long reset met an access while it waited");
 
+    for (int kind = 0; kind < 3; kind++)
+      core_reset_access_inside(kind);
+    note($sformatf("access begun inside a core reset: %0d trials", inside_trials));
+
     core_reset_mid_traffic();
     note("normal run after the resets");
     ops_label = "before the normal run";
@@ -1045,6 +1101,7 @@ module tb;
     DURING_APB_RESETS
   } activity_t;
 
+  localparam int unsigned WORKLOAD_LANE_MOVES = 512 + 128;
   int unsigned step_cycles_max = 0;
   int unsigned step_cycles_last = 0;
   int unsigned step_cycles_reads = 0;
@@ -1200,12 +1257,18 @@ module tb;
         activity = DURING_REFUSED;
         valid_percent = 20;
       end
-      "spike_backpressure":
+      // The slow sensor source keeps the next step's sensor words arriving
+      // while the spike words of a step are written into the list.
+      "spike_backpressure": begin
+        valid_percent = 25;
         ready_percent = 25;
+      end
       "sensor_errors":
         valid_percent = 60;
-      "core_reset", "registers":
+      "core_reset", "registers": begin
         case_name = "smoke";
+        activity = DURING_PACED_STEPS;
+      end
       "apb_reset": begin
         case_name = "spike_backpressure";
         activity = DURING_APB_RESETS;
@@ -1219,7 +1282,9 @@ module tb;
       end
       "arbitration":
         activity = DURING_PACED_STEPS;
-      "smoke", "conflicts", "tlast_meets_spike", "contention": ;
+      "smoke":
+        activity = DURING_PACED_STEPS;
+      "conflicts", "tlast_meets_spike", "contention": ;
       default:
         fail($sformatf("unknown test %s", test_name));
     endcase
@@ -1284,6 +1349,11 @@ module tb;
                      u_spikes.periods, u_spikes.period_max, u_spikes.period_last));
       if (u_spikes.periods == 0)
         fail("one step only, so no timestep period");
+      // Every lane of the workload has 512 words and at least 128 windows to
+      // pass, one of them a cycle, so no step can take fewer cycles.
+      if (test_name == "workload" && step_cycles_last < WORKLOAD_LANE_MOVES)
+        fail($sformatf("STEP_CYCLES of the last step expected at least %0d, seen %0d",
+                       WORKLOAD_LANE_MOVES, step_cycles_last));
       if (test_name == "workload") begin
         $display("FIGURE step_cycles %0d", step_cycles_max);
         $display("FIGURE period_cycles %0d", u_spikes.period_max);

@@ -20,6 +20,7 @@ OP_WRITE_ERROR = 3
 OP_READ_ERROR = 4
 OP_READ_AT_MOST = 7
 OP_STEP_AT_MOST = 8
+OP_STEP_AT_LEAST = 9
 
 # The specification estimates the pipeline of an accumulate phase at 10 to 20
 # cycles. A bound on STEP_CYCLES adds the larger figure to the group bound.
@@ -74,6 +75,10 @@ class Case:
     def step_at_most(self, step, limit):
         """STEP_CYCLES as read after the given step must not exceed limit (a paced run)."""
         self.operations.append((OP_STEP_AT_MOST, step, limit))
+
+    def step_at_least(self, step, reference, cycles):
+        """STEP_CYCLES after step must exceed that after an earlier reference step by cycles."""
+        self.operations.append((OP_STEP_AT_LEAST, step, reference << 16 | cycles))
 
     def select(self, mask):
         if mask != self.mask:
@@ -233,11 +238,21 @@ def smoke():
     case = Case("smoke", 1, """
 A short run for quick checks. Three timesteps of a few events each drive
 small synapse lists that differ per core, including one spike that feeds the
-next step. The setup also checks the register map while stopped. It expects
+next step. In step 1 the spikes of cores 0 and 1 fall in octets 0 and 4 of
+their first 64 neurons, and those of every core in octets 0 and 4 of their
+last 64 neurons, with octets 2 and 3 empty. The spikes of octet 0 feed step 2. The setup also checks the register map while stopped. It expects
 error responses for read-only, unmapped and unlisted addresses and for the
 core window with CORE_MASK at 0, and checks reset values, sign extension of
 THRESH, the MEM_ADDR wrap at 256, the SYN_ADDR wrap after the last lane and a
 lane word beyond LANE_LEN whose valid entries must be ignored.
+The run is paced. Steps 5 and 6 each list one event and follow steps without
+spikes, so their windows differ only in that event. Event 101 of step 5
+matches nothing, while event 100 of step 6 matches one synapse of core 0.
+Every lane then makes the same moves in both steps, and core 0 finishes step
+6 with the membrane write of that match. The write comes three cycles after
+the push (head register and grant, then the two cycles of the update), so
+check.hex requires STEP_CYCLES of step 6 to exceed that of step 5 by three
+cycles less the lead of the last move of step 5 over the push.
 """)
     case.comment("reset values and errors")
     case.read(snf.STATUS)
@@ -280,7 +295,7 @@ lane word beyond LANE_LEN whose valid entries must be ignored.
     case.select(ALL_CORES)
     case.write(snf.THRESH + 4 * 3, 0xFFFFF)
     case.read(snf.THRESH + 4 * 3)
-    case.thresholds(ALL_CORES, [40, 60, 80, 100] + [snf.POTENTIAL_MAX] * 12)
+    case.thresholds(ALL_CORES, [40, 60, 80, 100] + [snf.POTENTIAL_MAX] * 8 + [100] * 4)
     case.leak(0b0011, 5)
     case.leak(0b1100, 20)
     case.select(ALL_CORES)
@@ -297,7 +312,13 @@ lane word beyond LANE_LEN whose valid entries must be ignored.
             snf.Synapse(47, 33, -128),
             snf.Synapse(snf.NEURON_BASE + 3, 5 + core, 45),
             snf.Synapse(snf.NEURON_BASE + 256 * core + 5 + core, 9, 100),
+            snf.Synapse(12, 36, 127),
+            snf.Synapse(12, 193, 127),
+            snf.Synapse(12, 228, 127),
+            snf.Synapse(snf.NEURON_BASE + 256 * core + 193, 250, 127),
         ]
+        if core == 0:
+            synapses.append(snf.Synapse(100, 22, 7))
         case.load(1 << core, snf.deal(synapses), decoys=[10, 20, 33, 47])
 
     case.comment("a lane word beyond LANE_LEN")
@@ -311,7 +332,30 @@ lane word beyond LANE_LEN whose valid entries must be ignored.
     case.step([10, 20, 33, 47])
     case.step([11, 12, None, 33])
     case.step([13, 20, 47])
+    case.step([])
+    case.step([])
+    case.step([101])
+    case.step([100])
     case.run()
+
+    # moves of every lane against the single window, one a cycle
+    records = case.fabric.records
+    assert not records[4].fired and not records[5].fired, (records[4].fired, records[5].fired)
+    last_move = 0
+    push_move = None
+    for core in case.fabric.cores:
+        for lane in range(snf.LANES):
+            words = core.lane_words(lane)
+            _, moves = snf.merge_walk(words, [[101]])
+            assert moves == snf.merge_walk(words, [[100]])[1]
+            last_move = max(last_move, len(moves))
+            for index, word in enumerate(words):
+                if any(synapse.source == 100 for synapse in word):
+                    assert core.index == 0 and push_move is None
+                    push_move = index + 1
+    lead = push_move + 3 - last_move
+    assert lead > 0, (push_move, last_move)
+    case.figures["step_6_lead"] = lead
 
     case.read_status()
     case.read(snf.STATUS)
@@ -322,6 +366,7 @@ lane word beyond LANE_LEN whose valid entries must be ignored.
     case.read_synapses(0, 0, 8)
     case.read_synapses(3, 1 << 11, 4)
     case.read_synapses(3, (snf.LANES - 1) << 11, 4)
+    case.step_at_least(6, 5, lead)
     return case
 
 
@@ -515,6 +560,17 @@ example neuron 0 of core 0 starts at 524,200 and receives +100 three times and
 -100 three times, one pair from lane 4. The exact sum fires against 524,190,
 and any order that saturates at 524,287 first would not. Leak differs per
 core. Synapses from neuron sources feed the spikes back into the next step.
+Lane 0 is filled up to 32 words with synapses from sources 800 and above,
+which no step sends, so its LANE_LEN has bit 5 set and its synapses from
+neuron sources lie in its last words.
+Neurons 40 to 47, one in each bank and half, start at 524,250 and are pushed
+past 2^19 by +127 from neurons 21 and 22 of core 0, which fire in every step,
+so the fire unit must saturate them and core 0, without leak, fires them once.
+The last step is a burst. Its four events fall in one window, and every lane
+holds four words in a row that match in one entry each, so a match queue
+takes a match every cycle while its bank pops it. Lanes 1, 3 and 4 have a bank
+each and lanes 0 and 2 share bank 0. The targets lie in neurons 64 to 79 of
+every core, which the checks read back from core 0.
 """)
     rng = case.random
     window_sources = [[16 + 8 * window + slot for slot in range(8)] for window in range(4)]
@@ -540,10 +596,33 @@ core. Synapses from neuron sources feed the spikes back into the next step.
                     target = rng.choice([bank, bank + 4, bank + 8, bank + 16 * rng.randrange(16)])
                     weight = rng.choice([127, -128, rng.randint(-128, 127)])
                 lanes[lane].append(snf.Synapse(sources[slot], target, weight))
+
+    # burst, word j of a lane matches event 100 + 4j in entry burst_entry
+    burst = [100 + 4 * word for word in range(4)]
+    burst_bank = [0, 2, 0, 3, 1]
+    burst_entry = [0, 3, 2, 1, 1]
+    for lane in range(snf.LANES):
+        for word, event in enumerate(burst):
+            for entry in range(snf.WORD_ENTRIES):
+                source = event - burst_entry[lane] + entry
+                target = 64 + 4 * ((word + lane) % 4) + burst_bank[lane]
+                weight = rng.choice([-1, 1]) * rng.randint(20, 127)
+                lanes[lane].append(snf.Synapse(source, target, weight))
+
+    # Neurons 21 and 22 of core 0 fire in every step (threshold -524,280).
     for lane in range(snf.LANES):
         lanes[lane].append(snf.Synapse(snf.NEURON_BASE + 0, 16 + lane, -120))
         lanes[lane].append(snf.Synapse(snf.NEURON_BASE + 8, 32 + lane, 110))
+        lanes[lane].append(snf.Synapse(snf.NEURON_BASE + 21, 40 + lane, 127))
+        if lane < 3:
+            lanes[lane].append(snf.Synapse(snf.NEURON_BASE + 22, 45 + lane, 127))
         lanes[lane].append(snf.Synapse(snf.NEURON_BASE + 256 * 3 + 8, 48 + lane, -128))
+
+    # lane 0 padded to 32 words with sources that no step sends
+    padding = 32 * snf.WORD_ENTRIES - len(lanes[0])
+    lanes[0] += [snf.Synapse(800 + index, rng.randrange(snf.NEURONS), rng.randint(-128, 127))
+                 for index in range(padding)]
+    lanes[0].sort(key=lambda synapse: synapse.source)
 
     leaks = [0, 50, 200, 9]
     presets = {0: 524200, 4: -524200, 8: 524000, 12: 0, 1: 524287, 5: -524288}
@@ -551,6 +630,8 @@ core. Synapses from neuron sources feed the spikes back into the next step.
         presets[16 + lane] = -524285
         presets[32 + lane] = 524100
         presets[48 + lane] = -524100
+    for neuron in range(40, 48):
+        presets[neuron] = 524250
     thresholds = [524190, -524280, snf.POTENTIAL_MAX, 1] + [snf.POTENTIAL_MAX] * 12
 
     case.comment("thresholds, leak and presets")
@@ -569,13 +650,18 @@ core. Synapses from neuron sources feed the spikes back into the next step.
     case.step(sources[:16])
     case.step(sources[8:] + [600, 700])
     case.step([])
+    case.step(burst)
     case.run()
 
     first = case.fabric.records[0]
     assert 0 in first.fired and 256 not in first.fired
+    assert all(core.lane_lengths[0] == 32 for core in case.fabric.cores)
+    assert all(21 in record.fired and 22 in record.fired for record in case.fabric.records)
+    assert set(range(40, 48)) <= set(case.fabric.records[1].fired)
     case.read_status()
     for core in range(snf.CORES):
         case.read_membranes(core, 0, 32)
+    case.read_membranes(0, 64, 16)
     return case
 
 
@@ -637,9 +723,13 @@ step 5 starts below the last event of step 3. Step 3 reaches 1,024 accepted
 events with event 1 of a beat. Step 6 starts with an invalid event, so the
 1,024th accepted event is event 0 of a beat and event 1 of that beat must
 overflow. Step 7 accepts exactly 1,024 events and ends there, and the step
-after it starts again from an empty list. Every source of interest has a
-synapse to its own neuron with weight +1 and threshold 1, so a neuron fires
-in exactly the steps whose list holds that source. check.hex reads the three
+after it starts again from an empty list. Step 9 holds eight events that
+match nothing, so that the single window of the empty step 10 falls into
+window buffer entry 4. The second of the three windows of step 11 then falls
+into entry 6, and each of its eight sources has a synapse in core 2, dealt
+over all five lanes. Every source of interest has a synapse to its own neuron
+with weight +1 and threshold 1, so a neuron fires in exactly the steps whose
+list holds that source. check.hex reads the three
 drop counters, clears them and reads them again.
 """)
     rng = case.random
@@ -655,6 +745,9 @@ drop counters, clears them and reads them again.
         [None] + overflow[:snf.SENSOR_LIMIT + 1],
         overflow[:snf.SENSOR_LIMIT],
         [2, 13],
+        list(range(11100, 11108)),
+        [],
+        list(range(11000, 11024)),
     ]
     interesting = sorted({1, 2, 7, 50, 60, 100, 101, 102, 200, 0x3BFE, 0x3BFF, 0, 5, 3, 13,
                           10223, 10233, 10243, 10293, 9, 4643})
@@ -666,6 +759,8 @@ drop counters, clears them and reads them again.
     for core in range(snf.CORES):
         synapses = [snf.Synapse(source, neuron % 256, 1) for source, neuron in neuron_of.items()
                     if neuron // 256 == core]
+        if core == 2:
+            synapses += [snf.Synapse(11008 + index, 200 + index, 1) for index in range(8)]
         case.load(1 << core, snf.deal(synapses), decoys=[50, 60, 10243])
 
     for events in steps:
@@ -680,6 +775,9 @@ drop counters, clears them and reads them again.
         assert record.sensor_events == snf.SENSOR_LIMIT and record.events[snf.SENSOR_LIMIT - 1] == 10233
     assert records[8].sensor_events == 2
     assert case.fabric.drops[snf.DROP_OVERFLOW] == 8
+    assert sum(record.windows for record in records[:10]) % snf.WINDOW_BUFFER == 4
+    assert records[10].windows == 1 and not records[10].events and not records[9].fired
+    assert records[11].fired == [512 + 200 + index for index in range(8)]
 
     case.read(snf.DROP_ORDER)
     case.read(snf.DROP_RANGE)
@@ -897,22 +995,25 @@ def arbitration():
     case = Case("arbitration", 10, """
 Banks that one lane keeps busy while another lane waits for them, so that
 each step's time shows how the bank arbiters share their grants. Every core
-holds the same load, and each of the four steps gives the four banks of
-every core new roles. In step s bank s is the low bank, where lane 4 floods
-while lane 0 waits, and bank s + 2 (mod 4) is the high bank, where lane 1
-floods while lane 3 waits. Lane 2 holds nothing.
+holds the same load. The match queue of entry e of lane l is requester
+4 x l + e of every bank arbiter, so a waiting lane has all four of its queues
+waiting. Lane l waits for bank b in step 2 x l + b (mod 10), which gives two
+waits a step and makes every lane wait once for every bank over the ten
+steps. While lane l waits, lane l + 2 (mod 5) floods the bank, and the fifth
+lane has no match in that step. Lanes 0 to 2 thus wait for a flood from
+higher queues, and lanes 3 and 4 for a flood from lower ones.
 
 Each step lists 64 sources of its own, which fill eight list words and so
-make eight windows, all taken by the eight buffer entries at once. A
-flooding lane holds 16 words for each step that all match. A waiting lane
-also holds 16: one that does not match, one for the flooded bank, 12 for a
-second bank of its own (bank s + 1 for lane 0, bank s + 3 for lane 3) and two
-that do not match. Its first word lets the flood reach the bank first, and
-its second-bank entries queue behind the flooded-bank heads.
+make eight windows, all taken by the eight buffer entries at once. Every lane
+holds 16 words for each step. A flooding lane's words all match. A waiting
+lane has one word that does not match, one for the flooded bank, 12 for a
+second bank of its own (bank b + 1 for a wait at bank b) and two that do not
+match. Its first word lets the flood reach the bank first, and its
+second-bank entries queue behind the flooded-bank heads.
 
 The bound follows from the round-robin grant. A lane starts each step at
-word 0 and passes the 16 words of each earlier step, one a cycle, so the
-four busy lanes reach the step's own words together. A flooding lane pushes
+word 0 and passes the 16 words of each earlier step, one a cycle, so every
+lane reaches the step's own words in the same cycle. A flooding lane pushes
 up to four entries a cycle against one grant, so its bank has requests in
 every cycle until its 68 updates (64 of the flooding lane, 4 of the waiting
 lane) are done. Each head of the waiting lane waits for at most 19 grants to
@@ -924,23 +1025,26 @@ plus 20 cycles of pipeline. The bench sends a step's sensor beats only after
 it has read STEP_CYCLES of the step before, so each value belongs to a known
 step.
 
-An arbiter that grants the lowest requesting queue first keeps lane 3 off
-the high bank until lane 1's flood is done, and one that never returns to a
-low queue while a higher queue requests keeps lane 0 off the low bank until
-lane 4's flood is done. A full queue stops the waiting lane about four words
-in, so most of its 48 second-bank updates follow the flood instead of
-running beside it, and the step exceeds the bound. Over the four steps every
-bank of every core is once the low and once the high bank.
+An arbiter that leaves one queue waiting while any other queue requests its
+bank holds that queue's flooded-bank head until the flood is done. The
+queue then fills with second-bank entries and stops its lane about four words
+in, so most of the 48 second-bank updates follow the flood instead of running
+beside it, and the step exceeds the bound. Every queue of every bank of every
+core waits once, so such a fault fails the run wherever it sits. The same
+holds for an arbiter that grants the lowest requesting queue first, since
+lanes 3 and 4 wait at every bank, and for one that passes over queues 0 to k
+while a queue above k requests, for any k up to 15, since lanes 0 to 2 wait
+at every bank. For k from 16 to 18 the run misses it. Only lane 4's queues
+above k could then hold a waiting lane off, and lane 4 stalls on its own
+passed-over queues instead.
 """)
 
     rng = case.random
-    steps = snf.BANKS
+    steps = snf.LANES * snf.BANKS // 2
     sources_per_step = snf.WINDOW_SLOTS * snf.WINDOW_BUFFER
     words_per_step = sources_per_step // snf.WORD_ENTRIES
     second_words = 12
     lead_words = 1
-    low_wait, high_wait, low_flood, high_flood = 0, 3, 1, snf.LANES - 1
-    busy_lanes = (low_wait, low_flood, high_wait, high_flood)
     targets = 64
     last = steps - 1
 
@@ -951,6 +1055,20 @@ bank of every core is once the low and once the high bank.
     def weight():
         return rng.choice([value for value in range(-128, 128) if value])
 
+    # Roles of each step, as (waiting lane, flooding lane, bank)
+    roles = []
+    for step in range(steps):
+        waits = [(lane, bank) for lane in range(snf.LANES) for bank in range(snf.BANKS)
+                 if (2 * lane + bank) % steps == step]
+        roles.append([(lane, (lane + 2) % snf.LANES, bank) for lane, bank in waits])
+    for waits in roles:
+        lanes_used = [lane for wait, flood, _ in waits for lane in (wait, flood)]
+        banks_used = [bank + offset for _, _, bank in waits for offset in (0, 1)]
+        assert len(waits) == 2 and len(set(lanes_used)) == 4, waits
+        assert sorted(bank % snf.BANKS for bank in banks_used) == list(range(snf.BANKS)), waits
+    waited = sorted((wait, bank) for waits in roles for wait, _, bank in waits)
+    assert waited == [(lane, bank) for lane in range(snf.LANES) for bank in range(snf.BANKS)]
+
     # Only the last step's neurons can fire, since a spike would add a window
     # to the next step's list.
     quiet = [snf.POTENTIAL_MAX] * (targets // snf.GROUP_SIZE)
@@ -960,43 +1078,39 @@ bank of every core is once the low and once the high bank.
     step_sources = []
     lanes = [[] for _ in range(snf.LANES)]
     unlisted = []
-    for step in range(steps):
+    for step, waits in enumerate(roles):
         sources = [500 + 256 * step + 3 * index for index in range(sources_per_step)]
         step_sources.append(sources)
-        low, low_second, high, high_second = [(step + offset) % snf.BANKS for offset in range(4)]
 
         # An entry without a bank gets a source that the step does not list.
-        for lane in busy_lanes:
-            if lane in (low_flood, high_flood):
-                flooded = high if lane == low_flood else low
-                entries = [(source, flooded) for source in sources]
-            else:
-                flooded, second = (low, low_second) if lane == low_wait else (high, high_second)
-                banks = [None] * (snf.WORD_ENTRIES * lead_words)
-                banks += [flooded] * snf.WORD_ENTRIES
-                banks += [second] * (snf.WORD_ENTRIES * second_words)
-                banks += [None] * (sources_per_step - len(banks))
-                entries = list(zip(sources, banks))
-            for source, bank in entries:
+        banks = {lane: [None] * sources_per_step for lane in range(snf.LANES)}
+        for wait, flood, bank in waits:
+            banks[flood] = [bank] * sources_per_step
+            order = [None] * (snf.WORD_ENTRIES * lead_words)
+            order += [bank] * snf.WORD_ENTRIES
+            order += [(bank + 1) % snf.BANKS] * (snf.WORD_ENTRIES * second_words)
+            banks[wait] = order + [None] * (sources_per_step - len(order))
+        for lane in range(snf.LANES):
+            for source, bank in zip(sources, banks[lane]):
                 if bank is None:
                     source += 1
                     bank = rng.randrange(snf.BANKS)
                     unlisted.append(source)
                 lanes[lane].append(snf.Synapse(source, target(bank, step), weight()))
         case.step(sources)
-    assert all(len(lanes[lane]) == steps * sources_per_step for lane in busy_lanes)
+    assert all(len(synapses) == steps * sources_per_step for synapses in lanes)
     case.load(ALL_CORES, lanes)
     case.run()
 
     bounds = []
+    flood_updates = sources_per_step + snf.WORD_ENTRIES
+    second_updates = snf.WORD_ENTRIES * second_words
     for step, record in enumerate(case.fabric.records):
         assert record.windows == snf.WINDOW_BUFFER
-        low, low_second, high, high_second = [(step + offset) % snf.BANKS for offset in range(4)]
-        flood_updates = sources_per_step + snf.WORD_ENTRIES
-        second_updates = snf.WORD_ENTRIES * second_words
         for updates in record.bank_updates:
-            assert updates[low] == updates[high] == flood_updates, updates
-            assert updates[low_second] == updates[high_second] == second_updates, updates
+            for _, _, bank in roles[step]:
+                assert updates[bank] == flood_updates, updates
+                assert updates[(bank + 1) % snf.BANKS] == second_updates, updates
         earlier_words = words_per_step * step
         second_done = lead_words + GRANT_WAIT_CYCLES + second_updates
         bound = earlier_words + max(flood_updates, second_done) + PIPELINE_CYCLES
