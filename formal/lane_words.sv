@@ -87,7 +87,10 @@ module snf_lane_words
   // clock gate
   // The proof models the gate as always open. That is exact only if every
   // register behind it holds anyway while the gate is closed. read_upper is
-  // left out, since it only picks between two free read ports.
+  // loaded at every open edge, so it is checked where it is used instead. The
+  // lane takes a fetched word only after an open edge (gate_read_fetch), and
+  // the configuration takes read data only in the cycle after memory_access,
+  // which opens the gate by itself.
   always_ff @(posedge clk) begin
     if (started && $past(started) && $past(rst_n) && !$past(lane_enable)) begin
       gate_fetch_pointer: assert (fetch_pointer == $past(fetch_pointer));
@@ -99,6 +102,8 @@ module snf_lane_words
       gate_word_index: assert (word_index == $past(word_index));
       gate_finished: assert (finished_flag == $past(finished_flag));
     end
+    if (started && $past(started) && $past(rst_n))
+      gate_read_fetch: assert (!fetch_pending || $past(lane_enable));
   end
 
 endmodule
