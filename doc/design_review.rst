@@ -296,3 +296,90 @@ Crossbar and membrane banks).
        ``membrane_unmasked`` must fail). ``+test=conflicts``, in which
        updates to both halves of one word meet on one bank.
      - Handled in the RTL and tested. The model and the run pass.
+
+Review of the signed-off design
+-------------------------------
+
+A review of what had landed after the first whole sign-off runs found the
+cases below. None changed the RTL, which stays frozen.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 28 8 24 18 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - DR-20
+     - The change-order revision's functional SDC could go back to 470 ps
+       for the streams and still pass sign-off, because the locked 470 ps
+       entries bind first and a later entry can only tighten them.
+     - medium
+     - An own check reads the budgets back from the revision's functional
+       SDC in a timing session of its netlist.
+     - ``make eco-budgets``, part of ``make signoff``. It fails on the first
+       revision's SDC.
+     - Stands in for the sign-off command, listed as a tool row in the
+       pending list.
+   * - DR-21
+     - The arbitration run caught a starved queue only where a waiting lane
+       had it, so starving most of the 20 queues of a bank (queues 16 to 19
+       among them) failed no run.
+     - medium
+     - The specification numbers the queues. The arbitration run has every
+       queue of every bank wait once behind a flooding lane.
+     - ``+test=arbitration``, and the partition's planted fault
+       ``starved_queue_17``, which the old run missed.
+     - Tested. An arbiter that passes over all of queues 0 to 16, 17 or 18
+       while a higher one requests is still missed.
+   * - DR-22
+     - Only one draw of mutants had been judged. A second and a third draw
+       left 31 survivors, and the partition's first of them missed its bar
+       (80% against 85%).
+     - medium
+     - Better tests for the survivors that an input reaches, proofs for
+       those that none reaches.
+     - Runs of record 2026-12-21, review draws. ``make proofs``.
+     - Three survivors stay open and are listed there.
+   * - DR-23
+     - DRC had run only on the windows that the sign-off command samples
+       (77 of 384 in the partition, 347 of 1,734 in the top).
+     - medium
+     - Two more samples at each level.
+     - Runs of record 2026-12-21, review draws.
+     - See that record.
+   * - DR-24
+     - The power and IR checks add each macro's Liberty power to the
+       specification's figure, so a register file counts 5.5 mW against
+       0.8 mW, and the drop analysed is not the specification's case.
+     - medium
+     - The README and the integration notes say so and split each level's
+       power into cells, the macros' Liberty power and the specification's
+       figures.
+     - Integration notes, section Power and IR drop.
+     - Stated. The drop analysed is a bound above the specification's case.
+   * - DR-25
+     - The scan chains' lengths and the shift time per pattern were not
+       given to the chip's test plan.
+     - medium
+     - The chains are traced through the final netlists.
+     - Integration notes, section Scan, and the run record of the scan
+       chains.
+     - Stated. The chains stay as they are.
+   * - DR-26
+     - The change-order record gave figures of a layout that is no longer
+       built (34 added and 87 changed, against 32 and 85 today).
+     - medium
+     - Every figure names its run, and those of older layouts are gone.
+     - Runs of record 2026-12-21, change-order ECO.
+     - Done.
+   * - DR-27
+     - ``make signoff`` ran the levels one after another, about four hours.
+     - medium
+     - The partition runs with the own checks, then the top and the
+       change-order revision side by side, at fixed thread counts.
+     - ``make signoff``, run once from a clean checkout.
+     - See the README for the rebuild.
