@@ -9,17 +9,7 @@ module snf_config_restart
   input logic [LANES-1:0][9:0] lane_length
 );
 
-  logic started = 1'b0;
-
-  always_ff @(posedge clk) begin
-    started <= 1'b1;
-  end
-
-  // environment
-  always_comb begin
-    if (!started)
-      assume (!rst_n);
-  end
+  `include "start_in_reset.svh"
 
   // claim
   // The failing variant (NO_RESTART_RULE) allows no change at all.

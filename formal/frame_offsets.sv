@@ -8,17 +8,7 @@ module snf_frame_offsets
   input logic [5:0] frame_offset
 );
 
-  logic started = 1'b0;
-
-  always_ff @(posedge clk) begin
-    started <= 1'b1;
-  end
-
-  // environment
-  always_comb begin
-    if (!started)
-      assume (!rst_n);
-  end
+  `include "start_in_reset.svh"
 
   // claim
   // The listed offsets are THRESH to MEM_DATA (0x00 to 0x14) and LANE_LEN of

@@ -24,21 +24,11 @@ module snf_lane_words
   input logic                                        finished_flag
 );
 
-  logic started = 1'b0;
-
-  always_ff @(posedge clk) begin
-    started <= 1'b1;
-  end
+  `include "start_in_reset.svh"
 
   // environment
-  // The core starts in reset. The configuration changes the length only in
-  // a cycle that restarts the lanes or resets the core, which
-  // config_restart.sby proves for snf_config.
-  always_comb begin
-    if (!started)
-      assume (!rst_n);
-  end
-
+  // The configuration changes the length only in a cycle that restarts the
+  // lanes or resets the core, which config_restart.sby proves for snf_config.
 `ifndef NO_RESTART_RULE
   always_ff @(posedge clk) begin
     if (started && $past(rst_n) && !$past(restart))

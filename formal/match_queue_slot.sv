@@ -13,20 +13,11 @@ module snf_match_queue_slot #(
   input logic [DEPTH-1:0][WIDTH-1:0]     entries
 );
 
-  logic started = 1'b0;
-
-  always_ff @(posedge clk) begin
-    started <= 1'b1;
-  end
+  `include "start_in_reset.svh"
 
   // environment
   // A lane pushes only while none of its queues is full (merge in snf_lane).
   // The failing variant (NO_FULL_RULE) lets it push into a full queue.
-  always_comb begin
-    if (!started)
-      assume (!rst_n);
-  end
-
 `ifndef NO_FULL_RULE
   always_comb begin
     if (started)

@@ -85,20 +85,14 @@ module snf_spike_busy (
     .segment_words()
   );
 
-  logic started = 1'b0;
-
-  always_ff @(posedge clk) begin
-    started <= 1'b1;
-  end
+  `include "start_in_reset.svh"
 
   // environment
-  // The fabric starts in reset. The fire phase begins only once all three
-  // units are idle, and none of them starts again before it ends, so the
-  // start pulse (fire_end) finds them idle. The map is held from one start to
-  // the next, which a constant map covers.
+  // The fire phase begins only once all three units are idle, and none of
+  // them starts again before it ends, so the start pulse (fire_end) finds
+  // them idle. The map is held from one start to the next, which a constant
+  // map covers.
   always_comb begin
-    if (!started)
-      assume (!rst_n);
     if (start)
       assume (!stream_busy && !port_busy && !packer_busy);
   end

@@ -14,20 +14,11 @@ module snf_window_entries
   localparam int DEPTH = WINDOW_BUFFER_DEPTH;
   localparam int POINTER_BITS = $clog2(DEPTH) + 1;
 
-  logic started = 1'b0;
-
-  always_ff @(posedge clk) begin
-    started <= 1'b1;
-  end
+  `include "start_in_reset.svh"
 
   // environment
-  // The core starts in reset, and a lane takes a window only while it has
-  // one (window_consume needs window_ready, which needs window_valid).
-  always_comb begin
-    if (!started)
-      assume (!rst_n);
-  end
-
+  // A lane takes a window only while it has one (window_consume needs
+  // window_ready, which needs window_valid).
 `ifndef NO_LANE_RULE
   always_comb begin
     for (int lane = 0; lane < LANES; lane++)
