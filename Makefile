@@ -222,7 +222,7 @@ equiv-eco-elmshorn_snf: equiv-eco-%: eco-%
 # The ECO's layout held to the floorplan targets, with the spike pins at
 # their new site
 floorplan-check-eco:
-	@if python3 scripts/check_floorplan.py --results $(RESULTS) --eco; then echo "CHECK PASS floorplan-eco"; \
+	@if env FLOW_PARTITION_VIEWS=$(PARTITION_VIEWS) python3 scripts/check_floorplan.py --results $(RESULTS) --eco; then echo "CHECK PASS floorplan-eco"; \
 	else echo "CHECK FAIL floorplan-eco"; exit 1; fi
 
 # Continuous integration, stopping at the first failure. The top is placed
@@ -284,7 +284,7 @@ fourstate:
 	else echo "CHECK FAIL fourstate"; exit 1; fi
 
 floorplan-check:
-	@if python3 scripts/check_floorplan.py --results $(RESULTS); then echo "CHECK PASS floorplan"; \
+	@if env FLOW_PARTITION_VIEWS=$(PARTITION_VIEWS) python3 scripts/check_floorplan.py --results $(RESULTS); then echo "CHECK PASS floorplan"; \
 	else echo "CHECK FAIL floorplan"; exit 1; fi
 
 # Every check runs, even after another has failed.
