@@ -55,3 +55,6 @@ every chain with no wrong bit.
 Not covered: capture and the number of patterns, which come from the chip's
 test generation, and timing of the scan ports, which still carry the 200 ps
 budgets of the shift-mode constraints.
+
+The release rebuild of commit ``b5c8b37`` traced the same chains, flop for
+flop, and its scan shift check passed through all twelve with no wrong bit.

@@ -184,3 +184,33 @@ produce the figure.
      - 0
      - 0
      - 2,262
+   * - Release rebuild, partition, ``SIGNOFF PASS`` with the release bars
+       (``2026-12-21-release-rebuild``, commit ``b5c8b37``)
+     - snf_core
+     - routed, GDS, sign-off
+     - 0 (worst +48.6)
+     - 0
+     - 0 (FF +16.8)
+     - 0
+     - 0
+     - 5,293
+   * - Release rebuild, top, ``SIGNOFF PASS`` with the release bars
+       (``2026-12-21-release-rebuild``, commit ``b5c8b37``)
+     - elmshorn_snf
+     - routed, GDS, sign-off
+     - 0 (worst +143.8)
+     - 0
+     - 0 (FF +16.8)
+     - 0
+     - 0
+     - 2,257
+   * - Release rebuild, change-order revision, ``SIGNOFF PASS`` with the
+       release bars (``2026-12-21-release-rebuild``, commit ``b5c8b37``)
+     - elmshorn_snf
+     - ECO, GDS, sign-off
+     - 0 (worst +34.4)
+     - 0
+     - 0 (FF +16.8)
+     - 0
+     - 0
+     - 2,262
