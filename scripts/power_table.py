@@ -10,6 +10,9 @@ import sys
 import tomllib
 from collections import defaultdict
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from doc_tables import list_table  # noqa: E402
+
 PARTITION = "snf_core"
 TOP = "elmshorn_snf"
 PARTITIONS_AT_TOP = 4
@@ -104,15 +107,6 @@ def level_split(folder, name, macros, blocks, record_path):
 
 def mw(value):
     return f"{value:.2f}"
-
-
-def list_table(header, rows):
-    lines = [".. list-table::", "   :header-rows: 1", ""]
-    for row in [header] + rows:
-        for index, cell in enumerate(row):
-            lines.append(f"   {'*' if index == 0 else ' '} - {cell}" if cell != "" else
-                         f"   {'*' if index == 0 else ' '} -")
-    return lines
 
 
 def main():

@@ -6,6 +6,7 @@ import os
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from doc_tables import list_table  # noqa: E402
 from scan_shift import BUFFER, CLOCK_GATE, INVERTER, read_netlist, trace_chain  # noqa: E402
 
 PARTITION = "snf_core"
@@ -96,14 +97,6 @@ def chain_rows(level, chains):
         rows.append([level, str(index), f"``scan_in[{index}]`` to ``scan_out[{index}]``",
                      ", ".join(f"``{clock}``" for clock in chain["clocks"]), f"{chain['length']:,}", content])
     return rows
-
-
-def list_table(header, rows):
-    lines = [".. list-table::", "   :header-rows: 1", ""]
-    for row in [header] + rows:
-        for index, cell in enumerate(row):
-            lines.append(f"   {'*' if index == 0 else ' '} - {cell}")
-    return lines
 
 
 def comparable(chains):
