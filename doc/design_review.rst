@@ -350,7 +350,8 @@ cases below. None changed the RTL, which stays frozen.
      - medium
      - Two more samples at each level.
      - Runs of record 2026-12-21, review draws.
-     - See that record.
+     - Run. No violation in the four new samples. DRC still covers sampled
+       windows only.
    * - DR-24
      - The power and IR checks add each macro's Liberty power to the
        specification's figure, so a register file counts 5.5 mW against
@@ -381,5 +382,6 @@ cases below. None changed the RTL, which stays frozen.
      - medium
      - The partition runs with the own checks, then the top and the
        change-order revision side by side, at fixed thread counts.
-     - ``make signoff``, run once from a clean checkout.
-     - See the README for the rebuild.
+     - ``make signoff``, run once from a clean checkout (runs of record
+       2026-12-21, release rebuild).
+     - Done. The rebuild took 126 minutes.

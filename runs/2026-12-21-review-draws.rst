@@ -13,8 +13,52 @@ commit ``13cb8a0`` and the bench of commit ``93e4511``::
    signoff run signoff/elmshorn_snf.toml --only bench,mutants --seed 2 -j 2 --out build/review/elmshorn_snf_mut_s2
    signoff run signoff/snf_core.toml --only drc --seed 1 -j 2 --out build/review/snf_core_drc_s1
    signoff run signoff/snf_core.toml --only drc --seed 2 -j 2 --out build/review/snf_core_drc_s2
-   signoff run signoff/elmshorn_snf.toml --only drc --seed 1 -j 3 --out build/review/elmshorn_snf_drc_s1
-   signoff run signoff/elmshorn_snf.toml --only drc --seed 2 -j 3 --out build/review/elmshorn_snf_drc_s2
+   signoff run signoff/elmshorn_snf.toml --only drc --seed 1 -j 2 --out build/review/elmshorn_snf_drc_s1
+   signoff run signoff/elmshorn_snf.toml --only drc --seed 2 -j 2 --out build/review/elmshorn_snf_drc_s2
+
+DRC samples
+-----------
+
+Each DRC run streams the layout and runs the kit's deck on a sample of
+windows of the die, and ``--seed`` draws another sample of the same size.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and sample
+     - Windows run
+     - Rule violations
+     - Markers in the rules that stock blocks break too (not judged)
+     - Took
+   * - partition, seed 1
+     - 77 of 384
+     - 0
+     - 47,670
+     - 3,200 s at ``-j 2``
+   * - partition, seed 2
+     - 77 of 384
+     - 0
+     - 46,777
+     - 3,135 s at ``-j 2``
+   * - top, seed 1
+     - 347 of 1,734
+     - 0
+     - 145,638
+     - 10,256 s at ``-j 2``
+   * - top, seed 2
+     - 347 of 1,734
+     - 0
+     - 145,784
+     - 10,300 s at ``-j 2``
+
+A first pair of the top's runs, at ``-j 3``, was stopped by mistake at
+about 250 of the 347 windows, with no verdict, and both were started again.
+The marker counts differ between the samples, so each sample ran other
+windows. The command does not list which windows it drew, so the number of
+distinct windows that the samples cover together is not known; at most it is
+three times 77 in the partition and three times 347 in the top, with the
+default sample of the sign-off runs. No violation was found, so nothing in the
+flow changed.
 
 Mutants
 -------
