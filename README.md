@@ -12,89 +12,155 @@ synthesis), 42 SRAMs of 256x128 and 16 register files of 32x46.
 ![Routed top: four partitions and the hub with the two event-list SRAMs](doc/images/elmshorn_snf.png)
 
 The design is specified in `doc/` (Specification, Interface, Design review,
-Integration notes). The RTL is frozen at commit `89b0e0b`; after it an RTL
-change needs a reason from a report, a review or a failing test, named in its
-commit. The first revision is signed off: the partition's whole sign-off run
-gave `SIGNOFF PASS` on commit `5c0781e` and the top's on commit `13cb8a0`, and
-every one of the project's own checks passes on that layout.
-The change-order revision is signed off as well: its whole sign-off run gave
-`SIGNOFF PASS` on the ECO of commit `13cb8a0`.
+Integration notes, Pins). The RTL is frozen at commit `89b0e0b`; after it an
+RTL change needs a reason from a report, a review or a failing test, named in
+its commit. Two revisions are delivered: the first, and the change-order
+revision, an ECO on the first that moves the spike pins to the east third of
+the south edge and widens the stream budgets.
+
+## Release 1.0
+
+Release 1.0 is the commit tagged `v1.0`. Its figures come from one clean
+rebuild of commit `b5c8b37`, which differs from the release commit only in
+documents (the README, the run records with the report excerpts, the review
+table and the generated tables of the Integration notes), in two of those
+tables' generators, which now share their table writer and write the same
+tables, and in the hand-off manifests. From a fresh clone, with `build/` a link to an empty folder,
+`make signoff SIGNOFF_FLAGS=--release` built both levels and both revisions
+to GDS and ran the sign-off command with the release bars on each level:
+
+| Level | Verdict | Run |
+|---|---|---|
+| partition `snf_core` | `SIGNOFF PASS`, 31 checks (frozen, antenna and levels N/A) | `signoff/snf_core.toml`, 39 minutes at `-j 10` |
+| top `elmshorn_snf`, first revision | `SIGNOFF PASS`, 31 checks (frozen, antenna and faults N/A) | `signoff/elmshorn_snf.toml`, 81 minutes at `-j 7` |
+| top, change-order revision | `SIGNOFF PASS`, 32 checks (antenna and faults N/A) | `signoff/elmshorn_snf_eco.toml`, 82 minutes at `-j 7`, beside the top |
+
+Every own check passed on the same build: scan shift, flat timing of both
+revisions, the change order's stream budgets, SLVT share, four-state reset,
+and the floorplan of both revisions. The whole rebuild took 126 minutes from
+an empty build folder, 5 of them for the layouts. Excerpts of the three
+reports and the record of the rebuild are in
+`runs/2026-12-21-release-rebuild.rst`. A second clean build of the same
+commit's layouts gave the same GDS, DEF, netlists, SPEF and views, byte for
+byte.
+
+`make handoff` then collected each revision for the chip into
+`build/handoff/elmshorn_snf` and `build/handoff/elmshorn_snf_eco`. The
+manifests of both folders, with every file's size and SHA-256, the commit
+rebuilt and the sign-off runs that judged it, are committed in `handoff/`.
+The LEF and Liberty views of every level are committed in `views/`, and each
+level's sign-off run compares them with the rebuilt ones (`rebuilt`).
+
+To rebuild both revisions and the hand-off from a clean checkout:
+
+    mkdir -p /var/cache/elmshorn-build && ln -s /var/cache/elmshorn-build build
+    make signoff SIGNOFF_FLAGS=--release
+    make handoff
+    make handoff-compare
+
+`make signoff` runs the partition's sign-off beside the own checks, then the
+top and the change-order revision side by side, at fixed thread counts (about
+15 cores and 25 GB). `make handoff-compare` holds the new folders to the
+committed manifests.
 
 ## Targets and results
 
-Figures are from the runs named in the last column, at the commits given
-there; each run's record is in `runs/`, and `runs/signoff.csv` holds the
-recorded sign-off figures.
+Every figure below comes from the release rebuild of commit `b5c8b37`
+(`runs/2026-12-21-release-rebuild.rst`): the sign-off runs with the release
+bars, and the own checks run by `make signoff` on the same build.
+`runs/signoff.csv` holds the recorded sign-off figures, which the runs'
+record checks matched.
 
 | Target | Limit | Measured | Where from |
 |---|---|---|---|
-| Clock at SS, partition | 1.176 ns | setup slack +48.6 ps (routed, extracted, 5% OCV) | whole sign-off run, commit `5c0781e` |
-| Clock at SS, top | 1.176 ns | setup slack +143.8 ps (partitions by their views) | whole sign-off run, commit `13cb8a0` |
-| Clock, flat across the hierarchy | 1.176 ns, hold met | setup +40.0 ps at SS, hold +16.0 ps at FF (func), in both revisions | `make flat-timing` and `make flat-timing-eco` with `CHECK_STAGE=final`, layout of commit `13cb8a0` |
-| Hold at FF | met | partition +16.8 ps, top +16.8 ps | whole sign-off runs |
-| Accumulate phase (`bench_step_cycles`) | at most 700 | 646 | sign-off bench check, `+test=workload` |
+| Clock at SS, partition | 1.176 ns | setup slack +48.6 ps (routed, extracted, 5% OCV) | sign-off slack, `snf_core` |
+| Clock at SS, top | 1.176 ns | setup slack +143.8 ps (partitions by their views) | sign-off slack, `elmshorn_snf` |
+| Clock, flat across the hierarchy | 1.176 ns, hold met | setup +40.0 ps at SS, hold +16.0 ps at FF (func), in both revisions | `make flat-timing` and `make flat-timing-eco` |
+| Hold at FF | met | partition +16.8 ps, top +16.8 ps | sign-off slack |
+| Accumulate phase (`bench_step_cycles`) | at most 700 | 646 | sign-off bench, `+test=workload` |
 | Timestep period (`period_cycles`) | none | 710 | same run |
-| Cells, partition | plan 26,000 (ceiling 52,000) | 27,868 (LANES = 5) | sign-off size check |
-| Cells, top's own logic | plan 14,000 (ceiling 28,000) | 10,779 synthesized, 14,565 routed | sign-off size check, `make vt-share` |
+| Cells, partition | plan 26,000 (ceiling 52,000) | 27,865 synthesized (LANES = 5), 34,443 placed | sign-off size and `make vt-share` |
+| Cells, top's own logic | plan 14,000 (ceiling 28,000) | 10,771 synthesized, 14,561 placed | sign-off size and `make vt-share` |
 | SLVT share | at most 32% | 0% at both levels (RVT and LVT only) | `make vt-share` |
 | Partition utilisation | 53% | 53.53% (cells, taps and macros over the core) | `make floorplan-check` |
-| Outline | six to one; die area at most 173,600 um2 (top) and 36,840 um2 (partition), locked goals | 1015.85 x 169.29 um, 6.001 to 1, 171,973 um2; partition 237.82 x 153.36 um, 36,471 um2 | `make floorplan-check`; die area from the whole sign-off run of the top, commit `13cb8a0` |
+| Outline | six to one; die area at most 173,600 um2 (top) and 36,840 um2 (partition), locked goals | 1015.85 x 169.29 um, 6.001 to 1, 171,973 um2; partition 237.82 x 153.36 um, 36,471 um2 | `make floorplan-check`, sign-off goals |
 | Channels between partitions | at most 10 um | 9.99 north, 5.94 south, 4.06 between | `make floorplan-check` |
-| Port budgets | sensor and spike 470 ps, APB 4.5 ns | held by the SDCs, every port path with positive slack | sign-off sdc and slack checks |
-| Static IR drop, partition | 1.0% | 0.54% | whole sign-off run, commit `5c0781e` |
-| Static IR drop, top | 2.0% | 1.59% VDD, 1.63% VSS (each partition at its run's 79.4 mW) | whole sign-off run, commit `13cb8a0` |
-| Power | none | partition 79.4 mW, whole block 331.3 mW, at TT on the workload | sign-off power checks |
-| Clock slew at TT | at most 60 ps | partition 39.0 ps, top 32.9 ps | sign-off clocks checks |
-| DRC, LVS, routing | clean | clean at both levels (the command's sampled DRC windows: 77 of 384 in the partition, 347 of 1,734 in the top) | sign-off drc, lvs, routing checks |
-| Coverage | 90% of lines and branches | partition 100% and 100%, top 99.1% and 98.9% | sign-off coverage checks |
-| Mutants | 26 of 30, 14 of 20 control | partition 30 of 30 and 20 of 20 (commit `ab938bc`), top 29 of 30 and 20 of 20 | sign-off mutant checks |
-| Gate-level simulation, equivalence | pass | pass at both levels | sign-off gatesim, equiv and rtl checks |
-| Scan shift through every chain | every chain shifts | 2 partition chains and 10 top chains, 0 wrong bits | `make scan-shift CHECK_STAGE=final` |
+| Port budgets | sensor and spike 470 ps, APB 4.5 ns | held by the SDCs, every port path with positive slack | sign-off sdc and slack |
+| Static IR drop, partition | 1.0% | 0.52% VDD, 0.54% VSS | sign-off ir, `snf_core` |
+| Static IR drop, top | 2.0% | 1.59% VDD, 1.63% VSS (each partition at its run's 79.4 mW) | sign-off ir, `elmshorn_snf` |
+| Power | none | partition 79.4 mW, whole block 331.3 mW, at TT on the workload (each memory counted with its Liberty power and the specification's figure; the specification's case is 154.5 mW) | sign-off power; Integration notes, Power and IR drop |
+| Clock slew at TT | at most 60 ps | partition 39.0 ps, top 32.9 ps | sign-off clocks |
+| DRC, LVS, routing | clean | clean at both levels (sampled DRC windows: 77 of 384 in the partition, 347 of 1,734 in the top) | sign-off drc, lvs, routing |
+| Coverage | 90% of lines and branches | partition 100% and 100%, top 99.4% and 99.1% | sign-off coverage |
+| Mutants | 26 of 30, 14 of 20 control | partition 30 of 30 and 20 of 20, top 29 of 30 and 20 of 20 (the survivor is proved unreachable) | sign-off mutants, own bench only |
+| Planted fault | caught | `starved_queue_17` caught by the arbitration run | sign-off faults, `snf_core` |
+| Gate-level simulation, equivalence | pass | pass at both levels and in both revisions | sign-off gatesim, equiv and rtl |
+| Committed views | equal to the rebuilt ones | equal at all three levels | sign-off rebuilt |
+| Scan shift through every chain | every chain shifts | 2 partition chains and 10 top chains, 0 wrong bits | `make scan-shift` |
 | Four-state reset | no control output unknown | pass | `make fourstate` |
 | Change order: spike pins in the east third | close to its west end | 683.23 to 690.24 um (the third starts at 677.23) | `make floorplan-check-eco` |
-| Change order: instances added or moved | at most 2% | 32 added and 53 moved of 14,561 logic cells (85 against 291); no clock cell changed | ECO stage, sign-off frozen check and goal |
-| Change order: budgets 590 ps (sensor) and 645 ps (spike) | met | setup slack +34.4 ps at SS, hold +16.8 ps at FF; +40.0 ps and +16.0 ps flat | ECO whole sign-off run and `make flat-timing-eco`, commit `13cb8a0` |
-| Change order: proof against the unchanged RTL | equivalent | equivalent | `make equiv-eco-elmshorn_snf` and the sign-off equiv check |
+| Change order: instances added or moved | at most 2% | 32 added and 53 moved of 14,561 logic cells (85 against 291); frozen ports, clock tree, logic and outline unchanged | ECO stage, sign-off frozen and goals, `elmshorn_snf_eco` |
+| Change order: budgets 590 ps (sensor) and 645 ps (spike) | met | setup slack +34.4 ps at SS, hold +16.8 ps at FF; +40.0 ps and +16.0 ps flat; the SDC holds 590 and 645 ps | sign-off slack, `make flat-timing-eco`, `make eco-budgets` |
+| Change order: proof against the unchanged RTL | equivalent | equivalent | `make equiv-eco-elmshorn_snf` and sign-off equiv |
 
 ## What is closed and what is open
 
-Closed: the specification and interface, the review table, the reference model
-and its generated cases, the two Murphi models (`make model`) and the lane
-proofs (`make proofs`), the full RTL of both levels (frozen), the
-self-checking testbench (twelve runs in sign-off), the constraints of both
-modes, the flow of both levels to GDS with their hand-off views, scan flop swap
-and stitching, the change-order ECO as a stage on the top's database with its
-own constraints, proof and sign-off configuration, the project's own checks
-(floorplan, scan shift, flat timing, SLVT share, four-state reset) and CI. The
-partition has passed a whole sign-off run (`SIGNOFF PASS`, commit `5c0781e`).
-The top has passed a whole sign-off run (`SIGNOFF PASS`, commit `13cb8a0`),
-with the partition's run as its levels check, and so has the change-order
-revision (`SIGNOFF PASS`, 30 checks with frozen and its goal, ECO of commit
-`13cb8a0`).
+Closed: the specification and interface, the review table with the findings
+on the signed-off design, the reference model and its generated cases, the two
+Murphi models (`make model`) and the proofs of the unreachable mutants (`make
+proofs`), the full RTL of both levels (frozen), the self-checking testbench
+(twelve runs in sign-off, with the arbitration run bounding the step time for
+every starved queue), the constraints of both modes, the flow of both levels
+to GDS with their views, scan flop swap and stitching, the change-order ECO as
+a stage on the top's database with its own constraints, proof and sign-off
+configuration, the project's own checks (floorplan, scan shift, flat timing,
+SLVT share, four-state reset, the change order's stream budgets), the
+hand-off of both revisions with their manifests, the committed views, CI, and
+one clean `make signoff` with the release bars at every level.
 
 Open and known weaknesses:
 
 - The sign-off command holds the change-order revision's functional SDC only
-  to the locked 470 ps stream budgets, since an entry can only tighten a locked
-  one of the same name. It holds 590 and 645 ps in the shift mode. The
-  revision's functional SDC sets 590 and 645 ps, and its slack is timed with
-  them.
-- One mutant of the top's draw survives (a lane's `words_left` stuck at 1 in
-  its merge condition). No input reaches it, which `make proofs` shows on the
-  RTL.
-- The arbitration run catches a starved queue among queues 0 to 15 of a bank;
-  a fault that starves only queues 16 to 18 would pass it. The documents do
-  not state how queues are numbered.
+  to the locked 470 ps stream budgets, since an entry can only tighten a
+  locked one of the same name. `make eco-budgets` reads the revision's 590 and
+  645 ps back from its SDC and stands in, and `signoff/pending` lists the gap
+  as a row of the project's own (`eco_port_budgets`, a tool row).
+- Three mutants of the review's second and third draws survive, each
+  reachable by some input: a round-robin mask that holds queue 16 of bank 2
+  as eligible (a flood of queue 16 alone would show it), a bank that never
+  grants queue 1 from the masked half, and an octet picker whose selected
+  octet is not cleared by a core reset. Eight more are proved unreachable and
+  nine argued in the testbench notes (Limits), not proved. The draw of record
+  leaves one survivor at the top, proved unreachable.
+- The arbitration run misses an arbiter that passes over all of queues 0 to
+  16, 17 or 18 while a higher queue requests.
+- The bench's twelve runs take about 40 s together, at the sign-off command's
+  guide for gate-level and mutant runs.
 - DRC runs on the windows that the sign-off command samples, not the whole
-  die. SRAM power comes from the specification's 3.0 and 0.8 mW, and paths
-  through the SRAMs rest on their typical-only models, so those figures are
-  estimates.
+  die: 77 of 384 windows in the partition and 347 of 1,734 in the top for
+  each sample. Two more samples at each level found no violation either
+  (`runs/2026-12-21-review-draws.rst`); which windows each sample covers is
+  not reported, so their overlap is unknown.
+- Power and IR drop count each memory with its Liberty power and the
+  specification's figure together, because the sign-off checks add the two,
+  so a register file counts 5.5 mW against the specification's 0.8 mW. The
+  block is analysed at 331.3 mW against 154.5 mW in the specification's case,
+  and the drops are a bound above that case. The Integration notes split each
+  level's power. Paths through the memories rest on their typical-only models,
+  so those figures are estimates.
 - The scan ports carry 200 ps budgets until the chip's test plan gives
-  theirs.
+  theirs. The longest chain holds 2,983 flops, so a pattern takes 2,984 shift
+  cycles (29.8 us at 100 MHz); the chains stay as they are for this release.
+- The SDCs call the sign-off command's helper procedures, which the chip's
+  timing run must provide. The top's LEF lists the cut ends of the rails at
+  the east and west edges as supply pin shapes; the chip connects at M9 only.
 - Code that repeats: the checks at the end of the place, clock-tree, route
   and ECO stages, and the walk over free pin tracks in the ECO and the
   floorplans. The scripts of the signed-off revision stay as they are, so that
-  make rebuilds its database, and the repetition stays with them.
+  make rebuilds its database, and the repetition stays with them. The timing
+  set-up of `make eco-budgets` and `make flat-timing`, and the argument
+  handling of the hand-off and manifest scripts, repeat too; they ran in the
+  release rebuild as they are.
 
 ## Building and testing
 
@@ -109,15 +175,13 @@ levels, the top through placement, and `scripts/check_floorplan.py`. It takes
 about 20 to 25 minutes.
 
 Other targets: `make help` lists them. `make model` runs the Murphi models
-(needs the Debian package rumur), and `make proofs` the lane proofs (needs
-SymbiYosys). `make final-elmshorn_snf views-elmshorn_snf` builds the first
-revision's GDS and hand-off views, and `make eco-final-elmshorn_snf
+(needs the Debian package rumur), and `make proofs` the proofs of the RTL
+(needs SymbiYosys). `make final-elmshorn_snf views-elmshorn_snf` builds the
+first revision's GDS and views, and `make eco-final-elmshorn_snf
 eco-views-elmshorn_snf` the change-order revision's from it. `make signoff`
-rebuilds every level and the ECO to GDS from a clean checkout and runs the
-sign-off command on the partition, the top and the ECO
-(`signoff/elmshorn_snf_eco.toml`), then the project's own checks. It takes
-about three hours and has not been run as one command; the figures above come
-from the same sign-off runs made level by level from clean clones.
+rebuilds every level and the ECO to GDS and runs the sign-off command on the
+partition, the top and the change-order revision, and the project's own
+checks; `make handoff` and `make handoff-compare` follow it (see Release 1.0).
 
 Required tools: the installed sign-off command `signoff`, which is the
 project's sign-off; the synthesis, layout, simulation and equivalence tools
@@ -133,10 +197,13 @@ and is never committed.
 | `tb/` | the testbench and simulation models of the macros |
 | `model/` | the Python reference model |
 | `tests/cases/` | the bench's cases and their generator |
-| `formal/` | the Murphi models and the lane proofs |
+| `formal/` | the Murphi models and the proofs of the RTL |
 | `constraints/` | SDC by block and mode, and the change order's SDC of the top |
 | `flow/`, `scripts/` | the layout flow and the project's own checks |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
-| `doc/` | specification, interface, design review, integration notes |
+| `tests/faults/` | the project's planted faults, which sign-off must catch |
+| `doc/` | specification, interface, design review, integration notes, pins |
+| `views/` | the LEF and Liberty views of the partition and of both revisions of the top |
+| `handoff/` | the manifests of the release's hand-off folders |
 | `runs/` | the run table and a record of each run that decided something |
