@@ -63,7 +63,7 @@ floorplan-%: synth-%
 
 place-%: floorplan-%
 	@$(STAGE)/place $(RESULTS)/$*/floorplan/floorplan.odb $($*_SDC) $(FLOW_LIB) \
-	    $(BLOCK_TCL) flow/place.tcl scripts/scan_stitch.tcl $(LAYOUT_TOOL_FILE) -- \
+	    $(BLOCK_TCL) flow/place.tcl flow/spares.tcl scripts/scan_stitch.tcl $(LAYOUT_TOOL_FILE) -- \
 	    $(FLOW_ENV) $(run_layout) flow/place.tcl
 
 cts-%: place-%
@@ -222,7 +222,8 @@ equiv-eco-elmshorn_snf: equiv-eco-%: eco-%
 # The ECO's layout held to the floorplan targets, with the spike pins at
 # their new site
 floorplan-check-eco:
-	@if env FLOW_PARTITION_VIEWS=$(PARTITION_VIEWS) python3 scripts/check_floorplan.py --results $(RESULTS) --eco; then echo "CHECK PASS floorplan-eco"; \
+	@if env FLOW_PARTITION_VIEWS=$(PARTITION_VIEWS) python3 scripts/check_floorplan.py --results $(RESULTS) --eco \
+	    $(if $(CHECK_STAGE),--stage $(CHECK_STAGE)); then echo "CHECK PASS floorplan-eco"; \
 	else echo "CHECK FAIL floorplan-eco"; exit 1; fi
 
 # Continuous integration, stopping at the first failure. The top is placed
@@ -284,7 +285,8 @@ fourstate:
 	else echo "CHECK FAIL fourstate"; exit 1; fi
 
 floorplan-check:
-	@if env FLOW_PARTITION_VIEWS=$(PARTITION_VIEWS) python3 scripts/check_floorplan.py --results $(RESULTS); then echo "CHECK PASS floorplan"; \
+	@if env FLOW_PARTITION_VIEWS=$(PARTITION_VIEWS) python3 scripts/check_floorplan.py --results $(RESULTS) \
+	    $(if $(CHECK_STAGE),--stage $(CHECK_STAGE)); then echo "CHECK PASS floorplan"; \
 	else echo "CHECK FAIL floorplan"; exit 1; fi
 
 # Every check runs, even after another has failed.

@@ -658,6 +658,99 @@ between the pin edges. Five columns of that width would need
 allow. We keep one row of ten SRAMs and let the lane logic narrow to about
 14 um, so the floorplan keeps its structure and only its widths change.
 
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry spare cells, so that a late functional fix can be made in
+the metal layers alone. We size them for the fix that such a change usually
+needs: a few gates and up to four flip-flops, joined to the logic that they
+mend by wires of at most 40 um. Every gate and flip-flop of the design (its
+logic cells, which leaves out buffers, inverters, ties, taps and fill) must
+therefore lie within 40 um, counted along x plus y between cell centres, of a
+spare of each kind.
+
+The spares come in clusters. A cluster over the logic holds 17 cells, in the
+threshold classes that the design already uses:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cells
+   * - inverter
+     - ``INVx2`` in RVT and LVT
+   * - buffer
+     - ``BUFx2`` in RVT and LVT
+   * - two-input NAND
+     - ``NAND2x1`` in RVT and LVT
+   * - two-input NOR
+     - ``NOR2x1`` in RVT and LVT
+   * - AND-OR
+     - ``AO21x1`` in RVT
+   * - OR-AND
+     - ``OA21x2`` in LVT
+   * - exclusive OR
+     - ``XOR2x1`` in RVT and LVT
+   * - flip-flop
+     - four ``SDFHx1`` in RVT, the design's own flop
+   * - tie
+     - one ``TIELOx1``, which drives every input of the cluster
+
+Every input of a spare, the flops' clock, scan input and scan enable
+included, is tied low through the cluster's tie cell, and every output is
+left open. The spare flops are therefore on no scan chain and no clock net,
+and the chains and the clock tree are built exactly as without spares. A fix
+cuts the tie from the inputs that it uses.
+
+The placement script lays the clusters out after global placement, from the
+placed logic, with no coordinates given. It bins the logic cells in tiles of
+36 um, fullest first, and gives a tile a cluster when some of its logic lies
+more than 26 um from every cluster so far. The cluster starts at the logic
+cell nearest the mean of that far logic, and detailed placement then spreads
+it over the nearest free sites. The 14 um between 26 and the 40 um reach
+cover the moves of legalisation and repair. A cluster that starts inside the
+window buffer's region joins the region's group, so it stays there.
+
+The four flops of a cluster start on the register nearest the cluster when
+one lies within 12 um. The clock tree puts that register on a leaf net, the
+net from a tree buffer to its registers, so a fix reaches a clock with one
+short wire from the spare flop to that net. Every spare flop must lie within
+30 um of a cell on a leaf net, the leaf buffer or one of its registers (in the
+top, a partition's clock pin counts as such a register).
+
+The top also has three clusters of the gates alone at its stream ports:
+under the sensor pins, by the spike pins of the first revision, and at the
+start of the east third of the south edge, where the change order puts the
+spike pins. The APB target, the window transmitter and the event-list builder
+lie in the hub, which the clusters over the logic cover.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clusters (plan, at least)
+     - Spares
+     - Share of the placed cells
+   * - partition
+     - 25 over the logic
+     - 27 clusters, 459 cells
+     - 1.3%
+   * - top
+     - 14 over the logic and 3 at ports
+     - 15 and 3 clusters, 294 cells
+     - 2.0%
+
+The flow counts the spares as the layout places them, and the figures above
+come from the layout. The spares are fixed once legal and protected from
+the optimizer (``dont_touch``), and fill takes only the sites that they leave.
+They count in the utilisation, which rises from 53.53% to about 53.8% in the
+partition, inside the 53% target's tolerance, and they change neither
+outline. The floorplan check counts the spares of each kind in each unit's
+region (the box of the unit's registers grown by 40 um), and fails when a
+level has fewer than planned, when a logic cell lies farther than 40 um from
+a spare of some kind, or when a spare flop lies farther than 30 um from a
+leaf net.
+
 Clocking and test
 -----------------
 

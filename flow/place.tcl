@@ -11,10 +11,16 @@ global_placement -timing_driven -density $place_density
 source scripts/scan_stitch.tcl
 scan_stitch $scan_chains $scan_strips scan_in scan_out [flow::stage_dir place]/scan_chains.txt
 
+# Spares come after the chains are stitched, so that no chain takes their
+# flops, and before repair, which leaves them alone.
+source flow/spares.tcl
+spares::insert $spare_pitch $spare_cover [spare_sites]
+
 estimate_parasitics -placement
 buffer_ports
 repair_design
 detailed_placement
+puts "FLOW-SPARES: [spares::fix] spare cells fixed"
 global_connect
 
 if {[catch {check_placement -verbose} message]} {

@@ -1,6 +1,6 @@
 """Hold the placed partition and top to the floorplan and scan targets.
 
-    python3 scripts/check_floorplan.py [--results build] [--core-def DEF] [--top-def DEF] [--eco]
+    python3 scripts/check_floorplan.py [--results build] [--core-def DEF] [--top-def DEF] [--eco] [--stage final]
 """
 
 import argparse
@@ -25,6 +25,18 @@ TOP_CHAIN_CLOCKS = {8: "clk", 9: "pclk"}
 # After the change order the spike pins lie in the east third of the south
 # edge, all within this distance of its west end (um).
 ECO_SPIKE_REACH = 20.0
+# Spare cells: clusters of this mix, at least this many clusters a level
+# over the logic, and clusters without flops at the top's stream ports,
+# every logic cell within the reach of a spare of each kind and every
+# spare flop within the leaf reach of a clock-tree leaf buffer (um,
+# Manhattan distance between cell centres)
+SPARE_MIX = {"inverter": 2, "buffer": 2, "nand2": 2, "nor2": 2, "ao21": 1, "oa21": 1, "xor2": 2, "flop": 4, "tie": 1}
+SPARE_CLUSTERS = {"core": (25, 0), "top": (14, 3)}
+SPARE_REACH = 40.0
+SPARE_LEAF_REACH = 30.0
+SPARE_KINDS = [("inverter", "INV"), ("buffer", "BUF"), ("nand2", "NAND2"), ("nor2", "NOR2"),
+               ("ao21", "AO21"), ("oa21", "OA21"), ("xor2", "XOR2"), ("flop", "SDFH"), ("tie", "TIELO")]
+NOT_LOGIC = re.compile(r"^(BUF|INV|HB|TIE|TAPCELL|FILLER|DECAP)")
 
 PARTITION = "snf_core"
 TOP = "elmshorn_snf"
@@ -474,6 +486,166 @@ def check_layers(report, level, values, block_limits, design):
                 f"supply pins on {values['supply_pin_layer']}, supply wires and pins up to {supply_top}, limit {limit_supply}")
 
 
+def spare_kind(master_name):
+    for kind, prefix in SPARE_KINDS:
+        if master_name.startswith(prefix):
+            return kind
+    return None
+
+
+def centre(component):
+    box = component.box
+    return (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+
+
+def nearest(point, others):
+    return min((abs(point[0] - x) + abs(point[1] - y) for x, y in others), default=math.inf)
+
+
+def is_spare(name):
+    return name.startswith("spare_")
+
+
+def logic_cells(design, masters):
+    """Gates and flops of the design: standard cells other than buffers,
+    inverters, ties, taps, fill and spares."""
+    return [c for c in design.components.values()
+            if masters[c.master].kind.startswith("CORE") and not masters[c.master].kind.startswith("CORE ")
+            and not is_spare(c.name) and not NOT_LOGIC.match(c.master)]
+
+
+def unit_of(name):
+    parts = name.split(".")
+    return ".".join(parts[:2]) if parts[0].startswith("g_") and len(parts) > 1 else parts[0]
+
+
+def check_spares(report, level, design, masters, unit_pins=None):
+    """The spare cells of a level: count, ties, reach and each unit's share."""
+    spares = defaultdict(list)
+    strange = []
+    for component in design.components.values():
+        if not is_spare(component.name):
+            continue
+        kind = spare_kind(component.master)
+        if kind is None or not re.search(r"_ASAP7_75t_[RL]$", component.master):
+            strange.append(f"{component.name} ({component.master})")
+            continue
+        spares[kind].append(component)
+    clusters = len(spares["tie"])
+    over_logic, at_ports = SPARE_CLUSTERS[level]
+    planned = {kind: count * over_logic + (0 if kind == "flop" else count * at_ports) for kind, count in SPARE_MIX.items()}
+    short = [f"{kind} {len(spares[kind])} of {planned[kind]}" for kind in SPARE_MIX if len(spares[kind]) < planned[kind]]
+    total = sum(len(cells) for cells in spares.values())
+    logic = logic_cells(design, masters)
+    report.item(f"{level} spare count", not short and not strange and clusters >= over_logic + at_ports,
+                f"{total} spares in {clusters} clusters (plan {over_logic} over the logic and {at_ports} at ports), "
+                + ", ".join(f"{len(spares[kind])} {kind}" for kind in SPARE_MIX)
+                + (f"; short: {', '.join(short)}" if short else "")
+                + (f"; not of the mix: {', '.join(strange[:3])}" if strange else ""))
+
+    # inputs on a spare tie, outputs open, placement fixed
+    nets = Netlist(design, masters)
+    tie_nets = {net for tie in spares["tie"] for net in [nets.pin_net[tie.name].get("L")] if net}
+    faults = []
+    for kind, cells in spares.items():
+        for cell in cells:
+            master = masters[cell.master]
+            if cell.status not in ("FIXED", "FIRM"):
+                faults.append(f"{cell.name} is {cell.status}")
+            for pin, (direction, use) in master.pins.items():
+                if use in ("POWER", "GROUND"):
+                    continue
+                net = nets.pin_net[cell.name].get(pin)
+                if direction == "INPUT" and net not in tie_nets:
+                    faults.append(f"{cell.name}/{pin} on {net}")
+                elif direction == "OUTPUT" and kind != "tie" and net is not None and len(design.nets[net]) > 1:
+                    faults.append(f"{cell.name}/{pin} drives {net}")
+    for net in tie_nets:
+        foreign = [owner for owner, pin in design.nets[net] if not is_spare(owner)]
+        if foreign:
+            faults.append(f"{net} reaches {foreign[0]}")
+    report.item(f"{level} spare ties", not faults and bool(tie_nets),
+                f"every spare input on one of {len(tie_nets)} spare tie nets, outputs open, all fixed; "
+                f"{len(spares['flop'])} flops off the chains and the clock" if not faults else
+                f"{len(faults)} faults, such as {'; '.join(faults[:3])}")
+
+    # reach from every logic cell
+    worst = {}
+    far = {}
+    for kind, cells in spares.items():
+        points = [centre(cell) for cell in cells]
+        distances = [(nearest(centre(cell), points), cell.name) for cell in logic]
+        worst[kind] = max(distances, default=(math.inf, "-"))
+        far[kind] = sum(1 for distance, _ in distances if distance > SPARE_REACH)
+    missing = [kind for kind in SPARE_MIX if kind not in spares]
+    over = [kind for kind in worst if far[kind]]
+    report.item(f"{level} spare reach", not missing and not over and bool(logic),
+                f"{len(logic)} logic cells; the farthest from a spare of each kind is "
+                f"{max(distance for distance, _ in worst.values()):.1f} um (at most {SPARE_REACH:.0f})"
+                if not missing and not over and logic else
+                f"kinds missing: {missing}; beyond {SPARE_REACH:.0f} um: "
+                + ", ".join(f"{kind} {far[kind]} cells, worst {worst[kind][0]:.1f} um at {worst[kind][1]}" for kind in over))
+
+    # each unit's region: the box of its registers, grown by the reach
+    units = defaultdict(list)
+    for cell in logic:
+        if "SI" in masters[cell.master].pins or "CLK" in masters[cell.master].pins:
+            units[unit_of(cell.name)].append(cell.box)
+    for name, pins in (unit_pins or {}).items():
+        units[name].extend(pins)
+    lacking = []
+    counts = []
+    for unit, boxes in sorted(units.items()):
+        region = (min(b[0] for b in boxes) - SPARE_REACH, min(b[1] for b in boxes) - SPARE_REACH,
+                  max(b[2] for b in boxes) + SPARE_REACH, max(b[3] for b in boxes) + SPARE_REACH)
+        inside = {kind: sum(1 for cell in cells if region[0] <= centre(cell)[0] <= region[2]
+                            and region[1] <= centre(cell)[1] <= region[3]) for kind, cells in spares.items()}
+        needed = [kind for kind in SPARE_MIX if kind != "flop" or unit not in (unit_pins or {})]
+        if any(not inside.get(kind) for kind in needed):
+            lacking.append(unit)
+        counts.append(f"{unit} {inside.get('tie', 0)}")
+    report.item(f"{level} spares by unit", not lacking and bool(units),
+                f"every one of {len(units)} units has each kind within {SPARE_REACH:.0f} um of its registers "
+                f"(gates alone at port pins); "
+                f"clusters a unit: {', '.join(counts)}" if not lacking else
+                f"{len(lacking)} units lack a kind: {', '.join(lacking[:5])}")
+    return spares
+
+
+def check_spare_leaves(report, level, design, masters):
+    """Spare flops beside a leaf net of the clock tree in the routed layout:
+    the net from a tree buffer to registers or partition clock pins. The
+    distance is to the nearest cell on such a net, the buffer or a sink."""
+    nets = Netlist(design, masters)
+    points = []
+    leaves = 0
+    for net, loads in nets.loads.items():
+        driver = nets.driver.get(net)
+        if driver is None or driver[0] == "PIN" or not nets.master_of(driver[0]).single_path():
+            continue
+        sinks = [owner for owner, pin in loads if owner != "PIN" and not is_spare(owner)
+                 and ((pin == "CLK" and "SI" in nets.master_of(owner).pins)
+                      or (pin == "clk" and nets.master_of(owner).kind.startswith("BLOCK")))]
+        if not sinks:
+            continue
+        leaves += 1
+        points.append(centre(design.components[driver[0]]))
+        for owner in sinks:
+            component = design.components[owner]
+            if nets.master_of(owner).kind.startswith("BLOCK"):
+                master = nets.master_of(owner)
+                x1, y1, x2, y2 = pin_rect(master.shapes["clk"][0][1:], component.orient)
+                points.append((component.x + (x1 + x2) / 2, component.y + (y1 + y2) / 2))
+            else:
+                points.append(centre(component))
+    flops = [c for c in design.components.values() if is_spare(c.name) and spare_kind(c.master) == "flop"]
+    distances = sorted((nearest(centre(flop), points), flop.name) for flop in flops)
+    worst = distances[-1] if distances else (math.inf, "-")
+    report.item(f"{level} spare flops by clock leaves", bool(flops) and bool(leaves) and worst[0] <= SPARE_LEAF_REACH,
+                f"{len(flops)} spare flops, {leaves} leaf nets; the farthest flop is {worst[0]:.1f} um "
+                f"from a cell on a leaf net ({worst[1]}), at most {SPARE_LEAF_REACH:.0f}")
+
+
 def check_chain_end(report, level, chain, members, pattern):
     flops = [member[1] for member in members if member[0] == "flop"]
     if not flops:
@@ -586,7 +758,7 @@ def check_partition(report, results, def_path, no_end_pattern):
     # scan
     chains = int(values["scan_chains"])
     nets = Netlist(design, masters)
-    scan_flops = {c.name for c in design.components.values() if "SI" in masters[c.master].pins}
+    scan_flops = {c.name for c in design.components.values() if "SI" in masters[c.master].pins and not is_spare(c.name)}
     on_chain = defaultdict(int)
     lengths = []
     for chain in range(chains):
@@ -606,6 +778,7 @@ def check_partition(report, results, def_path, no_end_pattern):
                 f"{len(missing)} left out, {len(twice)} twice")
 
     check_layers(report, "core", values, block_limits, design)
+    check_spares(report, "core", design, masters)
     return design
 
 
@@ -702,7 +875,7 @@ def check_top(report, results, def_path, partition_design, partition_values, eco
     report.item("top chain clocks setting", clock_of == TOP_CHAIN_CLOCKS,
                 f"scan_chain_clocks {values['scan_chain_clocks']}")
     partition_chains = int(partition_values["scan_chains"])
-    scan_flops = {c.name for c in design.components.values() if "SI" in masters[c.master].pins}
+    scan_flops = {c.name for c in design.components.values() if "SI" in masters[c.master].pins and not is_spare(c.name)}
     on_chain = defaultdict(int)
     for chain in range(len(cores) * partition_chains + len(TOP_CHAIN_CLOCKS)):
         members, error = nets.chain(chain)
@@ -735,6 +908,23 @@ def check_top(report, results, def_path, partition_design, partition_values, eco
 
     check_layers(report, "top", values, block_limits, design)
 
+    # the stream ports count as units of their own, by their pins
+    ports = defaultdict(list)
+    for name, (use, shapes) in design.pins.items():
+        for stream in ("sensor", "spike"):
+            if name.startswith(stream + "_"):
+                ports[f"{stream} pins"] += [shape[1:] for shape in shapes]
+    check_spares(report, "top", design, masters, ports)
+
+
+def check_tree(report, results, eco):
+    """Spare flops against the clock tree of the routed layouts."""
+    for level, block, stage in (("core", PARTITION, "final"), ("top", TOP, "eco_final" if eco else "final")):
+        values = settings(block, results)
+        masters = read_lefs(values["flow::lefs"].split())
+        design = read_def(os.path.join(results, block, stage, f"{stage}.def"), masters)
+        check_spare_leaves(report, level, design, masters)
+
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
@@ -743,6 +933,8 @@ def main():
     parser.add_argument("--top-def")
     parser.add_argument("--eco", action="store_true",
                         help="hold the top to the change order's spike pins; the top defaults to the ECO's layout")
+    parser.add_argument("--stage", choices=["place", "final"], default="place",
+                        help="final also holds the spare flops to the routed clock tree")
     args = parser.parse_args()
     core_def = args.core_def or os.path.join(args.results, PARTITION, "place", "place.def")
     top_def = args.top_def or os.path.join(args.results, TOP, "place", "place.def")
@@ -755,6 +947,10 @@ def main():
         partition_values = settings(PARTITION, args.results)
         partition = check_partition(report, args.results, core_def, top_values["scan_no_end"])
         check_top(report, args.results, top_def, partition, partition_values, args.eco)
+        if args.stage == "final":
+            check_tree(report, args.results, args.eco)
+        else:
+            print("NOT RUN  spare flops by clock leaves: placement has no clock tree (--stage final)")
     except (OSError, KeyError, ValueError, RuntimeError, AttributeError) as error:
         report.item("floorplan check", False, f"{type(error).__name__}: {error}")
 

@@ -261,10 +261,13 @@ def trace_level(report, level, module, blocks):
                     f"{', and ' + through if through else ''}), {'inverting' if chain['inverted'] else 'not inverting'}")
         chains.append(chain)
 
-    missing = set(module.flops) - set(on_chain)
+    # Spare flops stay off the chains, their inputs tied (floorplan check).
+    spares = {flop for flop in module.flops if flop.startswith("spare_")}
+    missing = set(module.flops) - set(on_chain) - spares
     twice = [flop for flop, times in on_chain.items() if times > 1]
     report.item(f"{level} scan flops on chains", bool(module.flops) and not missing and not twice,
-                f"{len(on_chain)} of {len(module.flops)} scan flops, {len(missing)} left out, {len(twice)} on two chains")
+                f"{len(on_chain)} of {len(module.flops) - len(spares)} scan flops, {len(missing)} left out, "
+                f"{len(twice)} on two chains; {len(spares)} spare flops off the chains")
     instances = [(name, cell) for name, cell, _ in module.instances if cell in blocks]
     if instances:
         expected = {(name, inner) for name, cell in instances for inner in range(len(blocks[cell]))}

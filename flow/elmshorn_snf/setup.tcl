@@ -76,3 +76,36 @@ set hold_margin 20
 set route_layers M2-M7
 set clock_route_layers M4-M7
 set route_adjustment 0.25
+
+# Spare cells: clusters over the logic in 36 um tiles, each tile's logic
+# within 26 um of a cluster, which leaves 14 um of the 40 um reach for the
+# moves of detailed placement and repair. Clusters without flops stand at
+# the stream ports: the sensor pins, the spike pins and where the change
+# order puts the spike pins, at the start of the east third of the south
+# edge.
+set spare_pitch 36.0
+set spare_cover 26.0
+set spare_register_reach 12.0
+proc spare_sites {} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set sites {}
+    foreach {name pattern} {sensor sensor_* spike spike_*} {
+        set sum_x 0.0
+        set sum_y 0.0
+        set count 0
+        foreach bterm [$block getBTerms] {
+            if {![string match $pattern [$bterm getName]]} continue
+            set box [$bterm getBBox]
+            set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+            set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+            incr count
+        }
+        set y [expr {min(max($sum_y / $count, [$core yMin]), [$core yMax] - 1)}]
+        lappend sites [list $name [expr {round($sum_x / $count)}] [expr {round($y)}]]
+    }
+    set die_width [expr {double([[$block getDieArea] dx]) / [ord::microns_to_dbu 1.0]}]
+    set x [expr {2.0 * $die_width / 3 + $::spike_pin_gap}]
+    lappend sites [list spike_eco [ord::microns_to_dbu $x] [$core yMin]]
+    return $sites
+}

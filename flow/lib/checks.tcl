@@ -60,13 +60,6 @@ proc flow::read_constraints {file} {
 proc flow::check_constraints {} {
     set options {-verbose -no_input_delay -no_output_delay -unconstrained_endpoints
         -multiple_clock -no_clock -loops -generated_clocks}
-    if {![info exists ::flow_async_inputs] && ![info exists ::flow_unread_inputs]} {
-        if {![check_setup {*}$options]} {
-            flow::fail "check_setup found unconstrained or badly clocked logic"
-        }
-        return
-    }
-
     # An input that the block lists in ::flow_unread_inputs drives nothing.
     # Once its delay counts from a reference pin behind the clock tree, the
     # timer lists such a port as an unconstrained endpoint, so it is let
@@ -102,6 +95,17 @@ proc flow::check_constraints {} {
             dict set exempt [get_full_name [$path pin]] 1
         }
     }
+    # Spare flops have their clock pin tied low, so the timer lists them as
+    # unclocked. They are let through while the pin's net is a spare's tie.
+    set block [ord::get_db_block]
+    foreach inst [$block getInsts] {
+        if {![string match spare_*_flop_* [$inst getName]]} continue
+        set net [[$inst findITerm CLK] getNet]
+        if {$net ne "NULL" && [string match spare_*_low [$net getName]]} {
+            dict set exempt [$inst getName]/CLK 1
+        }
+    }
+
     with_output_to_variable report [list check_setup {*}$options]
     set left 0
     foreach line [split $report \n] {

@@ -32,7 +32,7 @@ proc flow::utilisation {} {
 }
 
 proc flow::cell_counts {} {
-    set counts [dict create cells 0 flops 0 scan_flops 0 buffers 0 rvt 0 lvt 0 slvt 0 taps 0 fill 0 macros 0]
+    set counts [dict create cells 0 spares 0 flops 0 scan_flops 0 buffers 0 rvt 0 lvt 0 slvt 0 taps 0 fill 0 macros 0]
     foreach inst [[ord::get_db_block] getInsts] {
         set master [$inst getMaster]
         set name [$master getName]
@@ -49,6 +49,10 @@ proc flow::cell_counts {} {
             continue
         }
         dict incr counts cells
+        if {[string match spare_* [$inst getName]]} {
+            dict incr counts spares
+            continue
+        }
         if {[string match DFF* $name]} { dict incr counts flops }
         if {[string match SDF* $name]} { dict incr counts scan_flops }
         if {[string match BUF* $name] || [string match HB* $name]} { dict incr counts buffers }

@@ -73,3 +73,13 @@ set hold_margin 25
 set route_layers M2-M6
 set clock_route_layers M4-M6
 set route_adjustment 0.25
+
+# Spare cells: clusters over the logic in 36 um tiles, each tile's logic
+# within 26 um of a cluster, which leaves 14 um of the 40 um reach for the
+# moves of detailed placement and repair
+set spare_pitch 36.0
+set spare_cover 26.0
+set spare_register_reach 12.0
+proc spare_sites {} {
+    return {}
+}
