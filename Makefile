@@ -32,6 +32,7 @@ help:
 	@echo "  equiv-BLOCK       the placed netlist proved equal to the RTL"
 	@echo "  picture-BLOCK     a picture of the placed layout"
 	@echo "  routed-picture-BLOCK  a picture of the routed layout, about 1000 pixels wide"
+	@echo "  spare-picture-BLOCK   the routed layout with its spare cells marked"
 	@echo "  ci-BLOCK          what CI runs: placement, then the proof"
 	@echo "  ci                the model's tests, function and early sign-off of both levels, the"
 	@echo "                    partition placed and proved, the top placed, and the floorplan check"
@@ -105,6 +106,17 @@ routed-picture-%: final-%
 	    env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RESULTS)/$*/final/final.def \
 	    PICTURE_PNG=$(RESULTS)/$*/routed_picture/final.png PICTURE_RESOLUTION=0.25 \
 	    openroad -exit scripts/picture.tcl
+
+# The routed layout with its spare cells marked, at um a pixel
+snf_core_SPARE_PICTURE_SCALE := 0.25
+elmshorn_snf_SPARE_PICTURE_SCALE := 1.0
+
+spare-picture-%: final-%
+	@$(STAGE)/spare_picture $(RESULTS)/$*/final/final.gds $(RESULTS)/$*/final/final.def \
+	    scripts/spare_picture.py -- \
+	    klayout -zz -r scripts/spare_picture.py -rd gds=$(RESULTS)/$*/final/final.gds \
+	        -rd def=$(RESULTS)/$*/final/final.def -rd png=$(RESULTS)/$*/spare_picture/spares.png \
+	        -rd um_per_pixel=$($*_SPARE_PICTURE_SCALE)
 
 ci-snf_core: equiv-snf_core
 
