@@ -13,10 +13,11 @@ that the sign-off checks would catch late or only under a rare condition.
 The bench runs are named by their plusargs (``+test=NAME``). ``make model``
 runs the two Murphi models. At this revision every bench run named below
 passes on the RTL with five lanes, in the bench check of the sign-off command,
-and both models pass with every variant stopping on its error. The
-gate-level simulations, the layout checks (placed timing, congestion, the
-utilisation script) and the top's sign-off have not yet run on the five-lane
-design. The run records in runs/ give them as they are run.
+and both models pass with every variant stopping on its error. The five-lane
+design has also been laid out and signed off at both levels: the gate-level
+runs of the bench on each level's synthesized and final netlists, the layout
+checks and the floorplan check all passed in the release rebuilds, and the
+run records in runs/ give each run and its figures.
 
 Review of the plan
 ------------------
@@ -234,8 +235,9 @@ A second review of the plan found three more cases, numbered 1 to 3 below
        ELMSHORN-SNF, section Power).
      - The top's sign-off ``ir`` check, run after each partition's own whole
        run has passed on the same GDS and RTL.
-     - Settled in the specification. Not checked yet, since the top's
-       sign-off has not run.
+     - Checked. The top's ``ir`` check passed in each release rebuild, after
+       the partition's own run on the same build (1.59% on VDD and 1.63% on
+       VSS in release 1.0, runs of record 2026-12-21, release rebuild).
 
 Protocol models
 ---------------
