@@ -49,6 +49,7 @@ help:
 	@echo "                    (SIGNOFF_FLAGS=--release for the release bars)"
 	@echo "  handoff-views     the LEF and Liberty views as committed under views/"
 	@echo "  handoff           after signoff: each revision collected for the chip, with its manifest"
+	@echo "  handoff-sdc       the hand-off constraints timed against the source constraints"
 	@echo "  handoff-compare   a rebuilt hand-off held to the committed manifests"
 	@echo "Each stage writes its log, reports, database and DEF to $(RESULTS)/BLOCK/STAGE."
 
@@ -354,16 +355,21 @@ include formal/model.mk
 # The LEF and Liberty views of every level as committed under views/, and
 # each revision collected for the chip with its manifest. make handoff
 # follows make signoff, since it takes the verdicts, figures and
-# parasitics of the sign-off runs.
+# parasitics of the sign-off runs. It writes each level's constraints for
+# every mode and corner with the clock arrivals resolved, in timing
+# sessions of its own under HANDOFF_WORK, and writes the manifests only
+# once handoff-sdc has passed.
 HANDOFF_VIEWS := $(RESULTS)/handoff_views
 HANDOFF_SIGNOFF ?= $(RESULTS)/signoff
 HANDOFF_OUT ?= $(RESULTS)/handoff
+HANDOFF_WORK ?= $(RESULTS)/handoff_work
+HANDOFF_THREADS := 8
 HANDOFF_REVISIONS := elmshorn_snf elmshorn_snf_eco
 HANDOFF_COMMIT ?=
 HANDOFF_MANIFESTS ?= handoff
 HANDOFF_SKIP ?= verdict/*
 
-.PHONY: handoff-views handoff handoff-compare
+.PHONY: handoff-views handoff handoff-sdc handoff-compare
 
 handoff-views: views-snf_core views-elmshorn_snf eco-views-elmshorn_snf
 	scripts/handoff_views.sh snf_core $(RESULTS)/snf_core/views $(HANDOFF_VIEWS)/snf_core
@@ -372,13 +378,26 @@ handoff-views: views-snf_core views-elmshorn_snf eco-views-elmshorn_snf
 
 # Each revision is collected, even after another has failed.
 handoff: handoff-views
-	@status=0; for revision in $(HANDOFF_REVISIONS); do \
+	@status=0; collected=; for revision in $(HANDOFF_REVISIONS); do \
 	    rm -f $(HANDOFF_OUT)/$$revision.manifest; \
-	    python3 scripts/handoff.py signoff/$$revision.toml --views $(HANDOFF_VIEWS) \
-	        --signoff $(HANDOFF_SIGNOFF) --out $(HANDOFF_OUT) && \
+	    if python3 scripts/handoff.py signoff/$$revision.toml --views $(HANDOFF_VIEWS) \
+	        --signoff $(HANDOFF_SIGNOFF) --out $(HANDOFF_OUT) --work $(HANDOFF_WORK) \
+	        --threads $(HANDOFF_THREADS); then collected="$$collected $$revision"; else status=1; fi; \
+	done; \
+	[ -n "$$collected" ] || exit 1; \
+	$(MAKE) --no-print-directory handoff-sdc HANDOFF_REVISIONS="$$collected" || exit 1; \
+	for revision in $$collected; do \
 	    python3 scripts/manifest.py write $(HANDOFF_OUT)/$$revision $(HANDOFF_OUT)/$$revision.manifest \
 	        $(if $(HANDOFF_COMMIT),--commit $(HANDOFF_COMMIT)) || status=1; \
 	done; exit $$status
+
+# The hand-off constraints timed against the source constraints, each
+# level on the netlist, parasitics and partition views of its hand-off
+# folder, for every mode and corner. A slack that differs by more than
+# 1 ps, or a file or figure missing, fails.
+handoff-sdc:
+	@python3 scripts/handoff_sdc.py $(addprefix $(HANDOFF_OUT)/,$(HANDOFF_REVISIONS)) \
+	    --work $(HANDOFF_WORK)/check --threads $(HANDOFF_THREADS)
 
 # A rebuilt hand-off held to the committed manifests. The verdict files
 # carry each run's own report checksum and run times, so they are left

@@ -254,8 +254,8 @@ rebuilt ones.
      - the top with the partitions' layout merged in, and the partition's own;
        memories as empty cells
    * - LEF
-     - abstracts of the top and the partition, with pins on their edges and
-       the M9 supply pins
+     - abstracts of the top and the partition, with signal pins on their edges;
+       the top's supply pins are its M9 straps
    * - Liberty
      - slow (SS), typical (TT) and fast (FF) timing models of the top and the
        partition
@@ -263,17 +263,75 @@ rebuilt ones.
      - Verilog of the final layouts with the scan chains, the top with its
        partitions as instances
    * - SPEF
-     - parasitics of the top and the partition at each corner (ASAP7 has one
-       set of extraction rules, so the three are the same)
+     - parasitics of the top and of the partition, one file each for all three
+       corners
    * - SDC
-     - the revision's constraints of the ``func`` and ``shift`` modes, and the
-       partition's
+     - constraints of the top and of the partition for each mode (``func``,
+       ``shift``) and corner, such as ``elmshorn_snf_func_SS.sdc``
    * - sign-off configuration
      - the limits and settings that the revision was signed off with, and each
        level's verdict and figures
 
-The SDC files call the helper procedures of the sign-off command
-(``at_mean_arrival`` and the like), which the chip's timing run must provide.
+Constraints
+~~~~~~~~~~~
+
+The constraints that sign-off reads count every port budget from one
+register's clock arrival: the register nearest the mean arrival of its clock,
+which a procedure of the sign-off command (``at_mean_arrival``) finds in the
+routed layout. The chip's timing run has no such procedure, so ``make
+handoff`` writes the constraints out. For each level, mode and corner it reads
+the source constraints in an OpenSTA session of the level's final netlist and
+SPEF, with the partitions as their Liberty views, and takes the register that
+the procedure picked there. In the hand-off file that register stands as the
+``-reference_pin`` of every port delay of its clock, and the header gives the
+clock's mean arrival. The rest is the source text, with the files that it
+reads put in place and the helper left out, and the file ends by setting every
+clock propagated, since the budgets count from the clock tree.
+
+The register nearest the mean is not the same at every corner. In the first
+revision, for example, the ``clk`` budgets count from
+``u_apb_target.access_data[19]`` at SS (mean arrival 532.5 ps) but from
+``u_fabric_regs.frame_data[2]`` at FF (333.6 ps), so each corner must be timed
+with its own file. We chose to write the source text out rather than the
+timer's own ``write_sdc`` result, which holds the same constraints port by
+port in a session's units, without the reasons for the exceptions.
+
+``make handoff-sdc`` holds these files to the source constraints. For every
+level, mode and corner it times the hand-off netlist and SPEF twice, once with
+the hand-off file alone and once with the source constraints, and compares the
+worst setup and hold slack of the level and of every data port. It fails when
+any of them differs by more than 1 ps, when a file is missing, or when a
+session gives no figure. The port slacks are compared because a wrong
+reference register or budget often leaves the level's worst path alone.
+``make handoff`` runs the check and writes the manifests only when it passes.
+
+Parasitics
+~~~~~~~~~~
+
+Each level has one SPEF file, which serves SS, TT and FF alike. The PDK has
+one set of extraction rules, and its corners differ in their cell libraries,
+not in wire resistance and capacitance, so the sign-off run extracts the same
+parasitics at every corner. ``make handoff`` compares the three extractions of
+each level's sign-off run and stops if they differ, because one file could
+then not serve all three.
+
+Abstracts and supply pins
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's abstract keeps the exact metal within 1 um of the die's edge, so the
+rails and the lower straps end there in short pieces on M1, M2, M6 and M8.
+Those pieces are listed as obstructions, so that they still block, and the
+supply pins of the top hold only the M9 straps, where the chip connects.
+
+The partition's abstract is read only by the top's own flow and is left as it
+was built. Its supply pins are its M6 straps, 29 of each net across its full
+width, on which the top's M7 and M8 grid lands. Beside them it lists as pin
+shapes the cut ends of its M1 and M2 rails at its east and west edges, short
+pieces at the ends of the M6 straps, and for ``VSS`` 62 short M5 pieces on its
+south edge. The top's grid does not use them.
+
+Liberty views
+~~~~~~~~~~~~~
 
 Each Liberty view is written in a session that loads only its own corner,
 since with several corners loaded the fast view takes the slow corner's
@@ -305,10 +363,6 @@ Known limits
 * The Liberty views give the clock tree paths without derating. The flat
   timing of both levels reads them with the 5% derate and was run at SS and
   FF only, so the TT insertion rests on the views alone.
-* The LEF abstract lists the cut ends of the rails and straps at the east and
-  west edges (M1, M2, M6 and M8) as shapes of the VDD and VSS pins, because
-  it keeps the real shapes within 1 um of the edge. They are no connection
-  points, and the chip should connect at the M9 straps only.
 * DRC ran on the windows that the sign-off command samples (77 of 384 in the
   partition, 347 of 1,734 in the top), not on the whole die, and without the
   memories' layouts. The chip's DRC and LVS of the merged GDS cover the rest.

@@ -68,7 +68,12 @@ write_timing_model -library_name ${top_module}_[dict get $names $corner] \
 # could reach no pin on the edge, and with the shapes near the edge merged
 # it left spacing violations at the pins. The block's own wire on a pin is
 # moved into the pin, since the top's wire to that pin touches it.
+# A block with partitions goes to the chip, which connects to its supply
+# pin straps alone, so the cut ends of its rails and lower straps at the
+# edge become obstructions. A partition's abstract stays as the top's
+# flow was built on.
 if {$corner eq "SS"} {
     write_abstract_lef -bloat_factor 0 -edge_detail 1.0 $dir/$top_module.lef
-    puts [exec python3 scripts/abstract_pins.py $dir/$top_module.lef 1.0]
+    set supply_layer [expr {[llength $flow::blocks] ? $supply_pin_layer : ""}]
+    puts [exec python3 scripts/abstract_pins.py $dir/$top_module.lef 1.0 {*}$supply_layer]
 }

@@ -2,7 +2,6 @@
 
 import argparse
 import datetime
-import filecmp
 import hashlib
 import json
 import os
@@ -12,8 +11,10 @@ import sys
 import textwrap
 import tomllib
 
+import handoff_sdc
+import manifest
+
 CORNERS = (("slow", "SS"), ("typical", "TT"), ("fast", "FF"))
-SOURCE = re.compile(r"^\s*source\s+(\S+)", re.M)
 
 
 def sha256(path):
@@ -29,31 +30,6 @@ def load_config(path):
         config = tomllib.load(handle)
     includes = config.get("include", [])
     return config, [includes] if isinstance(includes, str) else list(includes)
-
-
-def sdc_closure(files, problems):
-    """The mode files and every project file that they source, each with the files sourcing it."""
-    sourced_by, external = {}, []
-    pending = [(path, None) for path in files]
-    while pending:
-        path, parent = pending.pop(0)
-        path = os.path.normpath(path)
-        if path in sourced_by:
-            if parent and parent not in sourced_by[path]:
-                sourced_by[path].append(parent)
-            continue
-        if not os.path.isfile(path):
-            problems.append(f"{path} is missing")
-            continue
-        sourced_by[path] = [parent] if parent else []
-        with open(path) as handle:
-            for target in SOURCE.findall(handle.read()):
-                if os.path.isabs(target):
-                    if target not in external:
-                        external.append(target)
-                else:
-                    pending.append((target, path))
-    return sourced_by, external
 
 
 class Level:
@@ -79,12 +55,12 @@ class Level:
 
         self.run = os.path.join(args.signoff, name)
         self.report_path = os.path.join(self.run, "report.json")
-        modes = self.config.get("mode", [])
-        self.mode_sdc = {mode["name"]: mode.get("sdc", []) for mode in modes}
-        self.sdc, self.external = sdc_closure(
-            [path for paths in self.mode_sdc.values() for path in paths], problems)
-        if not self.sdc:
+        self.spef = os.path.join(self.run, "parasitics", f"{CORNERS[0][1]}.spef")
+        self.modes = {mode["name"]: mode.get("sdc", []) for mode in self.config.get("mode", [])}
+        if not any(self.modes.values()):
             problems.append(f"{config_path} gives no SDC for any mode")
+        self.blocks = [(macro["name"], os.path.join(args.views, macro["name"])) for macro in self.partitions()]
+        self.constraint_files = []
 
     def partitions(self):
         return [macro for macro in self.config.get("macro", []) if "gds" in macro]
@@ -109,22 +85,38 @@ class Level:
             plan.append((os.path.join(self.views, f"{cell}_{suffix}.lib"), f"lib/{cell}_{suffix}.lib",
                          f"timing model of {cell} at {corner}"))
         plan.append((self.netlist, f"netlist/{cell}.v", netlist))
-        for _, corner in CORNERS:
-            plan.append((os.path.join(self.run, "parasitics", f"{corner}.spef"), f"spef/{cell}_{corner}.spef",
-                         f"parasitics of {cell} at {corner}, from its sign-off run"))
-        for path, parents in self.sdc.items():
-            modes = [mode for mode, paths in self.mode_sdc.items() if path in map(os.path.normpath, paths)]
-            if modes:
-                what = f"constraints of {cell}, mode {' and '.join(modes)}"
-            else:
-                what = "constraints sourced by " + " and ".join(os.path.basename(parent) for parent in parents)
-            plan.append((path, f"constraints/{os.path.basename(path)}", what))
+        plan.append((self.spef, f"spef/{cell}.spef",
+                     f"parasitics of {cell} at every corner, from its sign-off run"))
+        plan += self.constraint_files
         plan.append((self.config_path, f"signoff/{os.path.basename(self.config_path)}",
                      f"sign-off configuration of {self.name}"))
         for path in self.includes:
             plan.append((path, f"signoff/{os.path.basename(path)}",
                          f"limits of {self.name}, included by its configuration"))
         return plan
+
+    def same_parasitics(self, problems):
+        """One SPEF serves every corner only if the sign-off run extracted the same at each."""
+        paths = [os.path.join(self.run, "parasitics", f"{corner}.spef") for _, corner in CORNERS]
+        missing = [path for path in paths if not os.path.isfile(path)]
+        if missing:
+            problems.append(f"{', '.join(missing)} missing")
+            return
+        digests = [manifest.spef_layout_digest(path) for path in paths]
+        differing = [corner for (_, corner), digest in zip(CORNERS, digests) if digest != digests[0]]
+        if differing:
+            problems.append(f"the sign-off run of {self.name} extracted other parasitics at {' and '.join(differing)} "
+                            f"than at {CORNERS[0][1]}, so one SPEF cannot serve every corner and the hand-off "
+                            f"must hold each, named by its corner")
+
+    def resolve_constraints(self, work, threads, problems):
+        """The hand-off SDC of each mode and corner, which the plan then takes."""
+        found, written = handoff_sdc.resolve(self.name, self.cell, self.modes, self.netlist, self.spef,
+                                             self.blocks, os.path.join(work, self.name), threads)
+        problems += [f"constraints of {problem}" for problem in found]
+        self.constraint_files = [(path, f"constraints/{os.path.basename(path)}",
+                                  f"constraints of {self.cell}, mode {mode} at {corner}")
+                                 for mode, corner, path in written]
 
     def judge(self, problems):
         """The sign-off run's verdict, and whether it judged the files as they are now."""
@@ -173,7 +165,7 @@ def paragraph(text):
     return textwrap.fill(" ".join(text.split()), width=78) + "\n"
 
 
-def readme(revision, levels, plan, memories, external, folder):
+def readme(revision, levels, plan, memories, folder):
     top = levels[0]
     with open(os.path.join(folder, "netlist", f"{top.cell}.v")) as handle:
         netlist = handle.read()
@@ -182,6 +174,7 @@ def readme(revision, levels, plan, memories, external, folder):
         instances = re.findall(rf"^[ \t]*{level.cell}[ \t]+\S+[ \t]*\(", netlist, re.M)
         counts.append(f"{level.cell}, which the top places {len(instances)} times")
     placements = ", ".join(counts)
+    corners = ", ".join(corner for _, corner in CORNERS[:-1]) + f" and {CORNERS[-1][1]}"
     title = f"{revision} hand-off"
     text = [
         title + "\n" + "=" * len(title) + "\n",
@@ -202,21 +195,40 @@ def readme(revision, levels, plan, memories, external, folder):
     text.append(paragraph(f"""The memories {' and '.join(memories)} have no layout here. The GDS
         files hold references to them by name only, so the chip's merge must supply their
         layout."""))
-    same = [level.cell for level in levels
-            if all(filecmp.cmp(os.path.join(folder, "spef", f"{level.cell}_{CORNERS[0][1]}.spef"),
-                               os.path.join(folder, "spef", f"{level.cell}_{corner}.spef"), shallow=False)
-                   for _, corner in CORNERS[1:])]
-    if same:
-        text.append(paragraph(f"""The kit has one set of extraction rules, so the three SPEF files
-            of {' and of '.join(same)} are equal."""))
-    sources = """Read the constraints from this folder, because they source each other by paths
-        relative to it (constraints/...)."""
-    if external:
-        sources += f""" They also source {' and '.join(external)} from the installed tools,
-            which is not part of the hand-off, so the chip's timing must provide it at that
-            path."""
-    text.append(paragraph(sources))
+    text.append(paragraph(f"""Each level has one SPEF file, which serves {corners} alike. The
+        kit has one set of extraction rules, and its corners differ in their cell libraries, not
+        in wire RC, so each sign-off run extracted the same parasitics at every corner. The
+        collection compared the three extractions of each level before it took one."""))
+    text.append(paragraph("""There is one SDC file for each level, mode and corner, and each is
+        read alone. The sign-off constraints count the port budgets from the register nearest the
+        mean clock arrival, which a procedure of the sign-off command finds in the layout. Here
+        that register is written out as the -reference_pin of every port delay, with the mean
+        in the file's header. The nearest register differs from corner to corner, so time each
+        corner with its own file. The files set every clock propagated, because the budgets
+        count from the register's arrival on the clock tree. Before the manifest was written,
+        each file was timed on this folder's netlist and SPEF against the sign-off constraints,
+        and the worst setup and hold slacks of the level and of every data port agreed within
+        1 ps."""))
     return "\n".join(text)
+
+
+def collect(levels, problems):
+    """(source, destination, what) of every file of the levels, each destination once."""
+    plan, taken = [], {}
+    for index, level in enumerate(levels):
+        for source, destination, what in level.plan(index == 0):
+            if destination in taken:
+                if os.path.normpath(taken[destination]) != os.path.normpath(source or ""):
+                    problems.append(f"{taken[destination]} and {source} would both be {destination}")
+                continue
+            taken[destination] = source
+            plan.append((source, destination, what))
+    for source, _, _ in plan:
+        if not source or not os.path.isfile(source):
+            problems.append(f"{source} is missing")
+        elif os.path.getsize(source) == 0:
+            problems.append(f"{source} is empty")
+    return plan
 
 
 def main():
@@ -225,6 +237,8 @@ def main():
     parser.add_argument("--views", default="build/handoff_views")
     parser.add_argument("--signoff", default="build/signoff")
     parser.add_argument("--out", default="build/handoff")
+    parser.add_argument("--work", default="build/handoff_work", help="timing sessions of the constraints")
+    parser.add_argument("--threads", type=int, default=3, help="timing sessions at a time")
     args = parser.parse_args()
 
     problems = []
@@ -252,22 +266,16 @@ def main():
                             f"but its own run judged {partition.gds}")
         levels.append(partition)
 
-    plan, taken = [], {}
-    for index, level in enumerate(levels):
-        for source, destination, what in level.plan(index == 0):
-            if destination in taken:
-                if os.path.normpath(taken[destination]) != os.path.normpath(source or ""):
-                    problems.append(f"{taken[destination]} and {source} would both be {destination}")
-                continue
-            taken[destination] = source
-            plan.append((source, destination, what))
-    for source, _, _ in plan:
-        if not source or not os.path.isfile(source):
-            problems.append(f"{source} is missing")
-        elif os.path.getsize(source) == 0:
-            problems.append(f"{source} is empty")
-
+    plan = collect(levels, problems)
     verdicts = [level.judge(problems) for level in levels]
+    for level in levels:
+        level.same_parasitics(problems)
+
+    # The constraints take timing sessions, so they wait for the rest to pass.
+    if not problems:
+        for level in levels:
+            level.resolve_constraints(args.work, args.threads, problems)
+        plan = collect(levels, problems)
 
     if problems:
         for problem in problems:
@@ -287,9 +295,8 @@ def main():
             handle.write("\n")
 
     memories = sorted({name for level in levels for name in level.memories()})
-    external = sorted({path for level in levels for path in level.external})
     with open(os.path.join(folder, "README.rst"), "w") as handle:
-        handle.write(readme(revision, levels, plan, memories, external, folder))
+        handle.write(readme(revision, levels, plan, memories, folder))
 
     for level, verdict in zip(levels, verdicts):
         print(f"handoff: {revision}: {level.name} {verdict['verdict']} ({verdict['report']})")
