@@ -212,6 +212,30 @@ block's LVS and DRC took them as their LEF pins. The memories have a typical
 Liberty view only, so every path through them is timed with a 10% derate and
 their timing and power figures are estimates.
 
+Spare cells
+-----------
+
+Both levels carry spare cells for a later fix in the metal layers alone
+(Specification of ELMSHORN-SNF, section Spare cells). They are named
+``spare_SITE_KIND_N``, with the cluster's tie cell ``spare_SITE_tie`` and its
+net ``spare_SITE_low``. A cluster over the logic holds two inverters, two
+buffers, two NAND2, two NOR2, an AO21, an OA21, two XOR2 and four ``SDFHx1``
+flops, and the top has three more clusters of the gates alone at its stream
+ports. Every input is tied low through the tie cell and every output is open.
+A fix takes the inputs that it needs off the tie net and wires the cells in
+metal.
+
+The spare flops' clock, scan input and scan enable are tied too, so they are
+on no scan chain and no clock net, and the chains keep the lengths given
+under Scan. A fix that uses a spare flop joins its clock pin to the leaf net
+of a nearby register, which lies within 30 um, and keeps its scan enable tied
+low.
+
+Every gate and flop of the design lies within 40 um of a spare of each kind.
+The spares are in the hand-off netlists, the GDS and the LVS, and their
+leakage is in the power figures. They are fixed and marked ``dont_touch`` in
+the layout, and the chip's tools should leave them in place as well.
+
 Change order
 ------------
 
@@ -343,13 +367,16 @@ loads.
 Known limits
 ------------
 
-* The sign-off command holds the change-order revision's functional SDC only
-  to the first revision's 470 ps stream budgets, because a later entry can
-  only tighten a locked one of the same name. It holds 590 and 645 ps in the
-  shift mode. The revision's own functional SDC sets 590 and 645 ps, and its
-  slack is timed with them (+34.4 ps at SS in its whole sign-off run).
-  ``make eco-budgets`` reads the budgets back from that SDC and fails below
-  590 or 645 ps.
+* The sign-off command does not hold the change-order revision's functional
+  SDC to its 590 and 645 ps stream budgets. With those entries set for the
+  functional mode as well, it still passed the first revision's 470 ps SDC
+  in that revision's place. The revision's own functional SDC sets 590 and
+  645 ps, and its slack is timed with them. ``make eco-budgets`` reads the
+  budgets back from that SDC and fails below 590 or 645 ps.
+* The hand-off constraints keep the source's one Tcl condition, which sets
+  ``scan_en`` to 0 by case analysis in the functional mode unless the layout
+  flow asks for shift paths to stay timed. A reader without Tcl must take
+  that line as an unconditional ``set_case_analysis``.
 * The scan ports carry 200 ps budgets, taken from the partitions' ``scan_en``,
   because the specification gives none. The chip's test plan must give its
   own before the shift-mode constraints are final.
