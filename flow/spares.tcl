@@ -52,6 +52,21 @@ proc spares::centre {inst} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# The point of a list nearest to x y
+proc spares::nearest {points x y} {
+    set best [list $x $y]
+    set best_distance inf
+    foreach point $points {
+        lassign $point point_x point_y
+        set distance [expr {abs($point_x - $x) + abs($point_y - $y)}]
+        if {$distance < $best_distance} {
+            set best_distance $distance
+            set best $point
+        }
+    }
+    return $best
+}
+
 # The point of a list nearest the points' mean
 proc spares::middle {points} {
     set sum_x 0.0
@@ -61,19 +76,7 @@ proc spares::middle {points} {
         set sum_x [expr {$sum_x + $x}]
         set sum_y [expr {$sum_y + $y}]
     }
-    set mean_x [expr {$sum_x / [llength $points]}]
-    set mean_y [expr {$sum_y / [llength $points]}]
-    set best {}
-    set best_distance inf
-    foreach point $points {
-        lassign $point x y
-        set distance [expr {abs($x - $mean_x) + abs($y - $mean_y)}]
-        if {$distance < $best_distance} {
-            set best_distance $distance
-            set best $point
-        }
-    }
-    return $best
+    return [nearest $points [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
 }
 
 # Cluster sites. The logic is binned in tiles of pitch, fullest first.
@@ -209,17 +212,7 @@ proc spares::nearest_register {x y} {
             }
         }
     }
-    set best [list $x $y]
-    set best_distance inf
-    foreach point $registers {
-        lassign $point inst_x inst_y
-        set distance [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
-        if {$distance < $best_distance} {
-            set best_distance $distance
-            set best [list $inst_x $inst_y]
-        }
-    }
-    return $best
+    return [nearest $registers $x $y]
 }
 
 proc spares::insert {pitch cover {port_sites {}}} {
