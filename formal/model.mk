@@ -15,13 +15,20 @@ model:
 PROOF_BUILD ?= $(abspath $(FORMAL_DIR)/../build/formal/proofs)
 
 # each proof with the assertion that its variant must fail on
-PROOFS := config_restart lane_words window_entries match_queue_slot frame_offsets spike_busy
+PROOFS := config_restart lane_words window_entries match_queue_slot frame_offsets spike_busy \
+          octet_reset lane_prefetch lane_finished
 config_restart_claim := length_held
 lane_words_claim := buffer_below_length
 window_entries_claim := entry_loaded
 match_queue_slot_claim := last_slot_free_after_pop
 frame_offsets_claim := frame_listed
 spike_busy_claim := packer_busy_too
+octet_reset_claim := shadow_equal
+lane_prefetch_claim := word_when_ready
+lane_finished_claim := not_finished_before_clear
+
+# further failing variants, as job_task:claim
+EXTRA_VARIANTS := lane_prefetch_variant_restart:restart_fetch_idle
 
 .PHONY: proofs
 proofs:
@@ -33,3 +40,6 @@ proofs:
 	@grep -hE 'successful proof|failed assertion|reached cover|DONE' $(PROOFS:%=$(PROOF_BUILD)/%.log) | sed 's/^SBY [0-9:]* //'
 	@$(foreach proof,$(PROOFS),grep -q 'failed assertion .*$($(proof)_claim)' $(PROOF_BUILD)/$(proof)_variant/logfile.txt \
 	    || { echo "$(proof) variant did not fail on $($(proof)_claim)"; exit 1; };)
+	@$(foreach variant,$(EXTRA_VARIANTS),grep -q 'failed assertion .*$(lastword $(subst :, ,$(variant)))' \
+	    $(PROOF_BUILD)/$(firstword $(subst :, ,$(variant)))/logfile.txt \
+	    || { echo "$(firstword $(subst :, ,$(variant))) did not fail on $(lastword $(subst :, ,$(variant)))"; exit 1; };)

@@ -52,3 +52,9 @@ built = "build/handoff_views/snf_core/*"
 [[fault]]
 patch = "tests/faults/starved_queue_17.patch"
 fails = "bench"
+
+# arbiter that passes over every lower queue while queue 19 requests, caught
+# by the arbitration run's steps with a flood from one queue
+[[fault]]
+patch = "tests/faults/passed_over_below_19.patch"
+fails = "bench"

@@ -160,7 +160,8 @@ module tb;
     OP_CAPTURE,
     OP_READ_AT_MOST,
     OP_STEP_AT_MOST,
-    OP_STEP_AT_LEAST
+    OP_STEP_AT_LEAST,
+    OP_STEP_AT_MOST_MORE
   } op_kind_t;
 
   typedef struct {
@@ -224,6 +225,7 @@ module tb;
       4'd7: add(OP_READ_AT_MOST, address, data);
       4'd8: add(OP_STEP_AT_MOST, address, data);
       4'd9: add(OP_STEP_AT_LEAST, address, data);
+      4'd10: add(OP_STEP_AT_MOST_MORE, address, data);
       default: fail($sformatf("%s word %0d: unknown operation %0d", ops_label, index,
                               word[47:44]));
     endcase
@@ -263,12 +265,18 @@ module tb;
       end
 
       // data holds the earlier step and the cycles by which this one is longer
-      if (op.kind == OP_STEP_AT_LEAST) begin
+      if (op.kind == OP_STEP_AT_LEAST || op.kind == OP_STEP_AT_MOST_MORE) begin
         if (op.address >= paced_step_cycles.size() || op.data[31:16] >= op.address)
           fail($sformatf("%s: no STEP_CYCLES read after step %0d or %0d, or the run was not paced",
                          op_text(i), op.data[31:16], op.address));
-        else if (paced_step_cycles[op.address] < paced_step_cycles[op.data[31:16]] + op.data[15:0])
+        else if (op.kind == OP_STEP_AT_LEAST
+                 && paced_step_cycles[op.address] < paced_step_cycles[op.data[31:16]] + op.data[15:0])
           fail($sformatf("%s: STEP_CYCLES of step %0d expected at least %0d more than step %0d (%0d), seen %0d",
+                         op_text(i), op.address, op.data[15:0], op.data[31:16],
+                         paced_step_cycles[op.data[31:16]], paced_step_cycles[op.address]));
+        else if (op.kind == OP_STEP_AT_MOST_MORE
+                 && paced_step_cycles[op.address] > paced_step_cycles[op.data[31:16]] + op.data[15:0])
+          fail($sformatf("%s: STEP_CYCLES of step %0d expected at most %0d more than step %0d (%0d), seen %0d",
                          op_text(i), op.address, op.data[15:0], op.data[31:16],
                          paced_step_cycles[op.data[31:16]], paced_step_cycles[op.address]));
         continue;
@@ -1021,6 +1029,11 @@ module tb;
     ops_label = "before the normal run";
     add_write(ADDR_CORE_MASK, 32'h0);
     run_ops();
+
+    // The source stays off until the run starts, or it would offer the
+    // case's first steps during the set-up and defeat the pacing.
+    @(negedge clk);
+    u_sensor.enable = 0;
     load_case(case_name);
   endtask
 

@@ -21,6 +21,7 @@ OP_READ_ERROR = 4
 OP_READ_AT_MOST = 7
 OP_STEP_AT_MOST = 8
 OP_STEP_AT_LEAST = 9
+OP_STEP_AT_MOST_MORE = 10
 
 # The specification estimates the pipeline of an accumulate phase at 10 to 20
 # cycles. A bound on STEP_CYCLES adds the larger figure to the group bound.
@@ -29,6 +30,11 @@ PIPELINE_CYCLES = 20
 # A requesting queue head waits for at most one grant to each other queue of
 # its bank, then takes its own, and the bank grants one head a cycle.
 GRANT_WAIT_CYCLES = snf.WORD_ENTRIES * snf.LANES
+
+# Two steps whose loads differ only in the entry slots that carry them take
+# the same time, but for the order in which the arbiter first grants two heads
+# that request together.
+PAIR_SLACK_CYCLES = 2
 
 ALL_CORES = (1 << snf.CORES) - 1
 
@@ -79,6 +85,10 @@ class Case:
     def step_at_least(self, step, reference, cycles):
         """STEP_CYCLES after step must exceed that after an earlier reference step by cycles."""
         self.operations.append((OP_STEP_AT_LEAST, step, reference << 16 | cycles))
+
+    def step_at_most_more(self, step, reference, cycles):
+        """STEP_CYCLES after step must exceed that after an earlier reference step by at most cycles."""
+        self.operations.append((OP_STEP_AT_MOST_MORE, step, reference << 16 | cycles))
 
     def select(self, mask):
         if mask != self.mask:
@@ -245,14 +255,40 @@ error responses for read-only, unmapped and unlisted addresses and for the
 core window with CORE_MASK at 0, and checks reset values, sign extension of
 THRESH, the MEM_ADDR wrap at 256, the SYN_ADDR wrap after the last lane and a
 lane word beyond LANE_LEN whose valid entries must be ignored.
-The run is paced. Steps 5 and 6 each list one event and follow steps without
-spikes, so their windows differ only in that event. Event 101 of step 5
-matches nothing, while event 100 of step 6 matches one synapse of core 0.
+The run is paced. Steps 6 and 7 each list one event and follow steps without
+spikes, so their windows differ only in that event. Event 101 of step 6
+matches nothing, while event 100 of step 7 matches one synapse of core 0.
 Every lane then makes the same moves in both steps, and core 0 finishes step
-6 with the membrane write of that match. The write comes three cycles after
+7 with the membrane write of that match. The write comes three cycles after
 the push (head register and grant, then the two cycles of the update), so
-check.hex requires STEP_CYCLES of step 6 to exceed that of step 5 by three
-cycles less the lead of the last move of step 5 over the push.
+check.hex requires STEP_CYCLES of step 7 to exceed that of step 6 by three
+cycles less the lead of the last move of step 6 over the push.
+
+Lanes 2 and 3 of core 3 hold one word each, whose only valid entry has source
+0, and core 3's other synapses are dealt over its lanes 0, 1 and 4. Step 5
+has an empty list, so its one window has no valid slot and every lane passes
+it in one move. Against the single event of step 6 those two lanes take their
+word first, since 0 is below 101, and make two moves, as do the lanes of the
+other cores whose words lie below 101. check.hex therefore requires
+STEP_CYCLES of step 6 to exceed that of step 5 by one cycle. A lane that
+took the empty window as occupied would take its word there too.
+
+Lane 1 of core 1 holds two words of sources that no step lists, and its last
+word has one valid entry, with three invalid ones whose source field holds
+0x3BF8, and core 1's other synapses are dealt over its other lanes. Steps 8
+and 9 list one event each, 0x3BFC and 0x3B00, which lie above every sensor
+source of the lists and match nothing. Every lane makes the same moves in
+both, and that lane is the only one with three, its two words and the
+window, so check.hex requires the two steps to take the same time. A lane
+that compared the invalid entries with the window would pass step 9's window
+without taking its last word, one move sooner.
+
+Step 10 lists the events of step 0 again and follows a step without spikes,
+so every lane makes the same moves and pushes as in step 0, and check.hex
+requires the two steps to take the same time. Step 0 is the first after the
+set-up, whose synapse and lane length writes restart the lanes, so a lane
+that did not refill its prefetch buffer after a restart would start step 0
+late.
 """)
     case.comment("reset values and errors")
     case.read(snf.STATUS)
@@ -301,6 +337,10 @@ cycles less the lead of the last move of step 5 over the push.
     case.select(ALL_CORES)
     case.read(snf.LEAK)
 
+    zero_lanes = (2, 3)
+    far_lane = 1
+    far_sources = [0x3A00, 0x3A01, 0x3A02, 0x3A03, 0x3A10]
+    far_decoy = 0x3BF8
     for core in range(snf.CORES):
         synapses = [
             snf.Synapse(10 + core, 3 + core, 50),
@@ -319,7 +359,22 @@ cycles less the lead of the last move of step 5 over the push.
         ]
         if core == 0:
             synapses.append(snf.Synapse(100, 22, 7))
-        case.load(1 << core, snf.deal(synapses), decoys=[10, 20, 33, 47])
+        lanes = snf.deal(synapses)
+        special = {3: zero_lanes, 1: (far_lane,)}.get(core, ())
+        if special:
+            ordered = sorted(synapses, key=lambda synapse: (synapse.source, synapse.target, synapse.weight))
+            others = [lane for lane in range(snf.LANES) if lane not in special]
+            lanes = [[] for _ in range(snf.LANES)]
+            for index, synapse in enumerate(ordered):
+                lanes[others[index % len(others)]].append(synapse)
+        if core == 3:
+            for lane in zero_lanes:
+                lanes[lane] = [snf.Synapse(0, 60 + lane, 11 * lane)]
+        case.load(1 << core, lanes, decoys=[10, 20, 33, 47])
+        if core == 1:
+            far = [[] for _ in range(snf.LANES)]
+            far[far_lane] = [snf.Synapse(source, 70 + index, 5) for index, source in enumerate(far_sources)]
+            case.load(1 << core, far, decoys=[far_decoy])
 
     case.comment("a lane word beyond LANE_LEN")
     case.select(0b0001)
@@ -332,15 +387,49 @@ cycles less the lead of the last move of step 5 over the push.
     case.step([10, 20, 33, 47])
     case.step([11, 12, None, 33])
     case.step([13, 20, 47])
+    first_events = [10, 20, 33, 47]
+    case.step([])
     case.step([])
     case.step([])
     case.step([101])
     case.step([100])
+    case.step([far_decoy + 4])
+    case.step([far_decoy - 0xF8])
+    case.step(first_events)
     case.run()
 
     # moves of every lane against the single window, one a cycle
     records = case.fabric.records
-    assert not records[4].fired and not records[5].fired, (records[4].fired, records[5].fired)
+    assert records[0].events == first_events and records[10].events == first_events
+    assert not any(records[step].fired for step in (4, 5, 6, 7, 8, 9)), [record.fired for record in records]
+    assert records[5].windows == 1 and not records[5].events
+    empty_moves = 0
+    single_moves = 0
+    for core in case.fabric.cores:
+        for lane in range(snf.LANES):
+            words = core.lane_words(lane)
+            empty_moves = max(empty_moves, len(snf.merge_walk(words, [[]])[1]))
+            single_moves = max(single_moves, len(snf.merge_walk(words, [[101]])[1]))
+            if core.index == 3 and lane in zero_lanes:
+                assert [[synapse.source for synapse in word] for word in words] == [[0]]
+                assert snf.merge_walk(words, [[]])[1] == ["window"]
+                assert snf.merge_walk(words, [[101]])[1] == ["word", "window"]
+    assert (empty_moves, single_moves) == (1, 2), (empty_moves, single_moves)
+
+    # Lane 1 of core 1 ends on a word whose invalid entries carry a source
+    # between the two events of steps 8 and 9, and it is the only lane with
+    # three moves in either step.
+    high, low = records[8].events[0], records[9].events[0]
+    assert far_sources[-1] < low < far_decoy < high
+    for core in case.fabric.cores:
+        for lane in range(snf.LANES):
+            words = core.lane_words(lane)
+            moves = [len(snf.merge_walk(words, [[event]])[1]) for event in (high, low)]
+            if (core.index, lane) == (1, far_lane):
+                assert [[synapse.source for synapse in word] for word in words] == [far_sources[:4], far_sources[4:]]
+                assert moves == [3, 3], moves
+            else:
+                assert moves[0] == moves[1] <= 2, (core.index, lane, moves)
     last_move = 0
     push_move = None
     for core in case.fabric.cores:
@@ -355,7 +444,7 @@ cycles less the lead of the last move of step 5 over the push.
                     push_move = index + 1
     lead = push_move + 3 - last_move
     assert lead > 0, (push_move, last_move)
-    case.figures["step_6_lead"] = lead
+    case.figures["step_7_lead"] = lead
 
     case.read_status()
     case.read(snf.STATUS)
@@ -366,7 +455,12 @@ cycles less the lead of the last move of step 5 over the push.
     case.read_synapses(0, 0, 8)
     case.read_synapses(3, 1 << 11, 4)
     case.read_synapses(3, (snf.LANES - 1) << 11, 4)
-    case.step_at_least(6, 5, lead)
+    case.step_at_least(7, 6, lead)
+    case.step_at_least(6, 5, single_moves - empty_moves)
+    case.step_at_least(9, 8, 0)
+    case.step_at_most_more(9, 8, 0)
+    case.step_at_least(10, 0, 0)
+    case.step_at_most_more(10, 0, 0)
     return case
 
 
@@ -996,34 +1090,36 @@ def arbitration():
 Banks that one lane keeps busy while another lane waits for them, so that
 each step's time shows how the bank arbiters share their grants. Every core
 holds the same load. The match queue of entry e of lane l is requester
-4 x l + e of every bank arbiter, so a waiting lane has all four of its queues
-waiting. Lane l waits for bank b in step 2 x l + b (mod 10), which gives two
-waits a step and makes every lane wait once for every bank over the ten
-steps. While lane l waits, lane l + 2 (mod 5) floods the bank, and the fifth
-lane has no match in that step. Lanes 0 to 2 thus wait for a flood from
-higher queues, and lanes 3 and 4 for a flood from lower ones.
+4 x l + e of every bank arbiter.
 
-Each step lists 64 sources of its own, which fill eight list words and so
-make eight windows, all taken by the eight buffer entries at once. Every lane
-holds 16 words for each step. A flooding lane's words all match. A waiting
-lane has one word that does not match, one for the flooded bank, 12 for a
-second bank of its own (bank b + 1 for a wait at bank b) and two that do not
-match. Its first word lets the flood reach the bank first, and its
-second-bank entries queue behind the flooded-bank heads.
+Steps 0 to 9 flood a bank with all four queues of one lane. Lane l waits
+for bank b in step 2 x l + b (mod 10), which gives two waits a step and
+makes every lane wait once for every bank over the ten steps. While lane l
+waits, lane l + 2 (mod 5) floods the bank, and the fifth lane has no match
+in that step. Lanes 0 to 2 thus wait for a flood from higher queues, and
+lanes 3 and 4 for a flood from lower ones.
 
-The bound follows from the round-robin grant. A lane starts each step at
-word 0 and passes the 16 words of each earlier step, one a cycle, so every
-lane reaches the step's own words in the same cycle. A flooding lane pushes
-up to four entries a cycle against one grant, so its bank has requests in
-every cycle until its 68 updates (64 of the flooding lane, 4 of the waiting
-lane) are done. Each head of the waiting lane waits for at most 19 grants to
-other queues (4 x LANES - 1) and is granted within 20 cycles of its request,
-one cycle after the flood began. From then on the second bank serves only
-the waiting lane's 48 updates, so it finishes within 69 cycles. check.hex
-requires STEP_CYCLES of each step to be at most the earlier words plus 69,
-plus 20 cycles of pipeline. The bench sends a step's sensor beats only after
-it has read STEP_CYCLES of the step before, so each value belongs to a known
-step.
+Each of these steps lists 64 sources of its own, which fill eight list words
+and so make eight windows, all taken by the eight buffer entries at once.
+Every lane holds 16 words for each step. A flooding lane's words all match.
+A waiting lane has one word that does not match, one for the flooded bank,
+12 for a second bank of its own (bank b + 1 for a wait at bank b) and two
+that do not match. Its first word lets the flood reach the bank first, and
+its second-bank entries queue behind the flooded-bank heads.
+
+The bound of these steps follows from the round-robin grant. A lane starts
+each step at word 0 and passes the 16 words of each earlier step, one a
+cycle, so every lane reaches the step's own words in the same cycle. A
+flooding lane pushes up to four entries a cycle against one grant, so its
+bank has requests in every cycle until its 68 updates (64 of the flooding
+lane, 4 of the waiting lane) are done. Each head of the waiting lane waits
+for at most 19 grants to other queues (4 x LANES - 1) and is granted within
+20 cycles of its request, one cycle after the flood began. From then on the
+second bank serves only the waiting lane's 48 updates, so it finishes within
+69 cycles. check.hex requires STEP_CYCLES of each step to be at most the
+earlier words plus 69, plus 20 cycles of pipeline. The bench sends a step's
+sensor beats only after it has read STEP_CYCLES of the step before, so each
+value belongs to a known step.
 
 An arbiter that leaves one queue waiting while any other queue requests its
 bank holds that queue's flooded-bank head until the flood is done. The
@@ -1034,9 +1130,42 @@ core waits once, so such a fault fails the run wherever it sits. The same
 holds for an arbiter that grants the lowest requesting queue first, since
 lanes 3 and 4 wait at every bank, and for one that passes over queues 0 to k
 while a queue above k requests, for any k up to 15, since lanes 0 to 2 wait
-at every bank. For k from 16 to 18 the run misses it. Only lane 4's queues
-above k could then hold a waiting lane off, and lane 4 stalls on its own
-passed-over queues instead.
+at every bank.
+
+Steps 10 to 13 come in two pairs that differ only in the entry slots that
+carry a flood, and each pair must take the same time. Lane 0 holds 16 words
+in each of these steps, and lane 4 holds 16 in steps 10 and 11. In the second
+step of a pair every lane with work there passes the 16 words of the first,
+one a cycle, and starts 16 cycles later than in the first. Lanes 1 to 3, and
+lane 4 in steps 12 and 13, have no words there and finish first.
+
+In steps 10 and 11 lane 4 floods bank 2 from one queue alone, queue 19 in
+step 10 and queue 16 in step 11, with one match in each of 16 words over the
+first two windows. Lane 0 waits at bank 2 behind a word that does not match,
+with one word of four heads for bank 2 and then 14 words of four entries for
+bank 3. Nothing else requests banks 2 and 3. The flood reaches bank 2 one
+cycle before the heads, and from then on the round-robin grant serves the
+four heads and the flood in the same cyclic order in both steps, lane 0
+before lane 4. Lane 0's 56 updates at bank 3 are the longest path. An arbiter
+that keeps granting the flooding queue while it requests serves the heads
+only where the flood pauses between windows, and the 56 updates start late.
+Queue 19 shows an arbiter that passes over queues 0 to k while a higher queue
+requests, for k up to 18, and queue 16 one that keeps queue 16 eligible after
+its own grant.
+
+In steps 12 and 13 lane 0 floods bank 0 with two entries a word, from queues
+2 and 3 in step 12 and from queues 0 and 1 in step 13, 16 words each. The
+bank then has requests from two queues in every cycle until its 32 updates
+are done, and its grants alternate between them. An arbiter that loses a
+cycle when it passes from one queue to the next slows one of the two steps.
+
+check.hex requires STEP_CYCLES of the second step of each pair to exceed that
+of the first by 16 cycles, within two cycles either way. The two cycles allow
+for the grant of two heads that request together for the first time, which
+the arbiter's state from the step before decides.
+
+Only the neurons of the last step can fire, since a spike would add a window
+to the next step's list.
 """)
 
     rng = case.random
@@ -1046,7 +1175,8 @@ passed-over queues instead.
     second_words = 12
     lead_words = 1
     targets = 64
-    last = steps - 1
+    pair_steps = 4
+    last = steps + pair_steps - 1
 
     def target(bank, step):
         first = targets if step == last else 0
@@ -1069,8 +1199,6 @@ passed-over queues instead.
     waited = sorted((wait, bank) for waits in roles for wait, _, bank in waits)
     assert waited == [(lane, bank) for lane in range(snf.LANES) for bank in range(snf.BANKS)]
 
-    # Only the last step's neurons can fire, since a spike would add a window
-    # to the next step's list.
     quiet = [snf.POTENTIAL_MAX] * (targets // snf.GROUP_SIZE)
     case.thresholds(ALL_CORES, quiet + [100, 150, 200, 250] + quiet * 2)
     case.leak(ALL_CORES, 10)
@@ -1099,13 +1227,73 @@ passed-over queues instead.
                 lanes[lane].append(snf.Synapse(source, target(bank, step), weight()))
         case.step(sources)
     assert all(len(synapses) == steps * sources_per_step for synapses in lanes)
+
+    # Pairs of steps whose floods differ only in their entry slots. Listed
+    # sources lie four apart, so that a word can hold one or two of them and
+    # unlisted sources in its other entries. Words below the first listed
+    # source lead a lane in.
+    flood_lane = snf.LANES - 1
+    wait_lane = 0
+    pair_words = 16
+    flood_bank = 2
+    second_bank = 3
+    pair_bank = 0
+    pairs = []
+
+    def listed_source(step, index):
+        return 500 + 256 * step + 8 + 4 * index
+
+    def word(sources, banks, step):
+        return [snf.Synapse(source, target(bank if bank is not None else rng.randrange(snf.BANKS), step),
+                            weight()) for source, bank in zip(sources, banks)]
+
+    for flood_slot in (3, 0):
+        step = len(step_sources)
+        count = snf.WORD_ENTRIES * (lead_words + 1 + pair_words - 2)
+        sources = [listed_source(step, index) for index in range(count - snf.WORD_ENTRIES)]
+        step_sources.append(sources)
+        for index in range(pair_words):
+            listed = sources[index]
+            entries = [listed + offset - flood_slot for offset in range(snf.WORD_ENTRIES)]
+            banks = [flood_bank if offset == flood_slot else None for offset in range(snf.WORD_ENTRIES)]
+            unlisted += [source for source, bank in zip(entries, banks) if bank is None]
+            lanes[flood_lane] += word(entries, banks, step)
+        lead = [sources[0] - 8 + offset for offset in range(snf.WORD_ENTRIES)]
+        unlisted += lead
+        lanes[wait_lane] += word(lead, [None] * snf.WORD_ENTRIES, step)
+        for index in range(0, len(sources), snf.WORD_ENTRIES):
+            bank = flood_bank if index == 0 else second_bank
+            lanes[wait_lane] += word(sources[index:index + snf.WORD_ENTRIES], [bank] * snf.WORD_ENTRIES, step)
+        case.step(sources)
+    pairs.append((steps, steps + 1))
+
+    for pair_slots in ((2, 3), (0, 1)):
+        step = len(step_sources)
+        sources = [listed_source(step, index) for index in range(2 * pair_words)]
+        step_sources.append(sources)
+        for index in range(pair_words):
+            first = sources[2 * index]
+            second = sources[2 * index + 1]
+            if pair_slots == (0, 1):
+                entries = [first, second, second + 1, second + 2]
+            else:
+                entries = [first - 2, first - 1, first, second]
+            banks = [pair_bank if offset in pair_slots else None for offset in range(snf.WORD_ENTRIES)]
+            unlisted += [source for source, bank in zip(entries, banks) if bank is None]
+            lanes[wait_lane] += word(entries, banks, step)
+        case.step(sources)
+    pairs.append((steps + 2, steps + 3))
+
+    assert len(lanes[flood_lane]) == len(lanes[wait_lane]) - 2 * pair_words * snf.WORD_ENTRIES
     case.load(ALL_CORES, lanes)
     case.run()
 
     bounds = []
     flood_updates = sources_per_step + snf.WORD_ENTRIES
     second_updates = snf.WORD_ENTRIES * second_words
-    for step, record in enumerate(case.fabric.records):
+    records = case.fabric.records
+    for step in range(steps):
+        record = records[step]
         assert record.windows == snf.WINDOW_BUFFER
         for updates in record.bank_updates:
             for _, _, bank in roles[step]:
@@ -1116,6 +1304,12 @@ passed-over queues instead.
         bound = earlier_words + max(flood_updates, second_done) + PIPELINE_CYCLES
         bounds.append(bound)
         case.figures[f"step{step}_bound_checked"] = bound
+    for first, second in pairs:
+        assert records[first].bank_updates == records[second].bank_updates
+        assert records[first].windows == records[second].windows <= snf.WINDOW_BUFFER
+    assert records[steps].bank_updates[0] == [0, 0, pair_words + snf.WORD_ENTRIES,
+                                              snf.WORD_ENTRIES * (pair_words - 2)]
+    assert records[steps + 2].bank_updates[0] == [2 * pair_words, 0, 0, 0]
     assert not set(unlisted) & {source for sources in step_sources for source in sources}
     spikes = case.spike_counts()
     assert not any(spikes[:last]) and spikes[last], spikes
@@ -1123,6 +1317,10 @@ passed-over queues instead.
     case.read_status()
     for step, bound in enumerate(bounds):
         case.step_at_most(step, bound)
+    for first, second in pairs:
+        case.step_at_least(second, first, pair_words - PAIR_SLACK_CYCLES)
+        case.step_at_most_more(second, first, pair_words + PAIR_SLACK_CYCLES)
+        case.figures[f"step{second}_after_step{first}_checked"] = pair_words
     for core in range(snf.CORES):
         case.read_membranes(core, 0, 2 * targets)
     return case
