@@ -303,7 +303,9 @@ Review of the signed-off design
 -------------------------------
 
 A review of what had landed after the first whole sign-off runs found the
-cases below. None changed the RTL, which stays frozen.
+cases DR-20 to DR-27, and the review of release 1.0 as a base for a later
+fix in metal found DR-28 to DR-32. None changed the RTL, which stays
+frozen.
 
 .. list-table::
    :header-rows: 1
@@ -387,3 +389,57 @@ cases below. None changed the RTL, which stays frozen.
      - ``make signoff``, run once from a clean checkout (runs of record
        2026-12-21, release rebuild).
      - Done. The rebuild took 126 minutes.
+   * - DR-28
+     - The layouts had no spare cells, so a functional fix after the base
+       layers were made would need every layer again.
+     - high
+     - Clusters of gates and four flops over the logic of both levels, and
+       gate clusters at the top's stream ports, inputs tied low and outputs
+       open, fixed and kept from the optimizer (Specification of
+       ELMSHORN-SNF, section Spare cells).
+     - The floorplan check's spare items, and the whole sign-off of both
+       levels and both revisions with the spares in place. Run record
+       2026-12-22, spare cells.
+     - Done. Every logic cell lies within 40 um of a spare of each kind.
+   * - DR-29
+     - The hand-off constraints called a procedure of the sign-off command
+       to find their reference register, so the chip's timing run could not
+       read them alone.
+     - high
+     - ``make handoff`` writes the constraints of each level, mode and
+       corner with the reference register written out.
+     - ``make handoff-sdc``, run by ``make handoff``. It failed on three
+       edited files.
+     - Done. The reference register differs between corners, so the chip
+       must time each corner with its own file.
+   * - DR-30
+     - The top's abstract listed the cut ends of its M1 and M2 rails at the
+       east and west edges, and the ends of its M6 and M8 straps, as supply
+       pins, where a chip router could connect a supply.
+     - medium
+     - Only the M9 straps are supply pins; the rest of that metal is listed
+       as obstructions.
+     - The committed views and the ``rebuilt`` check of each level.
+     - Done for the top. The partition's abstract, read only by the top's
+       flow, keeps its edge pieces as pins, as the Integration notes say.
+   * - DR-31
+     - The hand-off held three identical SPEF files for each level, named
+       after the corners.
+     - low
+     - One SPEF for each level, and a check that the sign-off run's three
+       extractions are equal.
+     - ``make handoff``. It stopped on an altered copy.
+     - Done.
+   * - DR-32
+     - Three reachable mutant survivors of the review draws and an arbiter
+       that passes over queues 0 to 16, 17 or 18 while a higher queue
+       requests passed the bench.
+     - medium
+     - Arbitration steps in pairs whose step times must differ by a known
+       number of cycles, smoke steps whose times must match, and proofs
+       for what no input reaches.
+     - ``+test=arbitration``, ``+test=registers``, the planted fault
+       ``passed_over_below_19``, which the old bench missed, and ``make
+       proofs``. Run record 2026-12-22, open tests.
+     - Done. Two survivors stay argued, not proved, and the flood pairs run
+       in banks 2 and 0 only.
