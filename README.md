@@ -18,6 +18,18 @@ its commit. Two revisions are delivered: the first, and the change-order
 revision, an ECO on the first that moves the spike pins to the east third of
 the south edge and widens the stream budgets.
 
+## Release history
+
+A clone of main may not carry the tags, so each release is named by its
+commit as well.
+
+| Release | Tag | Commit | Figures rebuilt from | Verdicts, with the release bars |
+|---|---|---|---|---|
+| 1.0 | `v1.0` | `617a57b` | `b5c8b37` | `SIGNOFF PASS` for `snf_core`, `elmshorn_snf` and `elmshorn_snf_eco`; every own check passed |
+
+Each release stays buildable from its own commit: check it out and run the
+rebuild below from an empty build folder.
+
 ## Release 1.0
 
 Release 1.0 is the commit tagged `v1.0`. Its figures come from one clean
