@@ -187,3 +187,8 @@ bench and running the mutant's run again.
 
 The draws were not run again as a whole with the new bench. The whole
 sign-off runs of the release rebuild use the default draw with it.
+
+The three open survivors were answered later: two are caught by new
+arbitration steps and one is proved unreachable. Both draws were then run
+whole with that bench and pass their bars at both levels (run record Open
+tests of release 1.0: review survivors and the arbitration gap).
