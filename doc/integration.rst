@@ -248,13 +248,14 @@ signed off against the same limits with the new pins and budgets.
 The layout placed the spike output registers at y = 130 um in the hub rather
 than at its south side, so each spike net runs about 290 um to the first site
 and about 330 um to the second. The ECO moves the 19 pins to the east third,
-6 um east of its start, and takes along the 67 cells that serve only the port
+6 um east of its start, and takes along the 68 cells that serve only the port
 (its port buffers, the repeaters behind them and the tie cell of the constant
 bits). It then repairs those nets with every other cell and net held, and
-places the new cells on free sites in place of fill. The ECO of commit
-``13cb8a0`` added 32 cells and moved 53, against a limit of 291 (2% of the
-14,561 logic cells), and changed no cell on a clock net. Its setup slack at SS
-with the new budgets is +38.0 ps in the flow's own extraction.
+places the new cells on free sites in place of fill. In release 1.1 the ECO
+added 45 cells and moved 55, against the sign-off configuration's limit of
+291 (2% of release 1.0's top, below 2% of the 14,772 cells of 1.1, spares
+included), and changed no cell on a clock net and no spare. Its setup slack at SS with the new budgets is +28.1 ps in the
+flow's own extraction (release 1.0: 32 added, 53 moved, +38.0 ps).
 
 Hand-off views
 --------------

@@ -740,11 +740,12 @@ lie in the hub, which the clusters over the logic cover.
      - 15 and 3 clusters, 294 cells
      - 2.0%
 
-The flow counts the spares as the layout places them, and the figures above
-come from the layout. The spares are fixed once legal and protected from
+The flow counts the clusters from the placed logic, so the figures above
+are those of the release 1.1 layouts (run record Spare cells in both levels),
+and the plan's minimums are what the floorplan check holds. The spares are fixed once legal and protected from
 the optimizer (``dont_touch``), and fill takes only the sites that they leave.
-They count in the utilisation, which rises from 53.53% to about 53.8% in the
-partition, inside the 53% target's tolerance, and they change neither
+They count in the utilisation, which rises from 53.53% to 53.73% in the
+placed partition, inside the 53% target's tolerance, and they change neither
 outline. The floorplan check counts the spares of each kind in each unit's
 region (the box of the unit's registers grown by 40 um), and fails when a
 level has fewer than planned, when a logic cell lies farther than 40 um from

@@ -82,3 +82,55 @@ setting for the spares: ``structure``, ``equiv`` and ``rtl`` accepted the
 unloaded, tied cells as they are. The flow's own constraint check lists the
 spare flops' tied clock pins as unclocked, and lets them through while the
 pin's net is a spare's tie.
+
+Release 1.0 against release 1.1
+-------------------------------
+
+Both columns come from the clean release rebuilds with the release bars:
+release 1.0 from commit ``b5c8b37``, release 1.1 from commit ``abc4973``
+(run record Release 1.1: one clean rebuild of both revisions with spare
+cells). Slacks are the sign-off command's, in ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - setup slack at SS: partition, top, change order
+     - +48.6, +143.8, +34.4
+     - +73.3, +155.9, +49.1
+   * - hold slack at FF: partition, top, change order
+     - +16.8, +16.8, +16.8
+     - +10.6, +16.8, +16.8
+   * - flat timing, first revision: setup at SS, hold at FF
+     - +40.0, +16.0
+     - +62.5, +16.3
+   * - partition utilisation, placed (floorplan check)
+     - 53.53%
+     - 53.73%
+   * - placed cells: partition, top
+     - 34,443, 14,561
+     - 35,356, 14,772
+   * - spare cells: partition, top
+     - none
+     - 459 in 27 clusters, 294 in 18 clusters
+   * - static IR drop VDD and VSS: partition
+     - 0.521%, 0.538%
+     - 0.521%, 0.538%
+   * - static IR drop VDD and VSS: top
+     - 1.594%, 1.628%
+     - 1.593%, 1.627%
+   * - power at TT on the workload: partition, whole block
+     - 79.4 mW, 331.3 mW
+     - 79.35 mW, 331.0 mW
+   * - change order: cells added and moved (limit 291)
+     - 32 and 53 (85)
+     - 45 and 55 (100)
+
+The partition's worst hold path is now the one from the port ``scan_in[0]``
+to a lane register's scan input (in 1.0 it ran from ``cfg_data[10]``). It is
+met with less in hand than in 1.0. The flat timing of the whole block, which
+times the partitions inside the top, reads +16.3 ps. Power moved by less
+than 0.5%, as any new placement moves it, and the drop is set by the
+memories' currents, so it did not change.

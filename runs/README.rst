@@ -214,3 +214,33 @@ produce the figure.
      - 0
      - 0
      - 2,262
+   * - Spare cells, development layout (``2026-12-22-spare-cells``, commit
+       ``1ded60b``), flow's own extraction
+     - snf_core
+     - routed, GDS
+     - 0 (worst +62.2)
+     - 0
+     - 0 (FF +12.4)
+     - 0
+     - 0
+     - 5,401
+   * - Spare cells, development layout (``2026-12-22-spare-cells``, commit
+       ``1ded60b``), flow's own extraction
+     - elmshorn_snf
+     - routed, GDS
+     - 0 (worst +143.5)
+     - 0
+     - 0 (FF +16.3)
+     - 0
+     - 0
+     - 2,298
+   * - Release 1.1 rebuild, partition, ``SIGNOFF PASS`` with the release bars
+       (``2026-12-22-release-1.1-rebuild``, commit ``abc4973``)
+     - snf_core
+     - routed, GDS, sign-off
+     - 0 (worst +73.3)
+     - 0
+     - 0 (FF +10.6)
+     - 0
+     - 0
+     - 5,401

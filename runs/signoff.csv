@@ -11,7 +11,7 @@ elmshorn_snf,exceptions,14
 elmshorn_snf,hold_slack_ns,0.016791
 elmshorn_snf,max_delays_ns,1.176
 elmshorn_snf,period_ns,1.176
-elmshorn_snf,power_mw,331.286
+elmshorn_snf,power_mw,330.994
 elmshorn_snf,setup_slack_ns,0.155885
 elmshorn_snf,synth_cells,10622
 elmshorn_snf,timed_endpoints,13462
@@ -45,7 +45,7 @@ elmshorn_snf_eco,exceptions,14
 elmshorn_snf_eco,hold_slack_ns,0.016815
 elmshorn_snf_eco,max_delays_ns,1.176
 elmshorn_snf_eco,period_ns,1.176
-elmshorn_snf_eco,power_mw,331.286
+elmshorn_snf_eco,power_mw,330.994
 elmshorn_snf_eco,setup_slack_ns,0.049144
 elmshorn_snf_eco,synth_cells,10622
 elmshorn_snf_eco,timed_endpoints,13462
