@@ -219,7 +219,25 @@ committed in ``views/``.
 Hand-off
 --------
 
-@@HANDOFF@@
+``make handoff`` then collected both revisions in 11 minutes at eight
+timing sessions at a time: 33 files in each of ``build/handoff/elmshorn_snf``
+and ``build/handoff/elmshorn_snf_eco`` (263 MB each, one SPEF a level), with
+the constraints of every level, mode and corner written out. ``make
+handoff-sdc``, which it runs, timed every level of both revisions with the
+hand-off and the source constraints; all 24 comparisons agreed at every port
+to the last printed digit (0.001 ps)::
+
+   PASS  elmshorn_snf elmshorn_snf func SS: setup +155.885 ps with the hand-off SDC, +155.885 ps with the source; hold +43.273 and +43.273 ps (sign-off +155.9 and +43.3 ps); 158 ports, each the same
+   PASS  elmshorn_snf snf_core func FF: setup +283.857 ps with the hand-off SDC, +283.857 ps with the source; hold +10.589 and +10.589 ps (sign-off +283.9 and +10.6 ps); 166 ports, each the same
+   PASS  elmshorn_snf_eco elmshorn_snf_eco func SS: setup +49.536 ps with the hand-off SDC, +49.536 ps with the source; hold +43.272 and +43.272 ps (sign-off +49.1 and +43.3 ps); 158 ports, each the same
+   CHECK PASS handoff-sdc
+
+The manifests of both folders, committed in ``handoff/``, name commit
+``abc4973`` and the sign-off runs that judged each revision. ``make
+handoff-compare`` passed against them (0 files differ, the verdict files left
+out, since they carry each run's own report checksum and times); against
+release 1.0's manifests it failed, as it must, on 42 files.
+
 
 What is not checked
 -------------------

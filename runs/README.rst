@@ -244,3 +244,23 @@ produce the figure.
      - 0
      - 0
      - 5,401
+   * - Release 1.1 rebuild, top, ``SIGNOFF PASS`` with the release bars
+       (``2026-12-22-release-1.1-rebuild``, commit ``abc4973``)
+     - elmshorn_snf
+     - routed, GDS, sign-off
+     - 0 (worst +155.9)
+     - 0
+     - 0 (FF +16.8)
+     - 0
+     - 0
+     - 2,298
+   * - Release 1.1 rebuild, change-order revision, ``SIGNOFF PASS`` with the
+       release bars (``2026-12-22-release-1.1-rebuild``, commit ``abc4973``)
+     - elmshorn_snf
+     - ECO, GDS, sign-off
+     - 0 (worst +49.1)
+     - 0
+     - 0 (FF +16.8)
+     - 0
+     - 0
+     - 2,307
