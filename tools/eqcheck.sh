@@ -2,7 +2,8 @@
 # Prove a stage's netlist equal to the RTL with eqcheck. Scan is held off
 # (scan_en = 0), and the scan outputs, which the RTL ties low, are taken
 # off both designs.
-#   [EQUIV_CLOCKS="clk pclk"] tools/eqcheck.sh BLOCK STAGE RESULTS THREADS RTL...
+#   [EQUIV_CLOCKS="clk pclk"] [EQUIV_SYNTH=fix_synth] tools/eqcheck.sh BLOCK STAGE RESULTS THREADS RTL...
+# EQUIV_SYNTH names the synthesis folder whose stages guide the proof.
 set -euo pipefail
 
 block=$1
@@ -43,7 +44,7 @@ done
 gatesyn ref --top "$block" "${lib_args[@]}" --remove-port scan_out \
     --findings "$work/in/findings.txt" -o "$work/in/ref.v" "${rtl[@]}"
 python3 tools/strip_ports.py scan_out < "$results/$block/$stage/$stage.v" > "$work/in/net.v"
-cp -r "$results/$block/synth/stages" "$work/in/stages"
+cp -r "$results/$block/${EQUIV_SYNTH:-synth}/stages" "$work/in/stages"
 
 {
     echo "input_paths:"

@@ -6,6 +6,9 @@ source flow/lib/platform.tcl
 set block_name $env(FLOW_BLOCK)
 source flow/$block_name/setup.tcl
 set out $env(FLOW_RESULTS)/$block_name/synth
+if {[info exists env(SYNTH_OUT)]} {
+    set out $env(SYNTH_OUT)
+}
 file mkdir $out
 
 set_thread_count $env(FLOW_THREADS)
