@@ -1132,32 +1132,37 @@ lanes 3 and 4 wait at every bank, and for one that passes over queues 0 to k
 while a queue above k requests, for any k up to 15, since lanes 0 to 2 wait
 at every bank.
 
-Steps 10 to 13 come in two pairs that differ only in the entry slots that
-carry a flood, and each pair must take the same time. Lane 0 holds 16 words
-in each of these steps, and lane 4 holds 16 in steps 10 and 11. In the second
-step of a pair every lane with work there passes the 16 words of the first,
-one a cycle, and starts 16 cycles later than in the first. Lanes 1 to 3, and
-lane 4 in steps 12 and 13, have no words there and finish first.
+Steps 10 to 25 come in eight pairs that differ only in the entry slots that
+carry a flood, and each pair must take the same time. Every bank gets a pair
+with a flood from one queue (steps 10 to 17, banks 2, 3, 0 and 1) and a pair
+with a flood from two queues (steps 18 to 25, banks 0, 1, 2 and 3). Lane 0
+holds 16 words in each of these steps, and lane 4 holds 16 in steps 10 to
+17. In the second step of a pair every lane with work there passes the 16
+words of the first, one a cycle, and starts 16 cycles later than in the
+first. Lanes 1 to 3, and lane 4 from step 18 on, have no words there and
+finish first. The single-queue pairs come first, so lanes 0 and 4 reach the
+words of each such step in the same cycle.
 
-In steps 10 and 11 lane 4 floods bank 2 from one queue alone, queue 19 in
-step 10 and queue 16 in step 11, with one match in each of 16 words over the
-first two windows. Lane 0 waits at bank 2 behind a word that does not match,
-with one word of four heads for bank 2 and then 14 words of four entries for
-bank 3. Nothing else requests banks 2 and 3. The flood reaches bank 2 one
-cycle before the heads, and from then on the round-robin grant serves the
-four heads and the flood in the same cyclic order in both steps, lane 0
-before lane 4. Lane 0's 56 updates at bank 3 are the longest path. An arbiter
-that keeps granting the flooding queue while it requests serves the heads
-only where the flood pauses between windows, and the 56 updates start late.
-Queue 19 shows an arbiter that passes over queues 0 to k while a higher queue
-requests, for k up to 18, and queue 16 one that keeps queue 16 eligible after
-its own grant.
+In a single-queue pair at bank b, lane 4 floods bank b from one queue alone,
+queue 19 in the first step and queue 16 in the second, with one match in each
+of 16 words over the first two windows. Lane 0 waits at bank b behind a word
+that does not match, with one word of four heads for bank b and then 14 words
+of four entries for bank b + 1 (mod 4). Nothing else requests these two
+banks. The flood reaches bank b one cycle before the heads, and from then on
+the round-robin grant serves the four heads and the flood in the same cyclic
+order in both steps, lane 0 before lane 4. Lane 0's 56 updates at bank b + 1
+are the longest path. An arbiter that keeps granting the flooding queue while
+it requests serves the heads only where the flood pauses between windows, and
+the 56 updates start late. Queue 19 shows an arbiter that passes over queues
+0 to k while a higher queue requests, for k up to 18, and queue 16 one that
+keeps queue 16 eligible after its own grant.
 
-In steps 12 and 13 lane 0 floods bank 0 with two entries a word, from queues
-2 and 3 in step 12 and from queues 0 and 1 in step 13, 16 words each. The
-bank then has requests from two queues in every cycle until its 32 updates
-are done, and its grants alternate between them. An arbiter that loses a
-cycle when it passes from one queue to the next slows one of the two steps.
+In a two-queue pair at bank b, lane 0 floods bank b with two entries a word,
+from queues 2 and 3 in the first step and from queues 0 and 1 in the second,
+16 words each. The bank then has requests from two queues in every cycle
+until its 32 updates are done, and its grants alternate between them. An
+arbiter that loses a cycle when it passes from one queue to the next slows
+one of the two steps.
 
 check.hex requires STEP_CYCLES of the second step of each pair to exceed that
 of the first by 16 cycles, within two cycles either way. The two cycles allow
@@ -1175,7 +1180,7 @@ to the next step's list.
     second_words = 12
     lead_words = 1
     targets = 64
-    pair_steps = 4
+    pair_steps = 16
     last = steps + pair_steps - 1
 
     def target(bank, step):
@@ -1231,13 +1236,13 @@ to the next step's list.
     # Pairs of steps whose floods differ only in their entry slots. Listed
     # sources lie four apart, so that a word can hold one or two of them and
     # unlisted sources in its other entries. Words below the first listed
-    # source lead a lane in.
+    # source lead a lane in. The single-queue pairs come first, so that the
+    # flooding and the waiting lane pass the same number of earlier words.
     flood_lane = snf.LANES - 1
     wait_lane = 0
     pair_words = 16
-    flood_bank = 2
-    second_bank = 3
-    pair_bank = 0
+    single_banks = (2, 3, 0, 1)
+    double_banks = (0, 1, 2, 3)
     pairs = []
 
     def listed_source(step, index):
@@ -1247,44 +1252,50 @@ to the next step's list.
         return [snf.Synapse(source, target(bank if bank is not None else rng.randrange(snf.BANKS), step),
                             weight()) for source, bank in zip(sources, banks)]
 
-    for flood_slot in (3, 0):
-        step = len(step_sources)
-        count = snf.WORD_ENTRIES * (lead_words + 1 + pair_words - 2)
-        sources = [listed_source(step, index) for index in range(count - snf.WORD_ENTRIES)]
-        step_sources.append(sources)
-        for index in range(pair_words):
-            listed = sources[index]
-            entries = [listed + offset - flood_slot for offset in range(snf.WORD_ENTRIES)]
-            banks = [flood_bank if offset == flood_slot else None for offset in range(snf.WORD_ENTRIES)]
-            unlisted += [source for source, bank in zip(entries, banks) if bank is None]
-            lanes[flood_lane] += word(entries, banks, step)
-        lead = [sources[0] - 8 + offset for offset in range(snf.WORD_ENTRIES)]
-        unlisted += lead
-        lanes[wait_lane] += word(lead, [None] * snf.WORD_ENTRIES, step)
-        for index in range(0, len(sources), snf.WORD_ENTRIES):
-            bank = flood_bank if index == 0 else second_bank
-            lanes[wait_lane] += word(sources[index:index + snf.WORD_ENTRIES], [bank] * snf.WORD_ENTRIES, step)
-        case.step(sources)
-    pairs.append((steps, steps + 1))
+    for flood_bank in single_banks:
+        second_bank = (flood_bank + 1) % snf.BANKS
+        for flood_slot in (3, 0):
+            step = len(step_sources)
+            count = snf.WORD_ENTRIES * (lead_words + 1 + pair_words - 2)
+            sources = [listed_source(step, index) for index in range(count - snf.WORD_ENTRIES)]
+            step_sources.append(sources)
+            for index in range(pair_words):
+                listed = sources[index]
+                entries = [listed + offset - flood_slot for offset in range(snf.WORD_ENTRIES)]
+                banks = [flood_bank if offset == flood_slot else None for offset in range(snf.WORD_ENTRIES)]
+                unlisted += [source for source, bank in zip(entries, banks) if bank is None]
+                lanes[flood_lane] += word(entries, banks, step)
+            lead = [sources[0] - 8 + offset for offset in range(snf.WORD_ENTRIES)]
+            unlisted += lead
+            lanes[wait_lane] += word(lead, [None] * snf.WORD_ENTRIES, step)
+            for index in range(0, len(sources), snf.WORD_ENTRIES):
+                bank = flood_bank if index == 0 else second_bank
+                lanes[wait_lane] += word(sources[index:index + snf.WORD_ENTRIES], [bank] * snf.WORD_ENTRIES, step)
+            case.step(sources)
+        pairs.append((step - 1, step, flood_bank))
 
-    for pair_slots in ((2, 3), (0, 1)):
-        step = len(step_sources)
-        sources = [listed_source(step, index) for index in range(2 * pair_words)]
-        step_sources.append(sources)
-        for index in range(pair_words):
-            first = sources[2 * index]
-            second = sources[2 * index + 1]
-            if pair_slots == (0, 1):
-                entries = [first, second, second + 1, second + 2]
-            else:
-                entries = [first - 2, first - 1, first, second]
-            banks = [pair_bank if offset in pair_slots else None for offset in range(snf.WORD_ENTRIES)]
-            unlisted += [source for source, bank in zip(entries, banks) if bank is None]
-            lanes[wait_lane] += word(entries, banks, step)
-        case.step(sources)
-    pairs.append((steps + 2, steps + 3))
+    for pair_bank in double_banks:
+        for pair_slots in ((2, 3), (0, 1)):
+            step = len(step_sources)
+            sources = [listed_source(step, index) for index in range(2 * pair_words)]
+            step_sources.append(sources)
+            for index in range(pair_words):
+                first = sources[2 * index]
+                second = sources[2 * index + 1]
+                if pair_slots == (0, 1):
+                    entries = [first, second, second + 1, second + 2]
+                else:
+                    entries = [first - 2, first - 1, first, second]
+                banks = [pair_bank if offset in pair_slots else None for offset in range(snf.WORD_ENTRIES)]
+                unlisted += [source for source, bank in zip(entries, banks) if bank is None]
+                lanes[wait_lane] += word(entries, banks, step)
+            case.step(sources)
+        pairs.append((step - 1, step, pair_bank))
+    assert len(step_sources) == last + 1
 
-    assert len(lanes[flood_lane]) == len(lanes[wait_lane]) - 2 * pair_words * snf.WORD_ENTRIES
+    double_words = len(double_banks) * 2 * pair_words
+    assert len(lanes[flood_lane]) == len(lanes[wait_lane]) - double_words * snf.WORD_ENTRIES
+    assert len(lanes[wait_lane]) <= snf.LANE_ENTRIES
     case.load(ALL_CORES, lanes)
     case.run()
 
@@ -1304,12 +1315,16 @@ to the next step's list.
         bound = earlier_words + max(flood_updates, second_done) + PIPELINE_CYCLES
         bounds.append(bound)
         case.figures[f"step{step}_bound_checked"] = bound
-    for first, second in pairs:
+    for first, second, bank in pairs:
         assert records[first].bank_updates == records[second].bank_updates
         assert records[first].windows == records[second].windows <= snf.WINDOW_BUFFER
-    assert records[steps].bank_updates[0] == [0, 0, pair_words + snf.WORD_ENTRIES,
-                                              snf.WORD_ENTRIES * (pair_words - 2)]
-    assert records[steps + 2].bank_updates[0] == [2 * pair_words, 0, 0, 0]
+        expected = [0] * snf.BANKS
+        if first < steps + 2 * len(single_banks):
+            expected[bank] = pair_words + snf.WORD_ENTRIES
+            expected[(bank + 1) % snf.BANKS] = snf.WORD_ENTRIES * (pair_words - 2)
+        else:
+            expected[bank] = 2 * pair_words
+        assert all(updates == expected for updates in records[first].bank_updates), (first, expected)
     assert not set(unlisted) & {source for sources in step_sources for source in sources}
     spikes = case.spike_counts()
     assert not any(spikes[:last]) and spikes[last], spikes
@@ -1317,7 +1332,7 @@ to the next step's list.
     case.read_status()
     for step, bound in enumerate(bounds):
         case.step_at_most(step, bound)
-    for first, second in pairs:
+    for first, second, _ in pairs:
         case.step_at_least(second, first, pair_words - PAIR_SLACK_CYCLES)
         case.step_at_most_more(second, first, pair_words + PAIR_SLACK_CYCLES)
         case.figures[f"step{second}_after_step{first}_checked"] = pair_words
