@@ -51,6 +51,7 @@ help:
 	@echo "  handoff           after signoff: each revision collected for the chip, with its manifest"
 	@echo "  handoff-sdc       the hand-off constraints timed against the source constraints"
 	@echo "  handoff-compare   a rebuilt hand-off held to the committed manifests"
+	@echo "  fault-bench       the testbench on a copy with a planted fault (FAULT=PATCH, FAULT_REV=COMMIT)"
 	@echo "Each stage writes its log, reports, database and DEF to $(RESULTS)/BLOCK/STAGE."
 
 synth-%:
@@ -407,3 +408,15 @@ handoff-compare:
 	    python3 scripts/manifest.py compare $(HANDOFF_MANIFESTS)/$$revision.manifest $(HANDOFF_OUT)/$$revision \
 	        --skip $(foreach pattern,$(HANDOFF_SKIP),'$(pattern)') || status=1; \
 	done; exit $$status
+
+# A fault patch planted in a copy of the commit FAULT_REV, with the testbench
+# run on it. It fails when every run passes, so the fault was missed.
+FAULT ?= tests/faults/passed_over_below_19_bank1.patch
+FAULT_REV ?= HEAD
+FAULT_JOBS := 3
+
+.PHONY: fault-bench
+
+fault-bench:
+	python3 tests/faults/run_fault.py $(FAULT) --rev $(FAULT_REV) -j $(FAULT_JOBS) \
+	    --out $(RESULTS)/faults/$(basename $(notdir $(FAULT)))
