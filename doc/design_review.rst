@@ -440,6 +440,8 @@ frozen.
        for what no input reaches.
      - ``+test=arbitration``, ``+test=registers``, the planted fault
        ``passed_over_below_19``, which the old bench missed, and ``make
-       proofs``. Run record 2026-12-22, open tests.
-     - Done. Two survivors stay argued, not proved, and the flood pairs run
-       in banks 2 and 0 only.
+       proofs``. Run record 2026-12-22, open tests. For banks 1 and 3, the
+       planted fault ``passed_over_below_19_bank1`` (``make fault-bench``)
+       and run record 2026-12-22, flood pairs.
+     - Done. Two survivors stay argued, not proved. The flood pairs, at
+       banks 2 and 0 only at first, now run at every bank.

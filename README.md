@@ -114,7 +114,7 @@ its own record and in the spare cells' before-and-after table.
 | Coverage | 90% of lines and branches | partition 100% and 100%, top 99.4% and 99.1% | sign-off coverage |
 | Mutants, draw of record | 26 of 30, 14 of 20 control | partition 30 of 30 and 20 of 20, top 29 of 30 and 20 of 20 (the survivor is proved unreachable) | sign-off mutants, own bench only |
 | Mutants, draws of seeds 1 and 2 | the same bars | partition 28 and 29 of 30 (17 and 19 of 20), top 29 and 28 of 30 (19 and 17 of 20) | `runs/2026-12-22-open-tests.rst` |
-| Planted faults | caught | `starved_queue_17` and `passed_over_below_19` caught by the arbitration run | sign-off faults, `snf_core` |
+| Planted faults | caught | `starved_queue_17`, `passed_over_below_19` and `passed_over_below_19_bank1` caught by the arbitration run | sign-off faults, `snf_core`; `make fault-bench` for the third |
 | Gate-level simulation, equivalence | pass | pass at both levels and in both revisions | sign-off gatesim, equiv and rtl |
 | Committed views | equal to the rebuilt ones | equal at all three levels; the top's supply pins are its M9 straps only | sign-off rebuilt |
 | Scan shift through every chain | every chain shifts | 2 partition chains and 10 top chains, 0 wrong bits; the spare flops on none | `make scan-shift` |
@@ -132,15 +132,15 @@ generated cases, the two Murphi models (`make model`) and the proofs of the
 unreachable mutants (`make proofs`), the full RTL of both levels (frozen),
 the self-checking testbench (twelve runs in sign-off, with the arbitration
 run bounding the step time for every starved queue and timing pairs of
-single-queue floods), the constraints of both modes, the flow of both levels
-to GDS with their views and spare cells, scan flop swap and stitching, the
-change-order ECO as a stage on the top's database with its own constraints,
-proof and sign-off configuration, the project's own checks (floorplan with
-the spare cells, scan shift, flat timing, SLVT share, four-state reset, the
-change order's stream budgets, the hand-off constraints), the hand-off of
-both revisions with constraints that need no sign-off helper and their
-manifests, the committed views, CI, and one clean `make signoff` with the
-release bars at every level.
+single-queue and two-queue floods at every bank), the constraints of both
+modes, the flow of both levels to GDS with their views and spare cells, scan
+flop swap and stitching, the change-order ECO as a stage on the top's
+database with its own constraints, proof and sign-off configuration, the
+project's own checks (floorplan with the spare cells, scan shift, flat
+timing, SLVT share, four-state reset, the change order's stream budgets, the
+hand-off constraints), the hand-off of both revisions with constraints that
+need no sign-off helper and their manifests, the committed views, CI, and one
+clean `make signoff` with the release bars at every level.
 
 Open and known weaknesses:
 
@@ -152,10 +152,7 @@ Open and known weaknesses:
   tool row of the project's own (`eco_port_budgets`).
 - Two survivors of the review's mutant draws are argued in the testbench
   notes (Limits) but not proved: partition draw 1, #109, and top draw 2, #30.
-  The flood pairs of the arbitration run use banks 2 and 0 only, so an
-  arbiter fault in bank 1 or 3 that only a single-queue flood shows would
-  pass. The draw of record leaves one survivor at the top, proved
-  unreachable.
+  The draw of record leaves one survivor at the top, proved unreachable.
 - The bench's twelve runs take about 35 s together, at the sign-off command's
   guide for gate-level and mutant runs.
 - The partition's hold slack at FF is +10.6 ps (+16.8 ps in release
