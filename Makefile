@@ -240,6 +240,28 @@ floorplan-check-eco:
 	    $(if $(CHECK_STAGE),--stage $(CHECK_STAGE)); then echo "CHECK PASS floorplan-eco"; \
 	else echo "CHECK FAIL floorplan-eco"; exit 1; fi
 
+# functional fix STATUS.DROPPED
+
+# The fix's RTL, bench, model, cases and documents are a patched copy, so
+# the frozen sources and the databases built from them stay those of 1.1.
+# The cases are written afresh in the copy by its own generator.
+FIX_SOURCE := $(RESULTS)/fix_source
+FIX_TREES := rtl tb model tests doc
+FIX_PATCHES := $(sort $(wildcard eco/*.patch))
+
+.PHONY: fix-source
+
+fix-source:
+	@scripts/stage.sh $(FIX_SOURCE) $(sort $(shell find $(FIX_TREES) -type f -not -name '*.pyc')) \
+	    $(FIX_PATCHES) -- \
+	    sh -c "rm -rf $(addprefix $(FIX_SOURCE)/,$(FIX_TREES)) && cp -r $(FIX_TREES) $(FIX_SOURCE)/ && \
+	           for patch in $(FIX_PATCHES); do \
+	               echo \$$patch; patch -p1 --no-backup-if-mismatch -d $(FIX_SOURCE) < \$$patch || exit 1; done && \
+	           python3 $(FIX_SOURCE)/tests/cases/gen_cases.py"
+
+# The proof of the flag reads the patched copy.
+proofs: fix-source
+
 # Continuous integration, stopping at the first failure. The top is placed
 # as well, since the floorplan check holds both levels to their targets.
 CI_OUT ?= $(RESULTS)/ci
