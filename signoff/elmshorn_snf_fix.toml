@@ -111,3 +111,13 @@ reason = "held from before the request rises until the acknowledge has fallen; t
 scheme = "qualified"
 from = ["u_apb_target.response_error", "u_apb_target.response_data"]
 reason = "held from before the acknowledge rises until the next request; the pclk side takes them on its synchronised acknowledge"
+
+# STATUS.DROPPED faults in the patched copy, which the 1.1 bench does not
+# see, since it never reads the flag
+[[fault]]
+patch = "eco/faults/dropped_overflow_ignored.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/dropped_drop_beats_clear.patch"
+fails = "bench"
