@@ -16,7 +16,7 @@ PROOF_BUILD ?= $(abspath $(FORMAL_DIR)/../build/formal/proofs)
 
 # each proof with the assertion that its variant must fail on
 PROOFS := config_restart lane_words window_entries match_queue_slot frame_offsets spike_busy \
-          octet_reset lane_prefetch lane_finished
+          octet_reset lane_prefetch lane_finished dropped_flag
 config_restart_claim := length_held
 lane_words_claim := buffer_below_length
 window_entries_claim := entry_loaded
@@ -26,13 +26,21 @@ spike_busy_claim := packer_busy_too
 octet_reset_claim := shadow_equal
 lane_prefetch_claim := word_when_ready
 lane_finished_claim := not_finished_before_clear
+dropped_flag_claim := flag_equals_counters
+
+# The flag's proof reads the patched copy, and its variant that copy with a
+# drop that wins over a clear. patch refuses an output path through the
+# build link, hence the redirection.
+DROPPED_FAULT := $(abspath $(FORMAL_DIR)/../eco/faults/dropped_drop_beats_clear.patch)
+DROPPED_FILTER := $(abspath $(FORMAL_DIR)/../build/fix_source/rtl/top/snf_sensor_filter.sv)
 
 # further failing variants, as job_task:claim
 EXTRA_VARIANTS := lane_prefetch_variant_restart:restart_fetch_idle
 
 .PHONY: proofs
 proofs:
-	@mkdir -p $(PROOF_BUILD)
+	@mkdir -p $(PROOF_BUILD)/dropped_flag_fault
+	@patch -s -o - $(DROPPED_FILTER) < $(DROPPED_FAULT) > $(PROOF_BUILD)/dropped_flag_fault/snf_sensor_filter.sv
 	@cd $(FORMAL_DIR) && for proof in $(PROOFS); do \
 	    sby -f -j $(FORMAL_THREADS) --prefix $(PROOF_BUILD)/$$proof $$proof.sby > $(PROOF_BUILD)/$$proof.log 2>&1 \
 	        || { grep -E 'summary|DONE|ERROR' $(PROOF_BUILD)/$$proof.log; exit 1; }; \
