@@ -1,3 +1,84 @@
+--- a/tb/README.rst
++++ b/tb/README.rst
+@@ -7,7 +7,10 @@
+ specification (Interface of ELMSHORN-SNF) alone and never looks inside the design.
+ Expected values come from the cases in ``tests/cases``, which the reference
+ model's generator writes in the case-file format (``setup.hex``,
+-``sensor.hex``, ``spikes.hex`` and ``check.hex``). Besides writes, reads,
++``sensor.hex``, ``spikes.hex`` and ``check.hex``). This bench is the patched
++copy of the fix with ``STATUS.DROPPED``, and it reads the cases that the
++generator writes beside it in ``build/fix_source/tests/cases``. Bit 33 of a
++``sensor.hex`` word marks a beat in which the model drops an event. Besides writes, reads,
+ refused accesses and polls, ``check.hex`` can hold a read whose value must
+ not exceed a bound, which the cases use for ``STEP_CYCLES``. It can also
+ bound the ``STEP_CYCLES`` value that a paced run read after a given step
+@@ -95,7 +98,8 @@
+        written into the list, so both wait for each other.
+    * - ``+test=sensor_errors``
+      - sensor_errors
+-     - Events dropped for order, range and overflow, empty steps, with
++     - First the ``STATUS.DROPPED`` steps below. Then events dropped for
++       order, range and overflow, empty steps, with
+        ``sensor_tvalid`` high in 60% of the cycles. The 1,024th accepted
+        event falls on event 1 of a beat in one step and on event 0 in
+        another, and a third step accepts exactly 1,024. The window of an
+@@ -226,6 +230,27 @@
+ The sensor source is then turned off until the normal run starts, so that
+ the paced run holds back the smoke case's steps from the first one.
+ 
++Drop flag
++~~~~~~~~~
++
++Right after its reset the sensor_errors run sets ``STATUS.DROPPED`` by each
++drop rule alone, with the fabric stopped and one step left open: an order
++drop (0x100 then 0x080 in one beat), a range drop (0x3C07), and an overflow
++drop after the open step has taken 1,024 events. After each it reads
++``STATUS`` and the three counters, and only the counter of that rule may be
++nonzero. The first two are cleared by ``DROP_CLEAR`` and the third by a core
++reset, and ``STATUS`` and the counters must then read 0.
++
++Between the range and the overflow steps, ten trials each send one range drop
++against a ``DROP_CLEAR`` write. Each trial starts at the same phase of ``clk``
++against ``pclk`` (every 1,470 ns), so the clear falls in the same ``clk``
++cycle of every trial, and the beat is taken one cycle later from each trial
++to the next (13 to 22 cycles after the write starts). The first trials lose
++the drop to the clear and the later ones keep it, and the last trial that
++loses it has the drop in the clearing cycle. In every trial ``DROPPED`` must
++equal ``DROP_RANGE != 0``, the outcome may change only once, and both
++outcomes must occur.
++
+ APB-domain reset
+ ~~~~~~~~~~~~~~~~
+ 
+@@ -264,6 +289,12 @@
+    * - Progress
+      - A stream that moves no beat for 50,000 cycles fails, and so does a
+        poll that reads 2,000 times.
++   * - ``STATUS.DROPPED``
++     - Every ``STATUS`` read, polls included, is checked against the
++       dropping beats taken since the last clear or core reset. A dropping
++       beat taken before the clear began is gone and one taken after it
++       ended must show. One taken while the clear or the read was under way
++       may show or not.
+ 
+ Every check was seen to fail once, with a fault placed in a wrapper in front
+ of the design's ports in a scratch build, or in a changed copy of a case:
+@@ -460,6 +491,15 @@
+      - registers
+      - smoke check.hex operation 185: STEP_CYCLES of step 9 expected at
+        least 0 more than step 8 (5), seen 4
++   * - An overflow drop does not set ``STATUS.DROPPED``
++       (``eco/faults/dropped_overflow_ignored.patch``)
++     - sensor_errors
++     - DROPPED by overflow operation 0 (set by an overflow drop):
++       STATUS.DROPPED expected 1, seen 0 (STATUS 00000003)
++   * - A drop in the cycle of a ``DROP_CLEAR`` write sets ``STATUS.DROPPED``
++       (``eco/faults/dropped_drop_beats_clear.patch``)
++     - sensor_errors
++     - clear trial 5: DROP_RANGE 0 with STATUS.DROPPED 1
+ 
+ Running
+ -------
 --- a/tb/snf_tb_pkg.sv
 +++ b/tb/snf_tb_pkg.sv
 @@ -31,6 +31,7 @@
