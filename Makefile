@@ -262,6 +262,80 @@ fix-source:
 # The proof of the flag reads the patched copy.
 proofs: fix-source
 
+# The patched RTL, synthesised as the top is, for the fix levels' proof
+elmshorn_snf_FIX_RTL = $(addprefix $(FIX_SOURCE)/,$(elmshorn_snf_RTL))
+
+fix-synth-elmshorn_snf: fix-synth-%: fix-source $(subst _,-,$(PARTITION_VIEWS))-snf_core
+	@$(STAGE)/fix_synth $($*_FIX_RTL) $($*_SDC) $(FLOW_LIB) flow/$*/setup.tcl \
+	    $(SYNTH_SCRIPT) $(SYNTH_TOOL_FILE) -- \
+	    $(FLOW_ENV) SYNTH_OUT=$(RESULTS)/$*/fix_synth SYNTH_FILES="$($*_FIX_RTL)" $(run_synthesis)
+fix-synth-elmshorn_snf: private FLOW_LIB += $(snf_core_TOP_VIEWS)
+fix-synth-elmshorn_snf: private FLOW_ENV += FLOW_PARTITION_VIEWS=$(PARTITION_VIEWS)
+
+# The fix is made on each revision's routed database once that database's
+# GDS, and the partition's, equal the released hand-off: a base that
+# differs stops it. The stage writes the fixed database, netlist, SPEF and
+# GDS, and the masks that changed against the base GDS.
+FIX_REVISIONS := fix eco_fix
+fix_BASE := final
+eco_fix_BASE := eco_final
+fix_MANIFEST := handoff/elmshorn_snf.manifest
+eco_fix_MANIFEST := handoff/elmshorn_snf_eco.manifest
+fix_SDC := constraints/elmshorn_snf_func.sdc
+eco_fix_SDC := constraints/elmshorn_snf_eco_func.sdc
+FIX_HELD := M8 V8 M9 V7
+# Neighbour nets whose wiring the router may nudge while it routes the
+# fix; each is named in the stage's nets.tsv and explained in the run record
+FIX_OTHER_NETS := 4
+
+fix-elmshorn_snf: final-elmshorn_snf
+eco-fix-elmshorn_snf: eco-final-elmshorn_snf
+fix-elmshorn_snf eco-fix-elmshorn_snf: %-elmshorn_snf: final-snf_core
+	@python3 scripts/check_base.py $($(subst -,_,$*)_MANIFEST) \
+	    gds/elmshorn_snf.gds=$(RESULTS)/elmshorn_snf/$($(subst -,_,$*)_BASE)/$($(subst -,_,$*)_BASE).gds \
+	    gds/snf_core.gds=$(RESULTS)/snf_core/final/final.gds
+	@scripts/stage.sh $(RESULTS)/elmshorn_snf/$(subst -,_,$*) \
+	    $(RESULTS)/elmshorn_snf/$($(subst -,_,$*)_BASE)/$($(subst -,_,$*)_BASE).odb \
+	    $(RESULTS)/elmshorn_snf/$($(subst -,_,$*)_BASE)/$($(subst -,_,$*)_BASE).gds \
+	    $(elmshorn_snf_SDC) $(elmshorn_snf_ECO_SDC) $(FLOW_LIB) $(snf_core_TOP_VIEWS) flow/elmshorn_snf/setup.tcl \
+	    flow/elmshorn_snf/fix.tcl $(RESULTS)/snf_core/final/final.gds scripts/gds.py scripts/fix_masks.py scripts/fix_nets.py \
+	    $(LAYOUT_TOOL_FILE) -- \
+	    sh -c "env FLOW_BLOCK=elmshorn_snf FLOW_RESULTS=$(RESULTS) FLOW_THREADS=$(THREADS) \
+	               FLOW_PARTITION_VIEWS=$(PARTITION_VIEWS) FLOW_FIX_BASE=$($(subst -,_,$*)_BASE) \
+	               FLOW_FIX_STAGE=$(subst -,_,$*) FLOW_FIX_SDC=$($(subst -,_,$*)_SDC) \
+	               $(run_layout) flow/elmshorn_snf/fix.tcl && \
+	           klayout -zz -r scripts/gds.py -rd def=$(RESULTS)/elmshorn_snf/$(subst -,_,$*)/$(subst -,_,$*).def \
+	               -rd gds=$(RESULTS)/elmshorn_snf/$(subst -,_,$*)/$(subst -,_,$*).gds \
+	               -rd blocks=snf_core:$(RESULTS)/snf_core/views/snf_core.lef:$(RESULTS)/snf_core/final/final.gds && \
+	           klayout -zz -r scripts/fix_masks.py \
+	               -rd base=$(RESULTS)/elmshorn_snf/$($(subst -,_,$*)_BASE)/$($(subst -,_,$*)_BASE).gds \
+	               -rd fix=$(RESULTS)/elmshorn_snf/$(subst -,_,$*)/$(subst -,_,$*).gds \
+	               -rd out=$(RESULTS)/elmshorn_snf/$(subst -,_,$*)/masks.tsv -rd held='$(FIX_HELD)' && \
+	           python3 scripts/fix_nets.py $(RESULTS)/elmshorn_snf/$($(subst -,_,$*)_BASE)/$($(subst -,_,$*)_BASE).def \
+	               $(RESULTS)/elmshorn_snf/$(subst -,_,$*)/$(subst -,_,$*).def \
+	               $(RESULTS)/elmshorn_snf/$(subst -,_,$*)/nets_routed.txt \
+	               $(RESULTS)/elmshorn_snf/$(subst -,_,$*)/nets.tsv $(FIX_OTHER_NETS)"
+
+# Hand-off views of both fixed revisions, one corner a session
+fix-views-elmshorn_snf eco-fix-views-elmshorn_snf: %-views-elmshorn_snf: %-elmshorn_snf
+	@scripts/stage.sh $(RESULTS)/elmshorn_snf/$(subst -,_,$*)_views \
+	    $(RESULTS)/elmshorn_snf/$(subst -,_,$*)/$(subst -,_,$*).odb \
+	    $(RESULTS)/elmshorn_snf/$(subst -,_,$*)/$(subst -,_,$*).spef \
+	    $(elmshorn_snf_SDC) $(elmshorn_snf_ECO_SDC) $(FLOW_LIB) $(snf_core_TOP_VIEWS) \
+	    flow/views.tcl scripts/abstract_pins.py $(LAYOUT_TOOL_FILE) -- \
+	    sh -c "for corner in SS TT FF; do \
+	               env FLOW_BLOCK=elmshorn_snf FLOW_RESULTS=$(RESULTS) FLOW_THREADS=$(THREADS) \
+	               FLOW_PARTITION_VIEWS=$(PARTITION_VIEWS) FLOW_CORNER=\$$corner \
+	               FLOW_VIEW_STAGE=$(subst -,_,$*) $(run_layout) flow/views.tcl || exit 1; done"
+
+# Each fixed netlist proved equal to the patched RTL, on both clocks
+equiv-fix-elmshorn_snf equiv-eco-fix-elmshorn_snf: equiv-%-elmshorn_snf: %-elmshorn_snf fix-synth-elmshorn_snf
+	@scripts/stage.sh $(RESULTS)/elmshorn_snf/equiv_$(subst -,_,$*) $(elmshorn_snf_FIX_RTL) \
+	    $(RESULTS)/elmshorn_snf/$(subst -,_,$*)/$(subst -,_,$*).v $(RESULTS)/elmshorn_snf/fix_synth/stamp \
+	    $(snf_core_TOP_VIEWS) $(EQUIV_SCRIPTS) $(SYNTH_TOOL_FILE) $(EQUIV_TOOL_FILE) -- \
+	    env FLOW_PARTITION_VIEWS=$(PARTITION_VIEWS) EQUIV_CLOCKS="$(elmshorn_snf_CLOCKS)" EQUIV_SYNTH=fix_synth \
+	    $(run_equivalence) elmshorn_snf $(subst -,_,$*) $(RESULTS) $(THREADS) $(elmshorn_snf_FIX_RTL)
+
 # Continuous integration, stopping at the first failure. The top is placed
 # as well, since the floorplan check holds both levels to their targets.
 CI_OUT ?= $(RESULTS)/ci

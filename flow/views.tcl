@@ -20,9 +20,9 @@ read_db $results/$stage/$stage.odb
 flow::read_libs $corner
 source $flow::platform/liberty_suppressions.tcl
 
-# FLOW_VIEW_STAGE=eco gives the change order's revision, with its own
+# FLOW_VIEW_STAGE=eco (or eco_fix) gives the change order's revision, with its own
 # constraints and parasitics.
-if {$stage eq "eco"} {
+if {$stage in {eco eco_fix}} {
     set sdc_file constraints/${top_module}_eco_func.sdc
 }
 
@@ -53,8 +53,8 @@ flow::read_constraints $dir/${top_module}_model.sdc
 flow::set_rc
 if {$stage eq "final"} {
     read_spef $results/route/route.spef
-} elseif {$stage eq "eco"} {
-    read_spef $results/eco/eco.spef
+} elseif {$stage ne "place"} {
+    read_spef $results/$stage/$stage.spef
 } else {
     estimate_parasitics -placement
 }
