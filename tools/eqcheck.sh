@@ -2,7 +2,7 @@
 # Prove a stage's netlist equal to the RTL with eqcheck. Scan is held off
 # (scan_en = 0), and the scan outputs, which the RTL ties low, are taken
 # off both designs.
-#   [EQUIV_CLOCKS="clk pclk"] [EQUIV_SYNTH=fix_synth] tools/eqcheck.sh BLOCK STAGE RESULTS THREADS RTL...
+#   [EQUIV_CLOCKS="clk pclk"] [EQUIV_SYNTH=fix_synth] [EQUIV_REGISTERS=FILE] tools/eqcheck.sh BLOCK STAGE RESULTS THREADS RTL...
 # EQUIV_SYNTH names the synthesis folder whose stages guide the proof.
 set -euo pipefail
 
@@ -44,6 +44,14 @@ done
 gatesyn ref --top "$block" "${lib_args[@]}" --remove-port scan_out \
     --findings "$work/in/findings.txt" -o "$work/in/ref.v" "${rtl[@]}"
 python3 tools/strip_ports.py scan_out < "$results/$block/$stage/$stage.v" > "$work/in/net.v"
+
+# A fix's spare flop keeps its spare's name, which the search cannot pair
+# with the RTL register it stands for. EQUIV_REGISTERS lists such flops.
+if [ -n "${EQUIV_REGISTERS:-}" ]; then
+    python3 tools/rename_registers.py "$EQUIV_REGISTERS" "$results/$block/${EQUIV_SYNTH:-synth}/synth.v" \
+        < "$work/in/net.v" > "$work/in/net_renamed.v"
+    mv "$work/in/net_renamed.v" "$work/in/net.v"
+fi
 cp -r "$results/$block/${EQUIV_SYNTH:-synth}/stages" "$work/in/stages"
 
 {

@@ -22,7 +22,7 @@ run_layout = $(LAYOUT_TOOL) -exit
 run_equivalence = tools/eqcheck.sh
 
 SYNTH_SCRIPT := tools/synth.tcl
-EQUIV_SCRIPTS := tools/eqcheck.sh tools/strip_ports.py
+EQUIV_SCRIPTS := tools/eqcheck.sh tools/strip_ports.py tools/rename_registers.py
 
 # four-state reset simulation: output folder, then an optional copy of the
 # project whose RTL it runs
