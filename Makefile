@@ -362,13 +362,23 @@ ci:
 CHECKS_OUT ?= $(RESULTS)/checks
 CHECK_THREADS := 4
 CHECK_STAGE ?=
-OWN_CHECKS := scan-shift flat-timing flat-timing-eco eco-budgets vt-share fourstate floorplan-check floorplan-check-eco
+# the same checks on the top's two revisions with the metal-only fix
+FIX_CHECKS := scan-shift-fix scan-shift-eco-fix
+OWN_CHECKS := scan-shift flat-timing flat-timing-eco eco-budgets vt-share fourstate floorplan-check floorplan-check-eco \
+    $(FIX_CHECKS)
 
-.PHONY: scan-shift flat-timing flat-timing-eco eco-budgets vt-share fourstate floorplan-check floorplan-check-eco own-checks signoff
+.PHONY: $(OWN_CHECKS) own-checks signoff
 
 scan-shift:
 	python3 scripts/scan_shift.py --results $(RESULTS) --out $(CHECKS_OUT)/scan_shift \
 	    --threads $(CHECK_THREADS) $(if $(CHECK_STAGE),--stage $(CHECK_STAGE))
+
+# The fixed revisions of the top, each on the final partition. Its chains
+# are held to those of the revision's base, so that a chain grows by the
+# spare flops that the fix took and by nothing else.
+scan-shift-fix scan-shift-eco-fix: scan-shift-%:
+	python3 scripts/scan_shift.py --results $(RESULTS) --out $(CHECKS_OUT)/scan_shift_$(subst -,_,$*) \
+	    --threads $(CHECK_THREADS) --revision $(subst -,_,$*)
 
 flat-timing:
 	env FLAT_RESULTS=$(RESULTS) FLAT_OUT=$(CHECKS_OUT)/flat_timing FLAT_JOBS=$(CHECK_THREADS) \
