@@ -363,7 +363,7 @@ CHECKS_OUT ?= $(RESULTS)/checks
 CHECK_THREADS := 4
 CHECK_STAGE ?=
 # the same checks on the top's two revisions with the metal-only fix
-FIX_CHECKS := scan-shift-fix scan-shift-eco-fix
+FIX_CHECKS := scan-shift-fix scan-shift-eco-fix flat-timing-fix flat-timing-eco-fix
 OWN_CHECKS := scan-shift flat-timing flat-timing-eco eco-budgets vt-share fourstate floorplan-check floorplan-check-eco \
     $(FIX_CHECKS)
 
@@ -387,6 +387,12 @@ flat-timing:
 flat-timing-eco:
 	env FLAT_RESULTS=$(RESULTS) FLAT_OUT=$(CHECKS_OUT)/flat_timing_eco FLAT_JOBS=$(CHECK_THREADS) \
 	    FLAT_ECO=1 sta -no_init -exit scripts/flat_timing.tcl
+
+# Each fixed revision on the final partition, the change order's with its
+# own SDC
+flat-timing-fix flat-timing-eco-fix: flat-timing-%:
+	env FLAT_RESULTS=$(RESULTS) FLAT_OUT=$(CHECKS_OUT)/flat_timing_$(subst -,_,$*) FLAT_JOBS=$(CHECK_THREADS) \
+	    FLAT_FIX=$(subst -,_,$*) sta -no_init -exit scripts/flat_timing.tcl
 
 # The ECO's stream budgets in its functional SDC, which the sign-off
 # command's locked 470 ps entries would let pass. BUDGET_SDC names
