@@ -363,7 +363,8 @@ CHECKS_OUT ?= $(RESULTS)/checks
 CHECK_THREADS := 4
 CHECK_STAGE ?=
 # the same checks on the top's two revisions with the metal-only fix
-FIX_CHECKS := scan-shift-fix scan-shift-eco-fix flat-timing-fix flat-timing-eco-fix
+FIX_CHECKS := scan-shift-fix scan-shift-eco-fix flat-timing-fix flat-timing-eco-fix \
+    eco-budgets-eco-fix
 OWN_CHECKS := scan-shift flat-timing flat-timing-eco eco-budgets vt-share fourstate floorplan-check floorplan-check-eco \
     $(FIX_CHECKS)
 
@@ -400,6 +401,10 @@ flat-timing-fix flat-timing-eco-fix: flat-timing-%:
 eco-budgets:
 	env BUDGET_RESULTS=$(RESULTS) BUDGET_OUT=$(CHECKS_OUT)/eco_budgets BUDGET_SDC=$(BUDGET_SDC) \
 	    sta -no_init -exit scripts/check_eco_budgets.tcl
+
+eco-budgets-eco-fix:
+	env BUDGET_RESULTS=$(RESULTS) BUDGET_OUT=$(CHECKS_OUT)/eco_budgets_eco_fix BUDGET_SDC=$(BUDGET_SDC) \
+	    BUDGET_STAGE=eco_fix sta -no_init -exit scripts/check_eco_budgets.tcl
 
 vt-share:
 	python3 scripts/vt_share.py --results $(RESULTS) $(if $(CHECK_STAGE),--stage $(CHECK_STAGE))
