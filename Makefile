@@ -364,7 +364,7 @@ CHECK_THREADS := 4
 CHECK_STAGE ?=
 # the same checks on the top's two revisions with the metal-only fix
 FIX_CHECKS := scan-shift-fix scan-shift-eco-fix flat-timing-fix flat-timing-eco-fix \
-    eco-budgets-eco-fix
+    eco-budgets-eco-fix vt-share-fix vt-share-eco-fix
 OWN_CHECKS := scan-shift flat-timing flat-timing-eco eco-budgets vt-share fourstate floorplan-check floorplan-check-eco \
     $(FIX_CHECKS)
 
@@ -408,6 +408,9 @@ eco-budgets-eco-fix:
 
 vt-share:
 	python3 scripts/vt_share.py --results $(RESULTS) $(if $(CHECK_STAGE),--stage $(CHECK_STAGE))
+
+vt-share-fix vt-share-eco-fix: vt-share-%:
+	python3 scripts/vt_share.py --results $(RESULTS) --revision $(subst -,_,$*)
 
 # These two give their verdict by exit code alone, so make prints the line.
 # FOURSTATE_ROOT names another copy of the RTL, such as one with a fault.
