@@ -4,20 +4,24 @@
 # in which a control output is unknown once reset has acted.
 #   tools/fourstate.sh OUT [RTL_ROOT]
 # RTL_ROOT defaults to the project; a copy with a fault serves to see the
-# check fail.
+# check fail. A copy with its own tb/, such as the patched copy of a fix,
+# is run with that bench, since the bench must know the copy's registers.
 set -euo pipefail
 out=$1
 root=${2:-.}
+bench=tb
+[ -d "$root/tb" ] && bench=$root/tb
 mkdir -p "$out"
 {
     echo "$root/rtl/common/snf_pkg.sv"
     ls "$root"/rtl/common/*.sv | grep -v '/snf_pkg.sv$'
     ls "$root"/rtl/core/*.sv "$root"/rtl/top/*.sv
-    ls tb/macros/*.v
-    echo tb/snf_tb_pkg.sv
-    ls tb/*.sv | grep -v -e '/snf_tb_pkg.sv$' -e '/tb_elmshorn_snf.sv$'
-    echo tb/tb_elmshorn_snf.sv
+    ls "$bench"/macros/*.v
+    echo "$bench/snf_tb_pkg.sv"
+    ls "$bench"/*.sv | grep -v -e '/snf_tb_pkg.sv$' -e '/tb_elmshorn_snf.sv$'
+    echo "$bench/tb_elmshorn_snf.sv"
 } > "$out/files.f"
+echo "fourstate: RTL from $root/rtl, bench from $bench"
 
 status=0
 for test in registers core_reset; do
