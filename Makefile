@@ -364,7 +364,7 @@ CHECK_THREADS := 4
 CHECK_STAGE ?=
 # the same checks on the top's two revisions with the metal-only fix
 FIX_CHECKS := scan-shift-fix scan-shift-eco-fix flat-timing-fix flat-timing-eco-fix \
-    eco-budgets-eco-fix vt-share-fix vt-share-eco-fix
+    eco-budgets-eco-fix vt-share-fix vt-share-eco-fix fourstate-fix
 OWN_CHECKS := scan-shift flat-timing flat-timing-eco eco-budgets vt-share fourstate floorplan-check floorplan-check-eco \
     $(FIX_CHECKS)
 
@@ -422,6 +422,21 @@ floorplan-check:
 	@if env FLOW_PARTITION_VIEWS=$(PARTITION_VIEWS) python3 scripts/check_floorplan.py --results $(RESULTS) \
 	    $(if $(CHECK_STAGE),--stage $(CHECK_STAGE)); then echo "CHECK PASS floorplan"; \
 	else echo "CHECK FAIL floorplan"; exit 1; fi
+
+# The patched copy of the fix with its own bench, which checks STATUS bit 5
+# (DROPPED) on every STATUS read, so the flag must read 0 after each reset.
+# A copy without the flag fails, so that a stale copy cannot pass.
+# FOURSTATE_FIX_ROOT names another patched copy, such as one with a fault.
+FOURSTATE_FIX_ROOT ?= $(FIX_SOURCE)
+
+fourstate-fix:
+	@status=0; for file in rtl/top/snf_fabric_regs.sv tb/tb_elmshorn_snf.sv; do \
+	    if grep -q -i 'status_dropped' $(FOURSTATE_FIX_ROOT)/$$file 2>/dev/null; then \
+	        echo "PASS  STATUS bit 5 (DROPPED) in $(FOURSTATE_FIX_ROOT)/$$file"; \
+	    else echo "FAIL  no STATUS bit 5 (DROPPED) in $(FOURSTATE_FIX_ROOT)/$$file"; status=1; fi; \
+	done; \
+	$(run_fourstate) $(CHECKS_OUT)/fourstate_fix $(FOURSTATE_FIX_ROOT) || status=1; \
+	if [ $$status -eq 0 ]; then echo "CHECK PASS fourstate-fix"; else echo "CHECK FAIL fourstate-fix"; exit 1; fi
 
 # Every check runs, even after another has failed.
 own-checks:
