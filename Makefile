@@ -364,7 +364,8 @@ CHECK_THREADS := 4
 CHECK_STAGE ?=
 # the same checks on the top's two revisions with the metal-only fix
 FIX_CHECKS := scan-shift-fix scan-shift-eco-fix flat-timing-fix flat-timing-eco-fix \
-    eco-budgets-eco-fix vt-share-fix vt-share-eco-fix fourstate-fix
+    eco-budgets-eco-fix vt-share-fix vt-share-eco-fix fourstate-fix floorplan-check-fix \
+    floorplan-check-eco-fix
 OWN_CHECKS := scan-shift flat-timing flat-timing-eco eco-budgets vt-share fourstate floorplan-check floorplan-check-eco \
     $(FIX_CHECKS)
 
@@ -422,6 +423,14 @@ floorplan-check:
 	@if env FLOW_PARTITION_VIEWS=$(PARTITION_VIEWS) python3 scripts/check_floorplan.py --results $(RESULTS) \
 	    $(if $(CHECK_STAGE),--stage $(CHECK_STAGE)); then echo "CHECK PASS floorplan"; \
 	else echo "CHECK FAIL floorplan"; exit 1; fi
+
+# Both fixed revisions held to the floorplan on their routed layouts. The
+# spares that the fix used (its spares_used.txt) count as used, and the
+# count, reach and units are those of the spares left.
+floorplan-check-fix floorplan-check-eco-fix: floorplan-check-%:
+	@if env FLOW_PARTITION_VIEWS=$(PARTITION_VIEWS) python3 scripts/check_floorplan.py --results $(RESULTS) \
+	    --revision $(subst -,_,$*); then echo "CHECK PASS floorplan-$*"; \
+	else echo "CHECK FAIL floorplan-$*"; exit 1; fi
 
 # The patched copy of the fix with its own bench, which checks STATUS bit 5
 # (DROPPED) on every STATUS read, so the flag must read 0 after each reset.
