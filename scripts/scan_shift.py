@@ -317,7 +317,7 @@ def compare_chains(report, level, chains, base_chains, used):
     report.item(f"{level} used spare flops", not unplaced,
                 f"{len(used_flops)} spare flop{'' if len(used_flops) == 1 else 's'} taken by the fix, each on one chain "
                 f"({', '.join(f'{flop} on chain {placed[flop][0]}' for flop in sorted(used_flops))})"
-                if not unplaced else f"{', '.join(unplaced)} on {[len(placed[flop]) for flop in unplaced]} chains")
+                if not unplaced else "; ".join(f"{flop} on {len(placed[flop])} chains" for flop in unplaced))
 
 
 # simulation
