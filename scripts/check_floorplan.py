@@ -633,14 +633,20 @@ def check_spares(report, level, design, masters, unit_pins=None, used=None):
               if not missing and not over and logic else
               f"kinds missing: {missing}; beyond {SPARE_REACH:.0f} um: "
               + ", ".join(f"{kind} {far[kind]} cells, worst {worst[kind][0]:.1f} um at {worst[kind][1]}" for kind in over))
+    passed = not missing and not over and bool(logic)
     if used:
-        # the same logic cells against the spares before the fix took any
+        # The bar holds the spares as placed, the used ones included, since a
+        # fix in metal cannot add spares; the reach of those left is a figure.
         before = max(max((nearest(centre(cell), [centre(spare) for spare in spares[kind] + taken[kind]])
                           for cell in logic), default=math.inf) for kind in SPARE_MIX)
-        detail += (f"; of the spares left, farthest by kind: "
-                   + ", ".join(f"{kind} {worst[kind][0]:.1f}" for kind in SPARE_MIX if kind in worst)
-                   + f" um; {before:.1f} um with the used spares still counted")
-    report.item(f"{level} spare reach", not missing and not over and bool(logic), detail)
+        passed = not missing and before <= SPARE_REACH and bool(logic)
+        detail = (f"{len(logic)} logic cells; the farthest from a spare of each kind is {before:.1f} um "
+                  f"(at most {SPARE_REACH:.0f}) with the used spares counted; of the spares left, farthest by kind: "
+                  + ", ".join(f"{kind} {worst[kind][0]:.1f}" for kind in SPARE_MIX if kind in worst) + " um"
+                  + (f", and beyond {SPARE_REACH:.0f} um: "
+                     + ", ".join(f"{kind} {far[kind]} cells, worst at {worst[kind][1]}" for kind in over)
+                     if over else ""))
+    report.item(f"{level} spare reach", passed, detail)
 
     # each unit's region: the box of its registers, grown by the reach
     units = defaultdict(list)
