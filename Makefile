@@ -334,6 +334,7 @@ equiv-fix-elmshorn_snf equiv-eco-fix-elmshorn_snf: equiv-%-elmshorn_snf: %-elmsh
 	    $(RESULTS)/elmshorn_snf/$(subst -,_,$*)/$(subst -,_,$*).v $(RESULTS)/elmshorn_snf/fix_synth/stamp \
 	    $(snf_core_TOP_VIEWS) $(EQUIV_SCRIPTS) $(SYNTH_TOOL_FILE) $(EQUIV_TOOL_FILE) -- \
 	    env FLOW_PARTITION_VIEWS=$(PARTITION_VIEWS) EQUIV_CLOCKS="$(elmshorn_snf_CLOCKS)" EQUIV_SYNTH=fix_synth \
+	    EQUIV_REGISTERS=$(RESULTS)/elmshorn_snf/$(subst -,_,$*)/registers.txt \
 	    $(run_equivalence) elmshorn_snf $(subst -,_,$*) $(RESULTS) $(THREADS) $(elmshorn_snf_FIX_RTL)
 
 # Continuous integration, stopping at the first failure. The top is placed
@@ -463,17 +464,21 @@ own-checks:
 # The design is signed off only when every level gives SIGNOFF PASS and
 # every check passes, so an open verdict fails here as well.
 SIGNOFF_OUT = $(CHECKS_OUT)/signoff
-SIGNOFF_LEVELS := snf_core elmshorn_snf elmshorn_snf_eco
+SIGNOFF_LEVELS := snf_core elmshorn_snf elmshorn_snf_eco elmshorn_snf_fix elmshorn_snf_eco_fix
 SIGNOFF_FLAGS ?=
 snf_core_SIGNOFF_JOBS := 10
 elmshorn_snf_SIGNOFF_JOBS := 7
 elmshorn_snf_eco_SIGNOFF_JOBS := 7
+elmshorn_snf_fix_SIGNOFF_JOBS := 7
+elmshorn_snf_eco_fix_SIGNOFF_JOBS := 7
 SIGNOFF_RUN = signoff run signoff/$(1).toml -j $($(1)_SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
 	> $(SIGNOFF_OUT)/$(1).log 2>&1
 
 signoff:
 	$(MAKE) --no-print-directory views-snf_core final-elmshorn_snf views-elmshorn_snf \
-	    eco-final-elmshorn_snf eco-views-elmshorn_snf equiv-eco-elmshorn_snf handoff-views
+	    eco-final-elmshorn_snf eco-views-elmshorn_snf equiv-eco-elmshorn_snf \
+	    fix-elmshorn_snf eco-fix-elmshorn_snf fix-views-elmshorn_snf eco-fix-views-elmshorn_snf \
+	    equiv-fix-elmshorn_snf equiv-eco-fix-elmshorn_snf proofs handoff-views
 	@rm -rf $(SIGNOFF_OUT); mkdir -p $(SIGNOFF_OUT); \
 	echo "sign-off of snf_core and the own checks, from $$(date +%T)"; \
 	$(call SIGNOFF_RUN,snf_core) & \
@@ -482,6 +487,10 @@ signoff:
 	echo "sign-off of elmshorn_snf and elmshorn_snf_eco, from $$(date +%T)"; \
 	$(call SIGNOFF_RUN,elmshorn_snf) & \
 	$(call SIGNOFF_RUN,elmshorn_snf_eco) & \
+	wait; \
+	echo "sign-off of elmshorn_snf_fix and elmshorn_snf_eco_fix, from $$(date +%T)"; \
+	$(call SIGNOFF_RUN,elmshorn_snf_fix) & \
+	$(call SIGNOFF_RUN,elmshorn_snf_eco_fix) & \
 	wait; \
 	echo "sign-off summary, at $$(date +%T):"; status=0; \
 	for level in $(SIGNOFF_LEVELS); do \
@@ -509,17 +518,19 @@ HANDOFF_SIGNOFF ?= $(RESULTS)/signoff
 HANDOFF_OUT ?= $(RESULTS)/handoff
 HANDOFF_WORK ?= $(RESULTS)/handoff_work
 HANDOFF_THREADS := 8
-HANDOFF_REVISIONS := elmshorn_snf elmshorn_snf_eco
+HANDOFF_REVISIONS := elmshorn_snf elmshorn_snf_eco elmshorn_snf_fix elmshorn_snf_eco_fix
 HANDOFF_COMMIT ?=
 HANDOFF_MANIFESTS ?= handoff
 HANDOFF_SKIP ?= verdict/*
 
 .PHONY: handoff-views handoff handoff-sdc handoff-compare
 
-handoff-views: views-snf_core views-elmshorn_snf eco-views-elmshorn_snf
+handoff-views: views-snf_core views-elmshorn_snf eco-views-elmshorn_snf fix-views-elmshorn_snf eco-fix-views-elmshorn_snf
 	scripts/handoff_views.sh snf_core $(RESULTS)/snf_core/views $(HANDOFF_VIEWS)/snf_core
 	scripts/handoff_views.sh elmshorn_snf $(RESULTS)/elmshorn_snf/views $(HANDOFF_VIEWS)/elmshorn_snf
 	scripts/handoff_views.sh elmshorn_snf $(RESULTS)/elmshorn_snf/eco_views $(HANDOFF_VIEWS)/elmshorn_snf_eco
+	scripts/handoff_views.sh elmshorn_snf $(RESULTS)/elmshorn_snf/fix_views $(HANDOFF_VIEWS)/elmshorn_snf_fix
+	scripts/handoff_views.sh elmshorn_snf $(RESULTS)/elmshorn_snf/eco_fix_views $(HANDOFF_VIEWS)/elmshorn_snf_eco_fix
 
 # Each revision is collected, even after another has failed.
 handoff: handoff-views

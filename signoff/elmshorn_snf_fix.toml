@@ -121,3 +121,25 @@ fails = "bench"
 [[fault]]
 patch = "eco/faults/dropped_drop_beats_clear.patch"
 fails = "bench"
+
+# The fix is made in metal on the signed-off 1.1 layout. The start is the
+# base's final DEF, written from final.odb in the same stage as the GDS
+# that equals the 1.1 hand-off. Every cell of the base stays where it is,
+# fill included (base_layers), and the ports, pin shapes, outline and
+# clock tree stay; the supply layers M8 and M9 and the vias that join
+# them (V7, V8) stay as drawn.
+[frozen]
+start = "build/elmshorn_snf/final/final.def"
+keep = ["base_layers", "ports", "pins", "outline", "clock_tree"]
+layers = ["M8", "M9", "V7", "V8"]
+# The flag of STATUS.DROPPED is a spare flop that was tied off in 1.1; the
+# fix hangs its clock pin on an existing leaf of the ungated core clock,
+# so that leaf gains one sink. No buffer of the tree changes.
+except = ["spare_14_1_flop_4"]
+reason = "the spare flop that holds STATUS.DROPPED joins a leaf of the core clock as its one new sink"
+
+# The committed views equal those that make handoff-views writes from this
+# build.
+[[rebuilt]]
+committed = "views/elmshorn_snf_fix/*"
+built = "build/handoff_views/elmshorn_snf_fix/*"

@@ -58,3 +58,9 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/passed_over_below_19.patch"
 fails = "bench"
+
+# the same arbiter fault in bank 1 alone, caught only by bank 1's
+# single-queue flood pair of the arbitration run
+[[fault]]
+patch = "tests/faults/passed_over_below_19_bank1.patch"
+fails = "bench"

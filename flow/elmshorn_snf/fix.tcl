@@ -371,6 +371,11 @@ foreach inst $used {
     puts [format "FLOW-FIX: used %s (%s) at %.1f %.1f um" [$inst getName] [[$inst getMaster] getName] \
         [um [lindex [centre $inst] 0]] [um [lindex [centre $inst] 1]]]
 }
+# The flag stands for the patched RTL's register, which the proof pairs it with
+set channel [open [flow::stage_dir $stage]/registers.txt w]
+puts $channel "[$flag getName] u_sensor_filter.dropped"
+close $channel
+
 set channel [open [flow::stage_dir $stage]/spares_used.txt w]
 foreach inst $used {
     puts $channel "[$inst getName] [[$inst getMaster] getName]"
