@@ -13,6 +13,9 @@ import sys
 import tomllib
 from collections import defaultdict
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from scan_shift import read_used  # noqa: E402
+
 # targets of the specification
 UTILISATION_PCT = 53.0
 UTILISATION_TOLERANCE = 1.5
@@ -513,17 +516,6 @@ def is_spare(name):
     return name.startswith("spare_") and name not in USED_SPARES
 
 
-def read_used(path):
-    used = {}
-    with open(path) as handle:
-        for line in handle:
-            words = line.split()
-            if not words:
-                continue
-            if len(words) != 2 or not words[0].startswith("spare_"):
-                raise ValueError(f"{path}: unparsed line '{line.strip()}'")
-            used[words[0]] = words[1]
-    return used
 
 
 def logic_cells(design, masters):
