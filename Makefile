@@ -298,7 +298,7 @@ fix-elmshorn_snf eco-fix-elmshorn_snf: %-elmshorn_snf: final-snf_core
 	    $(RESULTS)/elmshorn_snf/$($(subst -,_,$*)_BASE)/$($(subst -,_,$*)_BASE).odb \
 	    $(RESULTS)/elmshorn_snf/$($(subst -,_,$*)_BASE)/$($(subst -,_,$*)_BASE).gds \
 	    $(elmshorn_snf_SDC) $(elmshorn_snf_ECO_SDC) $(FLOW_LIB) $(snf_core_TOP_VIEWS) flow/elmshorn_snf/setup.tcl \
-	    flow/elmshorn_snf/fix.tcl $(RESULTS)/snf_core/final/final.gds scripts/gds.py scripts/fix_masks.py scripts/fix_nets.py \
+	    flow/elmshorn_snf/fix.tcl flow/elmshorn_snf/fix_clock.tcl $(RESULTS)/snf_core/final/final.gds scripts/gds.py scripts/fix_masks.py scripts/fix_nets.py \
 	    $(LAYOUT_TOOL_FILE) -- \
 	    sh -c "env FLOW_BLOCK=elmshorn_snf FLOW_RESULTS=$(RESULTS) FLOW_THREADS=$(THREADS) \
 	               FLOW_PARTITION_VIEWS=$(PARTITION_VIEWS) FLOW_FIX_BASE=$($(subst -,_,$*)_BASE) \
@@ -366,7 +366,7 @@ CHECK_STAGE ?=
 # the same checks on the top's two revisions with the metal-only fix
 FIX_CHECKS := scan-shift-fix scan-shift-eco-fix flat-timing-fix flat-timing-eco-fix \
     eco-budgets-eco-fix vt-share-fix vt-share-eco-fix fourstate-fix floorplan-check-fix \
-    floorplan-check-eco-fix
+    floorplan-check-eco-fix fix-clock-check
 OWN_CHECKS := scan-shift flat-timing flat-timing-eco eco-budgets vt-share fourstate floorplan-check floorplan-check-eco \
     $(FIX_CHECKS)
 
@@ -432,6 +432,17 @@ floorplan-check-fix floorplan-check-eco-fix: floorplan-check-%:
 	@if env FLOW_PARTITION_VIEWS=$(PARTITION_VIEWS) python3 scripts/check_floorplan.py --results $(RESULTS) \
 	    --revision $(subst -,_,$*); then echo "CHECK PASS floorplan-$*"; \
 	else echo "CHECK FAIL floorplan-$*"; exit 1; fi
+
+# The fix stage's choice of clock leaf on the first revision's database: a
+# core-domain leaf of the top is taken, and a pclk leaf, a gated net and a
+# partition's clock pin are refused. FIX_CLOCK_PROCS names another copy of
+# the choice, such as one with a fault.
+FIX_CLOCK_PROCS ?= flow/elmshorn_snf/fix_clock.tcl
+
+fix-clock-check:
+	@env FLOW_BLOCK=elmshorn_snf FLOW_RESULTS=$(RESULTS) FLOW_THREADS=$(CHECK_THREADS) \
+	    FLOW_PARTITION_VIEWS=$(PARTITION_VIEWS) FLOW_FIX_CLOCK_PROCS=$(FIX_CLOCK_PROCS) \
+	    $(run_layout) flow/elmshorn_snf/fix_clock_check.tcl
 
 # The patched copy of the fix with its own bench, which checks STATUS bit 5
 # (DROPPED) on every STATUS read, so the flag must read 0 after each reset.

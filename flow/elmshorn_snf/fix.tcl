@@ -2,6 +2,7 @@
 # routed database, with every cell in its place
 
 source flow/lib/stage.tcl
+source flow/elmshorn_snf/fix_clock.tcl
 
 set base $::env(FLOW_FIX_BASE)
 set stage $::env(FLOW_FIX_STAGE)
@@ -47,14 +48,6 @@ proc pin_net {inst pin} {
     return $net
 }
 
-proc driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [$iterm getInst]
-        }
-    }
-    return ""
-}
 
 # Start state
 set fill_masters [flow::fill_cells]
@@ -211,45 +204,7 @@ set dropped_read [take_spare nor2 $read_point]
 set merge [take_spare ao21 $read_point]
 
 # The flag's clock: the leaf net of the nearest register of the top that
-# the ungated core clock reaches through buffers and inverters only. A leaf
-# of pclk, one behind a clock gate and one that also clocks a partition are
-# passed over.
-proc clock_source {net} {
-    set block [ord::get_db_block]
-    for {set depth 0} {$depth < 40} {incr depth} {
-        foreach bterm [$net getBTerms] {
-            if {[$bterm getIoType] eq "INPUT"} {
-                return [$bterm getName]
-            }
-        }
-        set cell [driver $net]
-        if {$cell eq ""} {
-            return "undriven"
-        }
-        set master [[$cell getMaster] getName]
-        if {![regexp {^(BUF|INV|CKINV|HB)} $master]} {
-            return "gate $master"
-        }
-        set input ""
-        foreach iterm [$cell getITerms] {
-            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-                set input [$iterm getNet]
-            }
-        }
-        set net $input
-    }
-    return "too deep"
-}
-
-proc clocks_partition {net} {
-    foreach iterm [$net getITerms] {
-        if {[[[$iterm getInst] getMaster] isBlock]} {
-            return 1
-        }
-    }
-    return 0
-}
-
+# the ungated core clock reaches through buffers and inverters only.
 set candidates {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -262,13 +217,9 @@ foreach candidate [lsort -real -index 0 $candidates] {
     set inst [lindex $candidate 1]
     set net [[$inst findITerm CLK] getNet]
     if {$net eq "NULL"} continue
-    set source [clock_source $net]
-    if {$source ne "clk"} {
-        puts "FLOW-FIX: clock of [plain_name $inst] passed over: $source"
-        continue
-    }
-    if {[clocks_partition $net]} {
-        puts "FLOW-FIX: clock of [plain_name $inst] passed over: it reaches a partition"
+    set reason [leaf_refused $net]
+    if {$reason ne ""} {
+        puts "FLOW-FIX: clock of [plain_name $inst] passed over: $reason"
         continue
     }
     set leaf $net
