@@ -586,3 +586,22 @@ FAULT_JOBS := 3
 fault-bench:
 	python3 tests/faults/run_fault.py $(FAULT) --rev $(FAULT_REV) -j $(FAULT_JOBS) \
 	    --out $(RESULTS)/faults/$(basename $(notdir $(FAULT)))
+
+# The fix's region with the spares that it used and its new wiring marked,
+# on the DRC window grid
+FIX_PICTURE_REGION := 495 5 515 62
+
+.PHONY: fix-picture-elmshorn_snf eco-fix-picture-elmshorn_snf
+
+fix-picture-elmshorn_snf eco-fix-picture-elmshorn_snf: %-picture-elmshorn_snf: %-elmshorn_snf
+	@scripts/stage.sh $(RESULTS)/elmshorn_snf/$(subst -,_,$*)_picture \
+	    $(RESULTS)/elmshorn_snf/$($(subst -,_,$*)_BASE)/$($(subst -,_,$*)_BASE).gds \
+	    $(addprefix $(RESULTS)/elmshorn_snf/$(subst -,_,$*)/,$(subst -,_,$*).gds $(subst -,_,$*).def spares_used.txt) \
+	    scripts/fix_picture.py -- \
+	    klayout -zz -r scripts/fix_picture.py \
+	        -rd base=$(RESULTS)/elmshorn_snf/$($(subst -,_,$*)_BASE)/$($(subst -,_,$*)_BASE).gds \
+	        -rd gds=$(RESULTS)/elmshorn_snf/$(subst -,_,$*)/$(subst -,_,$*).gds \
+	        -rd def=$(RESULTS)/elmshorn_snf/$(subst -,_,$*)/$(subst -,_,$*).def \
+	        -rd spares=$(RESULTS)/elmshorn_snf/$(subst -,_,$*)/spares_used.txt \
+	        -rd png=$(RESULTS)/elmshorn_snf/$(subst -,_,$*)_picture/$(subst -,_,$*).png \
+	        -rd title=$(subst -,_,$*) -rd region="$(FIX_PICTURE_REGION)"
