@@ -605,3 +605,18 @@ fix-picture-elmshorn_snf eco-fix-picture-elmshorn_snf: %-picture-elmshorn_snf: %
 	        -rd spares=$(RESULTS)/elmshorn_snf/$(subst -,_,$*)/spares_used.txt \
 	        -rd png=$(RESULTS)/elmshorn_snf/$(subst -,_,$*)_picture/$(subst -,_,$*).png \
 	        -rd title=$(subst -,_,$*) -rd region="$(FIX_PICTURE_REGION)"
+
+# The fix's DRC windows against sampled drc runs of its sign-off
+# configuration (signoff run ... --only drc --seed N --out FOLDER/NAME).
+# Every folder under FIX_DRC_SAMPLES is read as one run, and the target
+# fails while a fix window is checked by none of them.
+FIX_DRC_REVISION ?= fix
+FIX_DRC_SAMPLES ?= $(RESULTS)/signoff/$(FIX_DRC_REVISION)_drc
+
+.PHONY: fix-drc-windows
+
+fix-drc-windows:
+	python3 scripts/fix_windows.py \
+	    $(RESULTS)/elmshorn_snf/$($(FIX_DRC_REVISION)_BASE)/$($(FIX_DRC_REVISION)_BASE).gds \
+	    $(addprefix $(RESULTS)/elmshorn_snf/$(FIX_DRC_REVISION)/,$(FIX_DRC_REVISION).gds $(FIX_DRC_REVISION).def spares_used.txt) \
+	    $(patsubst %/,%,$(sort $(wildcard $(FIX_DRC_SAMPLES)/*/)))
