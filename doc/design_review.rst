@@ -445,3 +445,83 @@ frozen.
        and run record 2026-12-22, flood pairs.
      - Done. Two survivors stay argued, not proved. The flood pairs, at
        banks 2 and 0 only at first, now run at every bank.
+   * - DR-33
+     - The ``STATUS.DROPPED`` flag needs a clock in a metal-only fix. A leaf
+       of ``pclk``, one behind a clock gate or a partition's clock pin would
+       give it the wrong clock or an unbalanced one, and a new sink adds hold
+       risk into ``access_read_data[5]``.
+     - high
+     - The fix stage hangs the flag on the leaf of the nearest top register
+       that the ungated ``clk`` reaches through buffers alone, and passes
+       over a leaf that traces to ``pclk``, a gate or a partition. It times
+       setup at SS and hold at FF on the fix's pins before routing and stops
+       on a miss. ``[frozen]`` keeps the clock tree with this flop alone as
+       the exception.
+     - Fix stage log, sign-off frozen and slack of both fixed revisions. Run
+       record 2026-12-22, STATUS.DROPPED in metal.
+     - Done. Hold into ``access_read_data[5]`` is +64.2 ps at FF before
+       routing.
+   * - DR-34
+     - No tool derives the functional patch, so it is written by hand
+       against the base netlist's nets, and one net of it, from the flag by
+       the sensor filter to the read mux by the APB target, is long.
+     - high
+     - The patch is a scripted stage that checks each base net it uses by
+       its driver's kind (and the keep term by its fanout), and the fixed
+       netlist is proved against the resynthesised patched RTL. The flag's
+       net gets a spare buffer if it runs over 80 um.
+     - Sign-off equiv and rtl of both fixed revisions, ``make
+       equiv-fix-elmshorn_snf`` and ``make equiv-eco-fix-elmshorn_snf``.
+     - Done. The flag's net runs 33.1 um with a slew of 50.1 ps at FF, so it
+       has no buffer.
+   * - DR-35
+     - A spare flop left off the scan chains breaks full scan, and one put on
+       a chain changes its length and inversion.
+     - medium
+     - The fix splices the flag into the nearest chain of ``clk`` in metal,
+       in front of the register whose leaf it shares, and the scan-chain
+       notes give the chain's new length and inversion.
+     - ``make scan-shift`` on both fixed revisions, which counts the flag and
+       exempts only unused spares.
+     - Done.
+   * - DR-36
+     - The fix must not change the design of release 1.1, whose databases
+       make rebuilds from the same RTL and scripts, nor start from a base
+       that differs from the one taped out.
+     - high
+     - Every RTL, model, case, bench and document change of the fix is a
+       patch in ``eco/`` that ``make fix-source`` applies to a copy, and the
+       fix stage first holds the base GDS of the revision and the partition
+       to the 1.1 hand-off manifests.
+     - ``make fix-source`` stopped on a changed hunk, and the base check
+       printed ``BASE FAIL`` given the other revision's manifest. Run records
+       2026-12-22, STATUS.DROPPED function checks and STATUS.DROPPED in
+       metal.
+     - Done.
+   * - DR-37
+     - The sign-off command's DRC checks a sample of windows, which need not
+       hold the fix's new shapes.
+     - medium
+     - The windows that the fix's shapes lie in are listed, and further
+       samples with other seeds are run until each has been checked.
+     - ``make fix-drc-windows``. Run record 2026-12-22, STATUS.DROPPED in
+       metal.
+     - See the run record for the windows left unchecked.
+   * - DR-38
+     - Saturating a drop counter takes 32,768 events or more, which the
+       bench's run time cannot reach, so the flag's behaviour at saturation
+       is untested by simulation.
+     - medium
+     - A proof by k-induction on the patched sensor filter that the flag
+       equals "some counter is nonzero" in every reachable state.
+     - ``make proofs`` (``dropped_flag``), whose variant with a drop that
+       wins over a clear fails.
+     - Done for the filter. The read path is checked by the bench alone.
+   * - DR-39
+     - The router moved short pieces of two nets that the fix does not
+       touch, which pass through the fix's clusters.
+     - low
+     - ``scripts/fix_nets.py`` lists every net whose wiring changed, the run
+       record explains each, and the fixed SPEF and sign-off time them.
+     - Fix stage, ``nets.tsv``.
+     - Open. The closing notes' way to hold other wires was not used.

@@ -228,8 +228,9 @@ metal.
 The spare flops' clock, scan input and scan enable are tied too, so they are
 on no scan chain and no clock net, and the chains keep the lengths given
 under Scan. A fix that uses a spare flop joins its clock pin to the leaf net
-of a nearby register, which lies within 30 um, and keeps its scan enable tied
-low.
+of a nearby register, which lies within 30 um, and splices the flop into that
+register's scan chain, so that full scan is kept. Release 1.2 does so for
+its one flop (see Release 1.2 fix).
 
 Every gate and flop of the design lies within 40 um of a spare of each kind.
 The spares are in the hand-off netlists, the GDS and the LVS, and their
@@ -256,6 +257,54 @@ added 45 cells and moved 55, against the sign-off configuration's limit of
 291 (2% of release 1.0's top, below 2% of the 14,772 cells of 1.1, spares
 included), and changed no cell on a clock net and no spare. Its setup slack at SS with the new budgets is +28.1 ps in the
 flow's own extraction (release 1.0: 32 added, 53 moved, +38.0 ps).
+
+Release 1.2 fix
+---------------
+
+Release 1.2 adds bit 5 of ``STATUS``, ``DROPPED``, which reads 1 exactly
+while one of ``DROP_ORDER``, ``DROP_RANGE`` and ``DROP_OVERFLOW`` is nonzero
+and is cleared with them by a ``DROP_CLEAR`` write or a core reset (Interface
+of ELMSHORN-SNF as patched for release 1.2, section Register map; the patch
+is in ``eco/``, and ``make fix-source`` applies it to a copy). Every other bit and register is as in
+release 1.1. Firmware that reads ``STATUS`` once a timestep learns from that
+read whether sensor events were lost, and reads the three counters only then.
+
+The fix is made in the metal and via layers alone, on the base layers of
+release 1.1, in both revisions: ``elmshorn_snf_fix`` is the first revision
+with the fix and ``elmshorn_snf_eco_fix`` the change-order revision with it.
+Each starts from the release 1.1 database of its revision, whose GDS equals
+the 1.1 hand-off, and the partitions are those of 1.1 unchanged. A chip that
+has taped out 1.1 takes new masks for the layers below, and no other.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layers
+     - Changed in both revisions
+   * - M1 to M7, V1 to V6
+     - yes (M1 by via landings only)
+   * - M8, M9, V7, V8
+     - no
+   * - every layer below M1 (cells and fill)
+     - no
+
+The fix uses 11 of the top's 294 spare cells, all in the clusters by the
+sensor filter and the APB target (sites 13_0, 14_0 and 14_1): five NAND2,
+three NOR2, one AO21, one OA21 and one ``SDFHx1`` flop, which holds the
+flag. The flop is clocked from a leaf net of the ungated core clock, is reset
+by the synchronised core reset through its data input, and joins chain 8
+(the top's ``clk`` chain) in front of ``u_window_tx.entry_data[0][12]``, so
+chain 8 is one flop longer in both fixed revisions and its output inverts
+once more (Scan). The spare flop keeps its name, ``spare_14_1_flop_4``,
+in the netlist, and the test program must count it on chain 8. The other
+283 spares stay tied and unused. With the used ones gone, some logic lies
+farther than 40 um from the nearest NAND2 (49.5 um at most) or NOR2
+(40.7 um) left, so a later fix there may need a longer wire.
+
+The fixed revisions are timed, proved and signed off with the limits of
+their base revision, and are collected by ``make handoff`` like the others,
+in ``build/handoff/elmshorn_snf_fix`` and
+``build/handoff/elmshorn_snf_eco_fix``.
 
 Hand-off views
 --------------
