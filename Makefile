@@ -284,9 +284,9 @@ eco_fix_MANIFEST := handoff/elmshorn_snf_eco.manifest
 fix_SDC := constraints/elmshorn_snf_func.sdc
 eco_fix_SDC := constraints/elmshorn_snf_eco_func.sdc
 FIX_HELD := M8 V8 M9 V7
-# Neighbour nets whose wiring the router may nudge while it routes the
-# fix; each is named in the stage's nets.tsv and explained in the run record
-FIX_OTHER_NETS := 4
+# Nets outside the fix's own whose wiring may change. The stage holds every
+# other routed net while it routes the fix, so none may.
+FIX_OTHER_NETS := 0
 
 fix-elmshorn_snf: final-elmshorn_snf
 eco-fix-elmshorn_snf: eco-final-elmshorn_snf
@@ -298,7 +298,7 @@ fix-elmshorn_snf eco-fix-elmshorn_snf: %-elmshorn_snf: final-snf_core
 	    $(RESULTS)/elmshorn_snf/$($(subst -,_,$*)_BASE)/$($(subst -,_,$*)_BASE).odb \
 	    $(RESULTS)/elmshorn_snf/$($(subst -,_,$*)_BASE)/$($(subst -,_,$*)_BASE).gds \
 	    $(elmshorn_snf_SDC) $(elmshorn_snf_ECO_SDC) $(FLOW_LIB) $(snf_core_TOP_VIEWS) flow/elmshorn_snf/setup.tcl \
-	    flow/elmshorn_snf/fix.tcl flow/elmshorn_snf/fix_clock.tcl $(RESULTS)/snf_core/final/final.gds scripts/gds.py scripts/fix_masks.py scripts/fix_nets.py \
+	    flow/elmshorn_snf/fix.tcl flow/elmshorn_snf/fix_clock.tcl flow/elmshorn_snf/fix_hold.tcl $(RESULTS)/snf_core/final/final.gds scripts/gds.py scripts/fix_masks.py scripts/fix_nets.py \
 	    $(LAYOUT_TOOL_FILE) -- \
 	    sh -c "env FLOW_BLOCK=elmshorn_snf FLOW_RESULTS=$(RESULTS) FLOW_THREADS=$(THREADS) \
 	               FLOW_PARTITION_VIEWS=$(PARTITION_VIEWS) FLOW_FIX_BASE=$($(subst -,_,$*)_BASE) \
@@ -366,7 +366,7 @@ CHECK_STAGE ?=
 # the same checks on the top's two revisions with the metal-only fix
 FIX_CHECKS := scan-shift-fix scan-shift-eco-fix flat-timing-fix flat-timing-eco-fix \
     eco-budgets-eco-fix vt-share-fix vt-share-eco-fix fourstate-fix floorplan-check-fix \
-    floorplan-check-eco-fix fix-clock-check
+    floorplan-check-eco-fix fix-clock-check fix-hold-check
 OWN_CHECKS := scan-shift flat-timing flat-timing-eco eco-budgets vt-share fourstate floorplan-check floorplan-check-eco \
     $(FIX_CHECKS)
 
@@ -443,6 +443,25 @@ fix-clock-check:
 	@env FLOW_BLOCK=elmshorn_snf FLOW_RESULTS=$(RESULTS) FLOW_THREADS=$(CHECK_THREADS) \
 	    FLOW_PARTITION_VIEWS=$(PARTITION_VIEWS) FLOW_FIX_CLOCK_PROCS=$(FIX_CLOCK_PROCS) \
 	    $(run_layout) flow/elmshorn_snf/fix_clock_check.tcl
+
+# The fix stage's hold of the base's wiring, on the first revision's routed
+# database: each routed net held as special wires must stream to the same
+# GDS as the base on every layer. FIX_HOLD_BASE_GDS names another GDS to
+# compare with, such as the change-order revision's, which must fail.
+FIX_HOLD_OUT = $(CHECKS_OUT)/fix_hold
+FIX_HOLD_BASE_GDS ?= $(RESULTS)/elmshorn_snf/final/final.gds
+FIX_HOLD_LAYERS := M1 V1 M2 V2 M3 V3 M4 V4 M5 V5 M6 V6 M7 V7 M8 V8 M9
+
+fix-hold-check:
+	@mkdir -p $(CHECKS_OUT); if env FLOW_BLOCK=elmshorn_snf FLOW_RESULTS=$(RESULTS) FLOW_THREADS=$(CHECK_THREADS) \
+	    FLOW_PARTITION_VIEWS=$(PARTITION_VIEWS) FLOW_FIX_BASE=final FLOW_HOLD_OUT=$(FIX_HOLD_OUT) \
+	    $(run_layout) flow/elmshorn_snf/fix_hold_check.tcl > $(FIX_HOLD_OUT).log 2>&1 && \
+	    klayout -zz -r scripts/gds.py -rd def=$(FIX_HOLD_OUT)/held.def -rd gds=$(FIX_HOLD_OUT)/held.gds \
+	        -rd blocks=snf_core:$(RESULTS)/snf_core/views/snf_core.lef:$(RESULTS)/snf_core/final/final.gds && \
+	    klayout -zz -r scripts/fix_masks.py -rd base=$(FIX_HOLD_BASE_GDS) -rd fix=$(FIX_HOLD_OUT)/held.gds \
+	        -rd out=$(FIX_HOLD_OUT)/masks.tsv -rd held='$(FIX_HOLD_LAYERS)'; \
+	then grep 'FLOW-FIX: held' $(FIX_HOLD_OUT).log; echo "CHECK PASS fix-hold"; \
+	else tail -n 5 $(FIX_HOLD_OUT).log; echo "CHECK FAIL fix-hold"; exit 1; fi
 
 # The patched copy of the fix with its own bench, which checks STATUS bit 5
 # (DROPPED) on every STATUS read, so the flag must read 0 after each reset.

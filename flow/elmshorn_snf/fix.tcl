@@ -3,6 +3,7 @@
 
 source flow/lib/stage.tcl
 source flow/elmshorn_snf/fix_clock.tcl
+source flow/elmshorn_snf/fix_hold.tcl
 
 set base $::env(FLOW_FIX_BASE)
 set stage $::env(FLOW_FIX_STAGE)
@@ -361,10 +362,13 @@ foreach pin $fix_pins {
 report_checks -to [get_pins [lindex $fix_pins 0]] -path_delay min -corner FF -format full_clock_expanded \
     -fields {slew cap fanout input_pins} -digits 1 > [flow::stage_dir $stage]/read_data_hold.txt
 
+# Every other routed net is held while the changed nets are routed.
+set held [fix_hold::hold $block $touched]
 detailed_route -bottom_routing_layer [lindex [split $route_layers -] 0] \
     -top_routing_layer [lindex [split $route_layers -] 1] \
     -output_drc [flow::stage_dir $stage]/drc.rpt
 flow::check_route [flow::stage_dir $stage]/drc.rpt
+fix_hold::release $held
 
 # No cell is added, removed, resized or moved, fill included.
 set changed 0
