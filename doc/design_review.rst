@@ -519,9 +519,17 @@ frozen.
      - Done for the filter. The read path is checked by the bench alone.
    * - DR-39
      - The router moved short pieces of two nets that the fix does not
-       touch, which pass through the fix's clusters.
+       touch (``_04110_`` and ``_05264_``), which pass through the fix's
+       clusters, since it moves neighbours whatever their wire type.
      - low
-     - ``scripts/fix_nets.py`` lists every net whose wiring changed, the run
-       record explains each, and the fixed SPEF and sign-off time them.
-     - Fix stage, ``nets.tsv``.
-     - Open. The closing notes' way to hold other wires was not used.
+     - While the fix's nets are routed, the stage holds every other routed
+       net as special wires and puts its own wire back afterwards.
+       ``scripts/fix_nets.py`` lists every net whose wiring changed and
+       stops the stage on any outside the fix's own; ``make
+       fix-hold-check`` requires the held layout to stream to the base's
+       GDS.
+     - Fix stage, ``nets.tsv`` (0 other nets in both revisions, and the
+       earlier result fails it); ``make fix-hold-check``, which fails given
+       the other revision's GDS. Run record 2026-12-22, STATUS.DROPPED in
+       metal.
+     - Done. The fix now also leaves M7 and V6 unchanged.

@@ -281,9 +281,9 @@ has taped out 1.1 takes new masks for the layers below, and no other.
 
    * - Layers
      - Changed in both revisions
-   * - M1 to M7, V1 to V6
+   * - M1 to M6, V1 to V5
      - yes (M1 by via landings only)
-   * - M8, M9, V7, V8
+   * - M7 to M9, V6 to V8
      - no
    * - every layer below M1 (cells and fill)
      - no
@@ -309,13 +309,14 @@ in ``build/handoff/elmshorn_snf_fix`` and
 Hand-off views
 --------------
 
-``make signoff`` builds both revisions from a clean checkout and signs them
-off, and ``make handoff`` then collects each revision into a folder of its own
-(``build/handoff/elmshorn_snf`` and ``build/handoff/elmshorn_snf_eco``) with a
-manifest that gives every file's size and SHA-256, the commit built and the
+``make signoff`` builds the four revisions from a clean checkout and signs
+them off, and ``make handoff`` then collects each revision into a folder of
+its own (``build/handoff/elmshorn_snf``, ``build/handoff/elmshorn_snf_eco``,
+``build/handoff/elmshorn_snf_fix`` and ``build/handoff/elmshorn_snf_eco_fix``)
+with a manifest that gives every file's size and SHA-256, the commit built and the
 sign-off runs that judged it. The manifests of the release are committed in
 ``handoff/``, and ``make handoff-compare`` holds a rebuilt hand-off to them.
-The LEF and Liberty views of the partition and of both revisions are also
+The LEF and Liberty views of the partition and of the four revisions are also
 committed in ``views/``, and each level's sign-off run compares them with the
 rebuilt ones.
 

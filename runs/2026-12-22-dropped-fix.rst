@@ -137,17 +137,42 @@ Routing
 The stage keeps the base's global routes, destroys the wiring of the 29
 changed nets (18 existing nets that gained or lost a pin, the three tie nets
 of the clusters, and 11 new ones, the clock leaf among the first) and routes
-them on M2 to M7. Every cell of the base stays where it was::
+them on M2 to M7. The detailed router moves the wires of neighbouring nets
+to make room, whatever their wire type, but routes no special net and keeps
+clear of special wires. So, as the closing notes describe, the stage
+(``flow/elmshorn_snf/fix_hold.tcl``) holds every other routed net while the
+fix is routed: it copies each shape of the net's wire as a special wire,
+sets the wire aside and marks the net special, and after routing removes the
+copies and puts the wire back. The notes do this in a scratch session read
+from the DEF; the router's own database served here, and the router ran in
+the stage's session::
 
+   FLOW-FIX: held 14916 routed nets (348150 shapes) as special wires
    FLOW-CHECK: routed with no violations
    FLOW-CHECK: the 73319 cells are those of the base, in their places
 
+The copies must be the wires' exact shapes, or the router could come too
+close to a held wire. ``make fix-hold-check`` (an own check) holds every
+routed net of the first revision's base, writes the held database as a DEF
+and streams it: its GDS equals the base's on every layer, with all 73,319
+cell placements the same. Given the change-order revision's GDS to compare
+with, the check fails (``M7 drawing changed, which is held``).
+
 The same stage on the change-order revision picked the same spares, leaf and
-chain position, and checked its 73,521 cells the same way.
+chain position, held 14,948 nets and checked its 73,521 cells the same way.
+An earlier version of the stage, which routed without the hold, moved short
+pieces of two nets that pass through the fix's clusters (``_04110_`` by
+0.07 to 0.13 um and ``_05264_`` by 0.05 um) and reached M7; with the hold,
+``scripts/fix_nets.py`` stops the stage on any net outside the fix's own,
+and given that earlier result it fails::
+
+   nets: 2 changed outside the fix's own 29: _04110_ _05264_
+   nets: 2 nets outside the fix rerouted, more than 0
 
 ``scripts/fix_masks.py`` compares the fixed GDS with the base, layer by
 layer, and ``scripts/fix_nets.py`` compares the DEF nets. Both revisions
-changed the same layers:
+changed the same layers, M1 to M6 and V1 to V5, by slightly different
+amounts (first revision, then change-order revision):
 
 .. list-table::
    :header-rows: 1
@@ -158,86 +183,72 @@ changed the same layers:
      - Vias added
      - Vias removed
    * - M1 (via landings only)
-     - 0
-     - 0
-     - 59
-     - 52
+     - 0, 0
+     - 0, 0
+     - 62, 62
+     - 51, 51
    * - M2
-     - 0.410
-     - 0.299
-     - 196
-     - 148
+     - 0.488, 0.499
+     - 0.303, 0.301
+     - 197, 199
+     - 141, 141
    * - M3
-     - 1.358
-     - 0.802
-     - 218
-     - 135
+     - 2.582, 2.658
+     - 1.008, 1.007
+     - 238, 238
+     - 150, 150
    * - M4
-     - 1.273
-     - 0.226
-     - 122
-     - 56
+     - 2.292, 2.289
+     - 0.670, 0.670
+     - 144, 135
+     - 77, 77
    * - M5
-     - 6.031
-     - 1.072
-     - 57
-     - 17
+     - 5.274, 5.170
+     - 1.370, 1.370
+     - 43, 36
+     - 17, 17
    * - M6
-     - 0.894
-     - 0
-     - 18
-     - 0
-   * - M7
-     - 0.509
-     - 0
-     - 2
-     - 0
+     - 0.107, 0.082
+     - 0, 0
+     - 2, 2
+     - 0, 0
 
 The via columns count placements of via cells that have a shape on the
 layer, so a V2 via counts on M2 and M3 as well as on V2. The via layers V1 to
-V6 changed, and M8, M9, V7 and V8 did not (the stage fails if one of them
-does), nor did any layer below M1. The fix's nets reach M7 because the
-router's layer range for the base is M2 to M7. Limiting the fix's routing to
-M5 was tried, and the detailed router then reported over 2,000 violations
-against the base's own upper wiring, so the range stays that of the base.
+V5 changed; M7 to M9 and V6 to V8 did not (the stage fails if M8, M9, V7 or
+V8 does), nor did any layer below M1. The router's layer range stays that of
+the base, M2 to M7, since limiting the fix's routing to M5 left over 2,000
+router violations against the base's own upper wiring (tried before the
+hold); with the hold the fix's wires stay on M2 to M6.
 
-Nets:
+Nets, in both revisions:
 
 ::
 
-   nets: 11 added, 18 reconnected, 2 rerouted
-   nets: 2 changed outside the fix's own 29: _04110_ _05264_
-
-Two nets that the fix does not touch changed. Both pass through the fix's
-clusters, and the router moved a short piece of each to make room:
-
-- ``_04110_``, near ``spare_14_0``: its M1 to M2 access point moved
-  0.072 um and one M3 jog of 0.13 um was added.
-- ``_05264_``, near ``spare_14_1``: one M3 to M5 jog moved 0.048 um south.
-
-Both are re-extracted in the fixed SPEF and timed with the rest. The closing
-notes' way to hold every other wire (the held nets as special wires in a
-scratch session, with the fix's wiring spliced back) was not used, so
-these two nets stay as the router left them.
+   nets: 11 added, 18 reconnected
+   nets: 0 changed outside the fix's own 29: none
 
 Sign-off, by check
 ------------------
 
-On this build, each fixed revision passed the sign-off command's slack,
-electrical, frozen, equiv, rtl, structure and routing checks::
+On the development build of the held routing, each fixed revision passed
+the sign-off command's slack, electrical, frozen, equiv, rtl, structure,
+routing, lvs and rebuilt checks::
 
-   signoff run signoff/elmshorn_snf_fix.toml --only slack,electrical,frozen,equiv,rtl,structure,routing -j 6
-   PASS  frozen       10 of 10 items passed, 47 s
+   signoff run signoff/elmshorn_snf_fix.toml --only slack,electrical,frozen,equiv,rtl,structure,routing,lvs,rebuilt -j 6
+   PASS  frozen       10 of 10 items passed, 86 s
            note: clock_tree: frozen.except allows 1 changes
-   PASS  slack        36 of 36 items passed, 74 s
-   PASS  equiv        6 of 6 items passed, 74 s
-   PASS  rtl          6 of 6 items passed, 87 s
-   figures: ... setup_slack_ns=0.15588 hold_slack_ns=0.016967
-   SIGNOFF PARTIAL elmshorn_snf_fix (not signed off): 7 passed
+   PASS  slack        36 of 36 items passed, 99 s
+   PASS  equiv        6 of 6 items passed, 108 s
+   PASS  rtl          6 of 6 items passed, 128 s
+   PASS  lvs          7 of 7 items passed, 446 s
+   PASS  routing      6 of 6 items passed, 456 s
+   figures: wire_length_um=2.4206e+05 period_ns=1.176 setup_slack_ns=0.15588 hold_slack_ns=0.016862
+   SIGNOFF PARTIAL elmshorn_snf_fix (not signed off): 9 passed
 
-   signoff run signoff/elmshorn_snf_eco_fix.toml --only slack,electrical,frozen,equiv,rtl,structure,routing -j 6
-   figures: ... setup_slack_ns=0.049131 hold_slack_ns=0.016926
-   SIGNOFF PARTIAL elmshorn_snf_eco_fix (not signed off): 7 passed
+   signoff run signoff/elmshorn_snf_eco_fix.toml --only slack,electrical,frozen,equiv,rtl,structure,routing,lvs,rebuilt -j 6
+   figures: wire_length_um=2.445e+05 period_ns=1.176 setup_slack_ns=0.049131 hold_slack_ns=0.016916
+   SIGNOFF PARTIAL elmshorn_snf_eco_fix (not signed off): 9 passed
 
 The worst setup and hold paths are those of the base (+155.9 ps and
 +16.8 ps in the first revision, +49.1 ps and +16.8 ps in the change-order
@@ -249,11 +260,8 @@ checker pairs registers by name, and the flag keeps its spare's name, so it
 found no partner for ``u_sensor_filter.dropped``. The fix stage now writes the
 flag's RTL register into ``registers.txt``, and the proof's copy of the
 netlist gives the spare that register's synthesized name. The proof then
-passed:
-
-::
-
-   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode settled, with registers free (not paired one to one), assuming inputs held at constants: scan_en=0
+passed for both revisions: equivalent, with ``scan_en`` held at 0 and the
+registers matched by function rather than one to one.
 
 The renaming is only in the proof's copy, and a line that names no instance
 of the netlist stops the proof.

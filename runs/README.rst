@@ -264,9 +264,9 @@ produce the figure.
      - 0
      - 0
      - 2,307
-   * - STATUS.DROPPED fix, first revision, development build
-       (``2026-12-22-dropped-fix``, commit ``811604c``), sign-off slack and
-       routing
+   * - STATUS.DROPPED fix, first revision, development build, routed without
+       the hold of other nets (``2026-12-22-dropped-fix``, commit
+       ``811604c``), sign-off slack and routing
      - elmshorn_snf
      - metal-only fix, GDS
      - 0 (worst +155.9)
@@ -275,9 +275,31 @@ produce the figure.
      - \-
      - 0
      - 2,298
-   * - STATUS.DROPPED fix, change-order revision, development build
-       (``2026-12-22-dropped-fix``, commit ``811604c``), sign-off slack and
-       routing
+   * - STATUS.DROPPED fix, change-order revision, development build, routed without
+       the hold of other nets (``2026-12-22-dropped-fix``, commit
+       ``811604c``), sign-off slack and routing
+     - elmshorn_snf
+     - metal-only fix, GDS
+     - 0 (worst +49.1)
+     - 0
+     - 0 (FF +16.9)
+     - \-
+     - 0
+     - 2,307
+   * - STATUS.DROPPED fix, first revision, development build, with every
+       other net held (``2026-12-22-dropped-fix``, commit ``9d38eb4``),
+       sign-off slack, routing and lvs
+     - elmshorn_snf
+     - metal-only fix, GDS
+     - 0 (worst +155.9)
+     - 0
+     - 0 (FF +16.9)
+     - \-
+     - 0
+     - 2,298
+   * - STATUS.DROPPED fix, change-order revision, development build, with
+       every other net held (``2026-12-22-dropped-fix``, commit
+       ``9d38eb4``), sign-off slack, routing and lvs
      - elmshorn_snf
      - metal-only fix, GDS
      - 0 (worst +49.1)
