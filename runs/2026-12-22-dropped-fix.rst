@@ -280,25 +280,37 @@ A window counts as checked when one of the run's markers, stock markers
 included, lies 1.5 um or more inside it. Recorded during two runs, the
 windows that the deck was given matched that rule exactly.
 
-On the development build, each ``--only drc`` run at ``-j 4`` took 34 to
-47 minutes:
+The release rebuild of commit ``5640079`` ran the default sample of each
+fixed revision inside its sign-off run, and two further runs of seed 1
+(``signoff run ... --only drc --seed 1 -j 3``) ran on the development build
+of the same commit, whose fixed GDS are the same bytes (SHA-256
+``6647e0e7d6ca739b`` and ``d8088f05f1ff7ac6``). ``scripts/fix_windows.py``
+read all four:
 
 .. list-table::
    :header-rows: 1
 
-   * - Revision and seed
+   * - Revision and sample
      - drc
      - Fix windows checked
-   * - first revision, default seed
+   * - first revision, release run (default seed)
      - pass, no judged marker
      - 11 of 14: 49,0, 50,0 to 50,5, 51,0, 51,2, 51,3, 51,6
    * - first revision, seed 1
      - pass, no judged marker
      - 10 of 14: 50,1 to 50,5, 51,2 to 51,6
-   * - change-order revision, default seed
+   * - change-order revision, release run (default seed)
      - pass, no judged marker
-     - the same 11 as the first revision's default seed
+     - the same 11 as the first revision's release run
+   * - change-order revision, seed 1
+     - pass, no judged marker
+     - 11 of 14: 49,0, 50,1 to 50,5, 51,2 to 51,6
 
-Together the first revision's two samples checked 13 of its 14 fix windows,
-all clean. Window 51,1, whose only change is one M5 wire with no via, was
-checked by neither. The release run's sample is the default seed's.
+Together the two samples of each revision checked 13 of its 14 fix windows,
+all clean (every marker in them lies in a rule that stock blocks break too).
+Window 51,1, whose only change is one M5 wire with no via, was checked in
+neither revision, and stays unchecked: runs of seed 2 for both revisions
+were started beside the release rebuild and stopped at about 100 of their
+347 windows, because with them the rebuild's own drc runs would not have
+ended in time. The router reported no violation on that wire, which it
+routed against the held wiring of the base.

@@ -308,3 +308,23 @@ produce the figure.
      - \-
      - 0
      - 2,307
+   * - Release 1.2 rebuild, first revision with the fix, ``SIGNOFF PASS`` with the
+       release bars (``2026-12-22-release-1.2-rebuild``, commit ``5640079``)
+     - elmshorn_snf
+     - metal-only fix, GDS, sign-off
+     - 0 (worst +155.9)
+     - 0
+     - 0 (FF +16.9)
+     - \-
+     - 0
+     - 2,298
+   * - Release 1.2 rebuild, change-order revision with the fix, ``SIGNOFF PASS`` with the
+       release bars (``2026-12-22-release-1.2-rebuild``, commit ``5640079``)
+     - elmshorn_snf
+     - metal-only fix, GDS, sign-off
+     - 0 (worst +49.1)
+     - 0
+     - 0 (FF +16.9)
+     - \-
+     - 0
+     - 2,307
