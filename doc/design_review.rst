@@ -506,9 +506,9 @@ frozen.
        samples with other seeds are run until each has been checked.
      - ``make fix-drc-windows``. Run record 2026-12-22, STATUS.DROPPED in
        metal.
-     - Open. The release run's sample and seed 1 checked 13 of the 14
-       fix windows of each revision, all clean; window 51,1, one M5 wire,
-       was checked by neither.
+     - Open. The release run's sample and seeds 1 and 2 checked 13 of
+       the 14 fix windows of each revision, all clean; window 51,1, one M5
+       wire, was checked by none.
    * - DR-38
      - Saturating a drop counter takes 32,768 events or more, which the
        bench's run time cannot reach, so the flag's behaviour at saturation

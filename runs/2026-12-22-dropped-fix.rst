@@ -281,11 +281,11 @@ included, lies 1.5 um or more inside it. Recorded during two runs, the
 windows that the deck was given matched that rule exactly.
 
 The release rebuild of commit ``5640079`` ran the default sample of each
-fixed revision inside its sign-off run, and two further runs of seed 1
-(``signoff run ... --only drc --seed 1 -j 3``) ran on the development build
+fixed revision inside its sign-off run, and further runs of seeds 1 and 2
+(``signoff run ... --only drc --seed N``) ran on the development build
 of the same commit, whose fixed GDS are the same bytes (SHA-256
 ``6647e0e7d6ca739b`` and ``d8088f05f1ff7ac6``). ``scripts/fix_windows.py``
-read all four:
+read all six:
 
 .. list-table::
    :header-rows: 1
@@ -305,12 +305,17 @@ read all four:
    * - change-order revision, seed 1
      - pass, no judged marker
      - 11 of 14: 49,0, 50,1 to 50,5, 51,2 to 51,6
+   * - first revision, seed 2
+     - pass, no judged marker
+     - 12 of 14: 49,0, 50,0 to 50,5, 51,0, 51,2, 51,3, 51,5, 51,6
+   * - change-order revision, seed 2
+     - pass, no judged marker
+     - the same 12 as the first revision's seed 2
 
-Together the two samples of each revision checked 13 of its 14 fix windows,
-all clean (every marker in them lies in a rule that stock blocks break too).
-Window 51,1, whose only change is one M5 wire with no via, was checked in
-neither revision, and stays unchecked: runs of seed 2 for both revisions
-were started beside the release rebuild and stopped at about 100 of their
-347 windows, because with them the rebuild's own drc runs would not have
-ended in time. The router reported no violation on that wire, which it
+Together the three samples of each revision checked 13 of its 14 fix
+windows, all clean (every marker in them lies in a rule that stock blocks
+break too). Window 51,1, whose only change is one M5 wire with no via, was
+checked by none of them and stays unchecked. The seed-2 runs
+(``-j 7``) ran after the release rebuild, on the development build, in
+48 minutes each. The router reported no violation on that wire, which it
 routed against the held wiring of the base.

@@ -418,7 +418,7 @@ What is not checked
 -------------------
 
 DRC ran on sampled windows only: the default sample in each run above (77 of
-384 in the partition, 347 of 1,734 in each revision of the top), and one more
-sample of seed 1 on each fixed revision. Window 51,1 of the fix is in none
+384 in the partition, 347 of 1,734 in each revision of the top), and the samples
+of seeds 1 and 2 on each fixed revision. Window 51,1 of the fix is in none
 of them (run record STATUS.DROPPED in metal, DRC windows). The mutant draws
 of seeds 1 and 2 were not run again inside this rebuild.

@@ -110,7 +110,7 @@ figure from the rebuild above):
 | Layers changed | - | M1 to M6 and V1 to V5 (M1 by via landings only); M7 to M9, V6 to V8 and every layer below M1 unchanged | `scripts/fix_masks.py` |
 | Nets changed | - | the fix's 29 (11 added, 18 reconnected); no other net | `scripts/fix_nets.py` |
 | Scan chain 8 | 2,831 flops, inverting | 2,832 flops, not inverting | `make scan-shift-fix` and `scan-shift-eco-fix` |
-| DRC, fix windows | - | 13 of 14 checked in each revision (release sample and seed 1), all clean; 51,1 unchecked | `make fix-drc-windows` |
+| DRC, fix windows | - | 13 of 14 checked in each revision (release sample, seeds 1 and 2), all clean; 51,1 unchecked | `make fix-drc-windows` |
 
 The same release also gives banks 1 and 3 their single-queue and two-queue
 flood pairs in the bench's arbitration run (a test change of the frozen
@@ -216,10 +216,9 @@ Open and known weaknesses:
   routing may use the base's range, M2 to M7: limited to M5 it left over
   2,000 router violations against the base's own upper wiring.
 - The sign-off command's drc samples 347 of the top's 1,734 windows. The
-  release run's sample and one of seed 1 checked 13 of the 14 windows that
-  the fix changed in each revision, all clean; window 51,1, whose only
-  change is one M5 wire, was checked by neither (runs of seed 2 were
-  stopped to let the rebuild finish).
+  release run's sample and those of seeds 1 and 2 checked 13 of the 14
+  windows that the fix changed in each revision, all clean; window 51,1,
+  whose only change is one M5 wire, was checked by none of them.
 - With the spares that the fix used gone, 242 logic cells of the top lie
   farther than 40 um from the nearest NAND2 spare left (49.5 um at most) and
   7 from the nearest NOR2 (40.7 um). The floorplan check holds the bar on
