@@ -240,103 +240,6 @@ floorplan-check-eco:
 	    $(if $(CHECK_STAGE),--stage $(CHECK_STAGE)); then echo "CHECK PASS floorplan-eco"; \
 	else echo "CHECK FAIL floorplan-eco"; exit 1; fi
 
-# functional fix STATUS.DROPPED
-
-# The fix's RTL, bench, model, cases and documents are a patched copy, so
-# the frozen sources and the databases built from them stay those of 1.1.
-# The cases are written afresh in the copy by its own generator.
-FIX_SOURCE := $(RESULTS)/fix_source
-FIX_TREES := rtl tb model tests doc
-FIX_PATCHES := $(sort $(wildcard eco/*.patch))
-
-.PHONY: fix-source
-
-fix-source:
-	@scripts/stage.sh $(FIX_SOURCE) $(sort $(shell find $(FIX_TREES) -type f -not -name '*.pyc')) \
-	    $(FIX_PATCHES) -- \
-	    sh -c "rm -rf $(addprefix $(FIX_SOURCE)/,$(FIX_TREES)) && cp -r $(FIX_TREES) $(FIX_SOURCE)/ && \
-	           for patch in $(FIX_PATCHES); do \
-	               echo \$$patch; patch -p1 --no-backup-if-mismatch -d $(FIX_SOURCE) < \$$patch || exit 1; done && \
-	           python3 $(FIX_SOURCE)/tests/cases/gen_cases.py"
-
-# The proof of the flag reads the patched copy.
-proofs: fix-source
-
-# The patched RTL, synthesised as the top is, for the fix levels' proof
-elmshorn_snf_FIX_RTL = $(addprefix $(FIX_SOURCE)/,$(elmshorn_snf_RTL))
-
-fix-synth-elmshorn_snf: fix-synth-%: fix-source $(subst _,-,$(PARTITION_VIEWS))-snf_core
-	@$(STAGE)/fix_synth $($*_FIX_RTL) $($*_SDC) $(FLOW_LIB) flow/$*/setup.tcl \
-	    $(SYNTH_SCRIPT) $(SYNTH_TOOL_FILE) -- \
-	    $(FLOW_ENV) SYNTH_OUT=$(RESULTS)/$*/fix_synth SYNTH_FILES="$($*_FIX_RTL)" $(run_synthesis)
-fix-synth-elmshorn_snf: private FLOW_LIB += $(snf_core_TOP_VIEWS)
-fix-synth-elmshorn_snf: private FLOW_ENV += FLOW_PARTITION_VIEWS=$(PARTITION_VIEWS)
-
-# The fix is made on each revision's routed database once that database's
-# GDS, and the partition's, equal the released hand-off: a base that
-# differs stops it. The stage writes the fixed database, netlist, SPEF and
-# GDS, and the masks that changed against the base GDS.
-FIX_REVISIONS := fix eco_fix
-fix_BASE := final
-eco_fix_BASE := eco_final
-fix_MANIFEST := handoff/elmshorn_snf.manifest
-eco_fix_MANIFEST := handoff/elmshorn_snf_eco.manifest
-fix_SDC := constraints/elmshorn_snf_func.sdc
-eco_fix_SDC := constraints/elmshorn_snf_eco_func.sdc
-FIX_HELD := M8 V8 M9 V7
-# Nets outside the fix's own whose wiring may change. The stage holds every
-# other routed net while it routes the fix, so none may.
-FIX_OTHER_NETS := 0
-
-fix-elmshorn_snf: final-elmshorn_snf
-eco-fix-elmshorn_snf: eco-final-elmshorn_snf
-fix-elmshorn_snf eco-fix-elmshorn_snf: %-elmshorn_snf: final-snf_core
-	@python3 scripts/check_base.py $($(subst -,_,$*)_MANIFEST) \
-	    gds/elmshorn_snf.gds=$(RESULTS)/elmshorn_snf/$($(subst -,_,$*)_BASE)/$($(subst -,_,$*)_BASE).gds \
-	    gds/snf_core.gds=$(RESULTS)/snf_core/final/final.gds
-	@scripts/stage.sh $(RESULTS)/elmshorn_snf/$(subst -,_,$*) \
-	    $(RESULTS)/elmshorn_snf/$($(subst -,_,$*)_BASE)/$($(subst -,_,$*)_BASE).odb \
-	    $(RESULTS)/elmshorn_snf/$($(subst -,_,$*)_BASE)/$($(subst -,_,$*)_BASE).gds \
-	    $(elmshorn_snf_SDC) $(elmshorn_snf_ECO_SDC) $(FLOW_LIB) $(snf_core_TOP_VIEWS) flow/elmshorn_snf/setup.tcl \
-	    flow/elmshorn_snf/fix.tcl flow/elmshorn_snf/fix_clock.tcl flow/elmshorn_snf/fix_hold.tcl $(RESULTS)/snf_core/final/final.gds scripts/gds.py scripts/fix_masks.py scripts/fix_nets.py \
-	    $(LAYOUT_TOOL_FILE) -- \
-	    sh -c "env FLOW_BLOCK=elmshorn_snf FLOW_RESULTS=$(RESULTS) FLOW_THREADS=$(THREADS) \
-	               FLOW_PARTITION_VIEWS=$(PARTITION_VIEWS) FLOW_FIX_BASE=$($(subst -,_,$*)_BASE) \
-	               FLOW_FIX_STAGE=$(subst -,_,$*) FLOW_FIX_SDC=$($(subst -,_,$*)_SDC) \
-	               $(run_layout) flow/elmshorn_snf/fix.tcl && \
-	           klayout -zz -r scripts/gds.py -rd def=$(RESULTS)/elmshorn_snf/$(subst -,_,$*)/$(subst -,_,$*).def \
-	               -rd gds=$(RESULTS)/elmshorn_snf/$(subst -,_,$*)/$(subst -,_,$*).gds \
-	               -rd blocks=snf_core:$(RESULTS)/snf_core/views/snf_core.lef:$(RESULTS)/snf_core/final/final.gds && \
-	           klayout -zz -r scripts/fix_masks.py \
-	               -rd base=$(RESULTS)/elmshorn_snf/$($(subst -,_,$*)_BASE)/$($(subst -,_,$*)_BASE).gds \
-	               -rd fix=$(RESULTS)/elmshorn_snf/$(subst -,_,$*)/$(subst -,_,$*).gds \
-	               -rd out=$(RESULTS)/elmshorn_snf/$(subst -,_,$*)/masks.tsv -rd held='$(FIX_HELD)' && \
-	           python3 scripts/fix_nets.py $(RESULTS)/elmshorn_snf/$($(subst -,_,$*)_BASE)/$($(subst -,_,$*)_BASE).def \
-	               $(RESULTS)/elmshorn_snf/$(subst -,_,$*)/$(subst -,_,$*).def \
-	               $(RESULTS)/elmshorn_snf/$(subst -,_,$*)/nets_routed.txt \
-	               $(RESULTS)/elmshorn_snf/$(subst -,_,$*)/nets.tsv $(FIX_OTHER_NETS)"
-
-# Hand-off views of both fixed revisions, one corner a session
-fix-views-elmshorn_snf eco-fix-views-elmshorn_snf: %-views-elmshorn_snf: %-elmshorn_snf
-	@scripts/stage.sh $(RESULTS)/elmshorn_snf/$(subst -,_,$*)_views \
-	    $(RESULTS)/elmshorn_snf/$(subst -,_,$*)/$(subst -,_,$*).odb \
-	    $(RESULTS)/elmshorn_snf/$(subst -,_,$*)/$(subst -,_,$*).spef \
-	    $(elmshorn_snf_SDC) $(elmshorn_snf_ECO_SDC) $(FLOW_LIB) $(snf_core_TOP_VIEWS) \
-	    flow/views.tcl scripts/abstract_pins.py $(LAYOUT_TOOL_FILE) -- \
-	    sh -c "for corner in SS TT FF; do \
-	               env FLOW_BLOCK=elmshorn_snf FLOW_RESULTS=$(RESULTS) FLOW_THREADS=$(THREADS) \
-	               FLOW_PARTITION_VIEWS=$(PARTITION_VIEWS) FLOW_CORNER=\$$corner \
-	               FLOW_VIEW_STAGE=$(subst -,_,$*) $(run_layout) flow/views.tcl || exit 1; done"
-
-# Each fixed netlist proved equal to the patched RTL, on both clocks
-equiv-fix-elmshorn_snf equiv-eco-fix-elmshorn_snf: equiv-%-elmshorn_snf: %-elmshorn_snf fix-synth-elmshorn_snf
-	@scripts/stage.sh $(RESULTS)/elmshorn_snf/equiv_$(subst -,_,$*) $(elmshorn_snf_FIX_RTL) \
-	    $(RESULTS)/elmshorn_snf/$(subst -,_,$*)/$(subst -,_,$*).v $(RESULTS)/elmshorn_snf/fix_synth/stamp \
-	    $(snf_core_TOP_VIEWS) $(EQUIV_SCRIPTS) $(SYNTH_TOOL_FILE) $(EQUIV_TOOL_FILE) -- \
-	    env FLOW_PARTITION_VIEWS=$(PARTITION_VIEWS) EQUIV_CLOCKS="$(elmshorn_snf_CLOCKS)" EQUIV_SYNTH=fix_synth \
-	    EQUIV_REGISTERS=$(RESULTS)/elmshorn_snf/$(subst -,_,$*)/registers.txt \
-	    $(run_equivalence) elmshorn_snf $(subst -,_,$*) $(RESULTS) $(THREADS) $(elmshorn_snf_FIX_RTL)
-
 # Continuous integration, stopping at the first failure. The top is placed
 # as well, since the floorplan check holds both levels to their targets.
 CI_OUT ?= $(RESULTS)/ci
@@ -363,25 +266,13 @@ ci:
 CHECKS_OUT ?= $(RESULTS)/checks
 CHECK_THREADS := 4
 CHECK_STAGE ?=
-# the same checks on the top's two revisions with the metal-only fix
-FIX_CHECKS := scan-shift-fix scan-shift-eco-fix flat-timing-fix flat-timing-eco-fix \
-    eco-budgets-eco-fix vt-share-fix vt-share-eco-fix fourstate-fix floorplan-check-fix \
-    floorplan-check-eco-fix fix-clock-check fix-hold-check
-OWN_CHECKS := scan-shift flat-timing flat-timing-eco eco-budgets vt-share fourstate floorplan-check floorplan-check-eco \
-    $(FIX_CHECKS)
+OWN_CHECKS := scan-shift flat-timing flat-timing-eco eco-budgets vt-share fourstate floorplan-check floorplan-check-eco
 
 .PHONY: $(OWN_CHECKS) own-checks signoff
 
 scan-shift:
 	python3 scripts/scan_shift.py --results $(RESULTS) --out $(CHECKS_OUT)/scan_shift \
 	    --threads $(CHECK_THREADS) $(if $(CHECK_STAGE),--stage $(CHECK_STAGE))
-
-# The fixed revisions of the top, each on the final partition. Its chains
-# are held to those of the revision's base, so that a chain grows by the
-# spare flops that the fix took and by nothing else.
-scan-shift-fix scan-shift-eco-fix: scan-shift-%:
-	python3 scripts/scan_shift.py --results $(RESULTS) --out $(CHECKS_OUT)/scan_shift_$(subst -,_,$*) \
-	    --threads $(CHECK_THREADS) --revision $(subst -,_,$*)
 
 flat-timing:
 	env FLAT_RESULTS=$(RESULTS) FLAT_OUT=$(CHECKS_OUT)/flat_timing FLAT_JOBS=$(CHECK_THREADS) \
@@ -391,12 +282,6 @@ flat-timing-eco:
 	env FLAT_RESULTS=$(RESULTS) FLAT_OUT=$(CHECKS_OUT)/flat_timing_eco FLAT_JOBS=$(CHECK_THREADS) \
 	    FLAT_ECO=1 sta -no_init -exit scripts/flat_timing.tcl
 
-# Each fixed revision on the final partition, the change order's with its
-# own SDC
-flat-timing-fix flat-timing-eco-fix: flat-timing-%:
-	env FLAT_RESULTS=$(RESULTS) FLAT_OUT=$(CHECKS_OUT)/flat_timing_$(subst -,_,$*) FLAT_JOBS=$(CHECK_THREADS) \
-	    FLAT_FIX=$(subst -,_,$*) sta -no_init -exit scripts/flat_timing.tcl
-
 # The ECO's stream budgets in its functional SDC, which the sign-off
 # command's locked 470 ps entries would let pass. BUDGET_SDC names
 # another SDC to hold to them.
@@ -404,15 +289,8 @@ eco-budgets:
 	env BUDGET_RESULTS=$(RESULTS) BUDGET_OUT=$(CHECKS_OUT)/eco_budgets BUDGET_SDC=$(BUDGET_SDC) \
 	    sta -no_init -exit scripts/check_eco_budgets.tcl
 
-eco-budgets-eco-fix:
-	env BUDGET_RESULTS=$(RESULTS) BUDGET_OUT=$(CHECKS_OUT)/eco_budgets_eco_fix BUDGET_SDC=$(BUDGET_SDC) \
-	    BUDGET_STAGE=eco_fix sta -no_init -exit scripts/check_eco_budgets.tcl
-
 vt-share:
 	python3 scripts/vt_share.py --results $(RESULTS) $(if $(CHECK_STAGE),--stage $(CHECK_STAGE))
-
-vt-share-fix vt-share-eco-fix: vt-share-%:
-	python3 scripts/vt_share.py --results $(RESULTS) --revision $(subst -,_,$*)
 
 # These two give their verdict by exit code alone, so make prints the line.
 # FOURSTATE_ROOT names another copy of the RTL, such as one with a fault.
@@ -424,59 +302,6 @@ floorplan-check:
 	@if env FLOW_PARTITION_VIEWS=$(PARTITION_VIEWS) python3 scripts/check_floorplan.py --results $(RESULTS) \
 	    $(if $(CHECK_STAGE),--stage $(CHECK_STAGE)); then echo "CHECK PASS floorplan"; \
 	else echo "CHECK FAIL floorplan"; exit 1; fi
-
-# Both fixed revisions held to the floorplan on their routed layouts. The
-# spares that the fix used (its spares_used.txt) count as used, and the
-# count, reach and units are those of the spares left.
-floorplan-check-fix floorplan-check-eco-fix: floorplan-check-%:
-	@if env FLOW_PARTITION_VIEWS=$(PARTITION_VIEWS) python3 scripts/check_floorplan.py --results $(RESULTS) \
-	    --revision $(subst -,_,$*); then echo "CHECK PASS floorplan-$*"; \
-	else echo "CHECK FAIL floorplan-$*"; exit 1; fi
-
-# The fix stage's choice of clock leaf on the first revision's database: a
-# core-domain leaf of the top is taken, and a pclk leaf, a gated net and a
-# partition's clock pin are refused. FIX_CLOCK_PROCS names another copy of
-# the choice, such as one with a fault.
-FIX_CLOCK_PROCS ?= flow/elmshorn_snf/fix_clock.tcl
-
-fix-clock-check:
-	@env FLOW_BLOCK=elmshorn_snf FLOW_RESULTS=$(RESULTS) FLOW_THREADS=$(CHECK_THREADS) \
-	    FLOW_PARTITION_VIEWS=$(PARTITION_VIEWS) FLOW_FIX_CLOCK_PROCS=$(FIX_CLOCK_PROCS) \
-	    $(run_layout) flow/elmshorn_snf/fix_clock_check.tcl
-
-# The fix stage's hold of the base's wiring, on the first revision's routed
-# database: each routed net held as special wires must stream to the same
-# GDS as the base on every layer. FIX_HOLD_BASE_GDS names another GDS to
-# compare with, such as the change-order revision's, which must fail.
-FIX_HOLD_OUT = $(CHECKS_OUT)/fix_hold
-FIX_HOLD_BASE_GDS ?= $(RESULTS)/elmshorn_snf/final/final.gds
-FIX_HOLD_LAYERS := M1 V1 M2 V2 M3 V3 M4 V4 M5 V5 M6 V6 M7 V7 M8 V8 M9
-
-fix-hold-check:
-	@mkdir -p $(CHECKS_OUT); if env FLOW_BLOCK=elmshorn_snf FLOW_RESULTS=$(RESULTS) FLOW_THREADS=$(CHECK_THREADS) \
-	    FLOW_PARTITION_VIEWS=$(PARTITION_VIEWS) FLOW_FIX_BASE=final FLOW_HOLD_OUT=$(FIX_HOLD_OUT) \
-	    $(run_layout) flow/elmshorn_snf/fix_hold_check.tcl > $(FIX_HOLD_OUT).log 2>&1 && \
-	    klayout -zz -r scripts/gds.py -rd def=$(FIX_HOLD_OUT)/held.def -rd gds=$(FIX_HOLD_OUT)/held.gds \
-	        -rd blocks=snf_core:$(RESULTS)/snf_core/views/snf_core.lef:$(RESULTS)/snf_core/final/final.gds && \
-	    klayout -zz -r scripts/fix_masks.py -rd base=$(FIX_HOLD_BASE_GDS) -rd fix=$(FIX_HOLD_OUT)/held.gds \
-	        -rd out=$(FIX_HOLD_OUT)/masks.tsv -rd held='$(FIX_HOLD_LAYERS)'; \
-	then grep 'FLOW-FIX: held' $(FIX_HOLD_OUT).log; echo "CHECK PASS fix-hold"; \
-	else tail -n 5 $(FIX_HOLD_OUT).log; echo "CHECK FAIL fix-hold"; exit 1; fi
-
-# The patched copy of the fix with its own bench, which checks STATUS bit 5
-# (DROPPED) on every STATUS read, so the flag must read 0 after each reset.
-# A copy without the flag fails, so that a stale copy cannot pass.
-# FOURSTATE_FIX_ROOT names another patched copy, such as one with a fault.
-FOURSTATE_FIX_ROOT ?= $(FIX_SOURCE)
-
-fourstate-fix:
-	@status=0; for file in rtl/top/snf_fabric_regs.sv tb/tb_elmshorn_snf.sv; do \
-	    if grep -q -i 'status_dropped' $(FOURSTATE_FIX_ROOT)/$$file 2>/dev/null; then \
-	        echo "PASS  STATUS bit 5 (DROPPED) in $(FOURSTATE_FIX_ROOT)/$$file"; \
-	    else echo "FAIL  no STATUS bit 5 (DROPPED) in $(FOURSTATE_FIX_ROOT)/$$file"; status=1; fi; \
-	done; \
-	$(run_fourstate) $(CHECKS_OUT)/fourstate_fix $(FOURSTATE_FIX_ROOT) || status=1; \
-	if [ $$status -eq 0 ]; then echo "CHECK PASS fourstate-fix"; else echo "CHECK FAIL fourstate-fix"; exit 1; fi
 
 # Every check runs, even after another has failed.
 own-checks:
@@ -494,21 +319,17 @@ own-checks:
 # The design is signed off only when every level gives SIGNOFF PASS and
 # every check passes, so an open verdict fails here as well.
 SIGNOFF_OUT = $(CHECKS_OUT)/signoff
-SIGNOFF_LEVELS := snf_core elmshorn_snf elmshorn_snf_eco elmshorn_snf_fix elmshorn_snf_eco_fix
+SIGNOFF_LEVELS := snf_core elmshorn_snf elmshorn_snf_eco
 SIGNOFF_FLAGS ?=
 snf_core_SIGNOFF_JOBS := 10
 elmshorn_snf_SIGNOFF_JOBS := 7
 elmshorn_snf_eco_SIGNOFF_JOBS := 7
-elmshorn_snf_fix_SIGNOFF_JOBS := 7
-elmshorn_snf_eco_fix_SIGNOFF_JOBS := 7
 SIGNOFF_RUN = signoff run signoff/$(1).toml -j $($(1)_SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
 	> $(SIGNOFF_OUT)/$(1).log 2>&1
 
 signoff:
 	$(MAKE) --no-print-directory views-snf_core final-elmshorn_snf views-elmshorn_snf \
-	    eco-final-elmshorn_snf eco-views-elmshorn_snf equiv-eco-elmshorn_snf \
-	    fix-elmshorn_snf eco-fix-elmshorn_snf fix-views-elmshorn_snf eco-fix-views-elmshorn_snf \
-	    equiv-fix-elmshorn_snf equiv-eco-fix-elmshorn_snf proofs handoff-views
+	    eco-final-elmshorn_snf eco-views-elmshorn_snf equiv-eco-elmshorn_snf proofs handoff-views
 	@rm -rf $(SIGNOFF_OUT); mkdir -p $(SIGNOFF_OUT); \
 	echo "sign-off of snf_core and the own checks, from $$(date +%T)"; \
 	$(call SIGNOFF_RUN,snf_core) & \
@@ -517,10 +338,6 @@ signoff:
 	echo "sign-off of elmshorn_snf and elmshorn_snf_eco, from $$(date +%T)"; \
 	$(call SIGNOFF_RUN,elmshorn_snf) & \
 	$(call SIGNOFF_RUN,elmshorn_snf_eco) & \
-	wait; \
-	echo "sign-off of elmshorn_snf_fix and elmshorn_snf_eco_fix, from $$(date +%T)"; \
-	$(call SIGNOFF_RUN,elmshorn_snf_fix) & \
-	$(call SIGNOFF_RUN,elmshorn_snf_eco_fix) & \
 	wait; \
 	echo "sign-off summary, at $$(date +%T):"; status=0; \
 	for level in $(SIGNOFF_LEVELS); do \
@@ -548,19 +365,17 @@ HANDOFF_SIGNOFF ?= $(RESULTS)/signoff
 HANDOFF_OUT ?= $(RESULTS)/handoff
 HANDOFF_WORK ?= $(RESULTS)/handoff_work
 HANDOFF_THREADS := 8
-HANDOFF_REVISIONS := elmshorn_snf elmshorn_snf_eco elmshorn_snf_fix elmshorn_snf_eco_fix
+HANDOFF_REVISIONS := elmshorn_snf elmshorn_snf_eco
 HANDOFF_COMMIT ?=
 HANDOFF_MANIFESTS ?= handoff
 HANDOFF_SKIP ?= verdict/*
 
 .PHONY: handoff-views handoff handoff-sdc handoff-compare
 
-handoff-views: views-snf_core views-elmshorn_snf eco-views-elmshorn_snf fix-views-elmshorn_snf eco-fix-views-elmshorn_snf
+handoff-views: views-snf_core views-elmshorn_snf eco-views-elmshorn_snf
 	scripts/handoff_views.sh snf_core $(RESULTS)/snf_core/views $(HANDOFF_VIEWS)/snf_core
 	scripts/handoff_views.sh elmshorn_snf $(RESULTS)/elmshorn_snf/views $(HANDOFF_VIEWS)/elmshorn_snf
 	scripts/handoff_views.sh elmshorn_snf $(RESULTS)/elmshorn_snf/eco_views $(HANDOFF_VIEWS)/elmshorn_snf_eco
-	scripts/handoff_views.sh elmshorn_snf $(RESULTS)/elmshorn_snf/fix_views $(HANDOFF_VIEWS)/elmshorn_snf_fix
-	scripts/handoff_views.sh elmshorn_snf $(RESULTS)/elmshorn_snf/eco_fix_views $(HANDOFF_VIEWS)/elmshorn_snf_eco_fix
 
 # Each revision is collected, even after another has failed.
 handoff: handoff-views
@@ -605,37 +420,3 @@ FAULT_JOBS := 3
 fault-bench:
 	python3 tests/faults/run_fault.py $(FAULT) --rev $(FAULT_REV) -j $(FAULT_JOBS) \
 	    --out $(RESULTS)/faults/$(basename $(notdir $(FAULT)))
-
-# The fix's region with the spares that it used and its new wiring marked,
-# on the DRC window grid
-FIX_PICTURE_REGION := 495 5 515 62
-
-.PHONY: fix-picture-elmshorn_snf eco-fix-picture-elmshorn_snf
-
-fix-picture-elmshorn_snf eco-fix-picture-elmshorn_snf: %-picture-elmshorn_snf: %-elmshorn_snf
-	@scripts/stage.sh $(RESULTS)/elmshorn_snf/$(subst -,_,$*)_picture \
-	    $(RESULTS)/elmshorn_snf/$($(subst -,_,$*)_BASE)/$($(subst -,_,$*)_BASE).gds \
-	    $(addprefix $(RESULTS)/elmshorn_snf/$(subst -,_,$*)/,$(subst -,_,$*).gds $(subst -,_,$*).def spares_used.txt) \
-	    scripts/fix_picture.py -- \
-	    klayout -zz -r scripts/fix_picture.py \
-	        -rd base=$(RESULTS)/elmshorn_snf/$($(subst -,_,$*)_BASE)/$($(subst -,_,$*)_BASE).gds \
-	        -rd gds=$(RESULTS)/elmshorn_snf/$(subst -,_,$*)/$(subst -,_,$*).gds \
-	        -rd def=$(RESULTS)/elmshorn_snf/$(subst -,_,$*)/$(subst -,_,$*).def \
-	        -rd spares=$(RESULTS)/elmshorn_snf/$(subst -,_,$*)/spares_used.txt \
-	        -rd png=$(RESULTS)/elmshorn_snf/$(subst -,_,$*)_picture/$(subst -,_,$*).png \
-	        -rd title=$(subst -,_,$*) -rd region="$(FIX_PICTURE_REGION)"
-
-# The fix's DRC windows against sampled drc runs of its sign-off
-# configuration (signoff run ... --only drc --seed N --out FOLDER/NAME).
-# Every folder under FIX_DRC_SAMPLES is read as one run, and the target
-# fails while a fix window is checked by none of them.
-FIX_DRC_REVISION ?= fix
-FIX_DRC_SAMPLES ?= $(RESULTS)/signoff/$(FIX_DRC_REVISION)_drc
-
-.PHONY: fix-drc-windows
-
-fix-drc-windows:
-	python3 scripts/fix_windows.py \
-	    $(RESULTS)/elmshorn_snf/$($(FIX_DRC_REVISION)_BASE)/$($(FIX_DRC_REVISION)_BASE).gds \
-	    $(addprefix $(RESULTS)/elmshorn_snf/$(FIX_DRC_REVISION)/,$(FIX_DRC_REVISION).gds $(FIX_DRC_REVISION).def spares_used.txt) \
-	    $(patsubst %/,%,$(sort $(wildcard $(FIX_DRC_SAMPLES)/*/)))

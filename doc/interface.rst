@@ -285,7 +285,10 @@ Fabric registers
        2 ``ACCUMULATE`` and bit 3 ``FIRE``: the phase in progress. Bit 4
        ``SPIKE_BUSY``: spikes of a timestep are still being sent. While a
        finished accumulate phase waits for the spike stream, ``STOPPED``,
-       ``ACCUMULATE`` and ``FIRE`` are all 0.
+       ``ACCUMULATE`` and ``FIRE`` are all 0. Bit 5 ``DROPPED``: 1 exactly
+       while at least one of ``DROP_ORDER``, ``DROP_RANGE`` and
+       ``DROP_OVERFLOW`` is nonzero, so one read of ``STATUS`` a timestep
+       tells whether sensor events were lost.
    * - 0x008
      - ``STEP_CYCLES``
      - RO
@@ -319,7 +322,8 @@ Fabric registers
      - ``DROP_CLEAR``
      - WO
      - \-
-     - Any write clears the three drop counters. Reads return 0.
+     - Any write clears the three drop counters and ``STATUS.DROPPED``.
+       Reads return 0.
    * - 0x020
      - ``CORE_MASK``
      - RW
@@ -479,9 +483,19 @@ Where requests meet
    * - Synapse and membrane memories
      - APB access and a running timestep
      - Refused with ``apb_pslverr`` unless stopped, so they never meet.
-   * - Drop counters
+   * - Drop counters and ``STATUS.DROPPED``
      - a ``DROP_CLEAR`` write and a dropped event in the same cycle
-     - The clear wins, and that drop is not counted.
+     - The clear wins. That drop is not counted and does not set
+       ``DROPPED``, so the flag and the counters read 0.
+   * - ``STATUS.DROPPED``
+     - the first drop after a reset or a ``DROP_CLEAR`` write, by any of the
+       three rules
+     - ``DROPPED`` is set in the cycle in which the counter counts that
+       drop, so a read never sees a nonzero counter with the flag clear.
+   * - ``STATUS.DROPPED``
+     - a drop into a counter that holds 0xFFFF
+     - The counter stays at 0xFFFF and ``DROPPED`` stays set. Only a
+       ``DROP_CLEAR`` write or a core-domain reset clears them.
    * - ``CTRL.STEP``
      - a write of ``STEP`` in the cycle in which a timestep starts
      - The write requests one more timestep, so ``STEP`` still reads 1.

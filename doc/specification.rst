@@ -379,9 +379,21 @@ synapse memory (10,240 entries a core) is therefore loaded into all four cores
 with one pass of 10,240 writes instead of four, about 0.5 ms of APB traffic at
 five ``pclk`` cycles an access.
 
+The firmware reads ``STATUS`` once a timestep, and ``STATUS.DROPPED`` tells it
+from that one read whether sensor events have been lost, without reading the
+three drop counters. The flag is one register beside the counters in
+``snf_sensor_filter``, on the ungated core clock and reset by the synchronised
+core reset. It is set by the same registered drop counts that the counters
+add, so it rises in the cycle in which a counter leaves 0, and it is cleared
+with them. A saturated counter never returns to 0, so the flag stays set
+until a ``DROP_CLEAR`` write or a core-domain reset. The flag therefore reads
+1 exactly while one of the counters is nonzero. Saturation takes 32,768 beats
+or more, which no bench run can afford, so ``make proofs`` proves this for
+every reachable state by k-induction.
+
 Two register writes can meet an event of the fabric in the same cycle. A
-``DROP_CLEAR`` write in the cycle of a drop wins, and that drop is not
-counted. A ``CTRL.STEP`` write in the cycle in which a step starts requests
+``DROP_CLEAR`` write in the cycle of a drop wins, and that drop is neither
+counted nor sets ``STATUS.DROPPED``. A ``CTRL.STEP`` write in the cycle in which a step starts requests
 one more step, since the start clears the request of the step before.
 
 Resets

@@ -20,9 +20,9 @@ read_db $results/$stage/$stage.odb
 flow::read_libs $corner
 source $flow::platform/liberty_suppressions.tcl
 
-# FLOW_VIEW_STAGE=eco (or eco_fix) gives the change order's revision, with its own
+# FLOW_VIEW_STAGE=eco gives the change order's revision, with its own
 # constraints and parasitics.
-if {$stage in {eco eco_fix}} {
+if {$stage eq "eco"} {
     set sdc_file constraints/${top_module}_eco_func.sdc
 }
 

@@ -28,11 +28,11 @@ lane_prefetch_claim := word_when_ready
 lane_finished_claim := not_finished_before_clear
 dropped_flag_claim := flag_equals_counters
 
-# The flag's proof reads the patched copy, and its variant that copy with a
-# drop that wins over a clear. patch refuses an output path through the
-# build link, hence the redirection.
-DROPPED_FAULT := $(abspath $(FORMAL_DIR)/../eco/faults/dropped_drop_beats_clear.patch)
-DROPPED_FILTER := $(abspath $(FORMAL_DIR)/../build/fix_source/rtl/top/snf_sensor_filter.sv)
+# The flag's variant reads the filter with a drop that wins over a clear.
+# patch refuses an output path through the build link, hence the
+# redirection.
+DROPPED_FAULT := $(abspath $(FORMAL_DIR)/../tests/faults/dropped_drop_beats_clear.patch)
+DROPPED_FILTER := $(abspath $(FORMAL_DIR)/../rtl/top/snf_sensor_filter.sv)
 
 # further failing variants, as job_task:claim
 EXTRA_VARIANTS := lane_prefetch_variant_restart:restart_fetch_idle

@@ -42,6 +42,7 @@ CTRL_RUN = 1 << 0
 CTRL_STEP = 1 << 1
 STATUS_STOPPED = 1 << 0
 STATUS_READY = 1 << 1
+STATUS_DROPPED = 1 << 5
 
 # Core window, absolute addresses
 CORE_WINDOW = 0x100
@@ -476,12 +477,19 @@ class Fabric:
         self.step_pending = False
         self.core_mask = 0
         self.drops = {DROP_ORDER: 0, DROP_RANGE: 0, DROP_OVERFLOW: 0}
+        self.dropping_beats = []
+        self.drop_events = 0
         self.step_count = 0
         self.building = []
         self.segments = []
         self.fired = []
         self.records = []
         self.spikes = []
+
+    @property
+    def dropped(self):
+        """STATUS.DROPPED: some drop counter is nonzero."""
+        return any(self.drops.values())
 
     @property
     def stopped(self):
@@ -499,7 +507,7 @@ class Fabric:
         if address == STATUS:
             if not self.stopped:
                 raise ModelError("STATUS while running depends on timing")
-            return STATUS_STOPPED | STATUS_READY, False
+            return STATUS_STOPPED | STATUS_READY | self.dropped * STATUS_DROPPED, False
         if address == STEP_CYCLES:
             if self.step_count:
                 raise ModelError("STEP_CYCLES is a cycle count, only estimated here")
@@ -567,11 +575,16 @@ class Fabric:
     # Streams
 
     def stream(self, beats):
-        """Takes sensor beats (tdata, tlast) and returns the spike beats that follow."""
+        """Takes sensor beats (tdata, tlast) and returns the spike beats that follow.
+
+        dropping_beats gets one flag a beat, set where the beat dropped an event.
+        """
         start = len(self.spikes)
         for tdata, tlast in beats:
+            self.drop_events = 0
             self._sensor_event(tdata & 0xFFFF)
             self._sensor_event(tdata >> 16 & 0xFFFF)
+            self.dropping_beats.append(self.drop_events > 0)
             if tlast:
                 self.segments.append(self.building)
                 self.building = []
@@ -580,6 +593,7 @@ class Fabric:
 
     def _count(self, counter):
         self.drops[counter] = min(self.drops[counter] + 1, COUNTER_MAX)
+        self.drop_events += 1
 
     def _sensor_event(self, event):
         if not event >> 15:

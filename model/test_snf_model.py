@@ -94,6 +94,39 @@ def test_counters_saturate_and_clear():
     assert fabric.read(snf.DROP_CLEAR) == (0, False)
 
 
+def stopped_status(fabric):
+    return fabric.read(snf.STATUS)[0]
+
+
+def test_dropped_set_by_each_rule_alone():
+    for sources, counter in (([5, 3], snf.DROP_ORDER), ([0x3C07], snf.DROP_RANGE),
+                             (list(range(1025)), snf.DROP_OVERFLOW)):
+        fabric = snf.Fabric(estimate=False)
+        assert stopped_status(fabric) == 3
+        run(fabric, [sources])
+        assert [address for address, count in fabric.drops.items() if count] == [counter]
+        assert stopped_status(fabric) == 3 | snf.STATUS_DROPPED
+        assert sum(fabric.dropping_beats) == 1
+
+
+def test_dropped_cleared_with_counters_and_by_reset():
+    fabric = snf.Fabric()
+    run(fabric, [[0x3C00, 1]])
+    assert fabric.dropping_beats == [True]
+    assert not fabric.write(snf.DROP_CLEAR, 0)
+    assert stopped_status(fabric) == 3
+    run(fabric, [[0x3C00, 1], [2, 3]])
+    assert fabric.dropping_beats == [True, True, False]
+    fabric.reset()
+    assert stopped_status(fabric) == 3 and fabric.dropping_beats == []
+
+
+def test_dropped_stays_set_when_saturated():
+    fabric = snf.Fabric(estimate=False)
+    run(fabric, [[0x3C00] * 70000])
+    assert stopped_status(fabric) == 3 | snf.STATUS_DROPPED
+
+
 def test_empty_step_sends_one_marked_beat():
     fabric = snf.Fabric()
     spikes = run(fabric, [[], [None, None, None]])

@@ -112,6 +112,15 @@ scheme = "qualified"
 from = ["u_apb_target.response_error", "u_apb_target.response_data"]
 reason = "held from before the acknowledge rises until the next request; the pclk side takes them on its synchronised acknowledge"
 
+# STATUS.DROPPED faults, which the bench catches at its STATUS reads
+[[fault]]
+patch = "tests/faults/dropped_overflow_ignored.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/dropped_drop_beats_clear.patch"
+fails = "bench"
+
 # The committed views equal those that make handoff-views writes from this
 # build.
 [[rebuilt]]

@@ -31,6 +31,7 @@ package snf_tb_pkg;
   localparam logic [31:0] STATUS_ACCUMULATE = 32'h04;
   localparam logic [31:0] STATUS_FIRE = 32'h08;
   localparam logic [31:0] STATUS_SPIKE_BUSY = 32'h10;
+  localparam logic [31:0] STATUS_DROPPED = 32'h20;
   localparam logic [31:0] STATUS_ALL = 32'h1F;
 
   localparam logic [31:0] THRESH_RESET = 32'h0007_FFFF;

@@ -12,7 +12,8 @@ module tb_sensor_source #(
 
   import snf_tb_pkg::*;
 
-  // beat {tlast, tdata} and the end marker in bit 35
+  // beat {drops, tlast, tdata} and the end marker in bit 35. Bit 33 marks a
+  // beat that drops an event.
   logic [35:0] beats [DEPTH];
   int count = 0;
   int next = 0;
@@ -27,6 +28,8 @@ module tb_sensor_source #(
   // progress
   int unsigned sent = 0;
   int unsigned steps_offered = 0;
+  int unsigned drop_beats = 0;
+  logic tdrops = 1'b0;
 
   initial begin
     tdata = '0;
@@ -54,10 +57,10 @@ module tb_sensor_source #(
     steps_offered = 0;
   endtask
 
-  task automatic push(input logic tlast_bit, input logic [31:0] data);
+  task automatic push(input logic tlast_bit, input logic [31:0] data, input bit drops = 0);
     if (count >= DEPTH)
       fail("sensor beat buffer full");
-    beats[count] = {3'b000, tlast_bit, data};
+    beats[count] = {2'b00, drops, tlast_bit, data};
     count++;
   endtask
 
@@ -91,8 +94,11 @@ module tb_sensor_source #(
   // A beat is held until it is taken. A flush drops it, which is only done
   // while the receiving domain is in reset.
   always @(posedge clk) begin
-    if (tvalid && tready && !flush)
+    if (tvalid && tready && !flush) begin
       sent++;
+      if (tdrops)
+        drop_beats++;
+    end
     if (flush) begin
       tvalid <= 1'b0;
       tlast <= 1'b0;
@@ -100,6 +106,7 @@ module tb_sensor_source #(
       if (enable && next < count && steps_offered < steps_allowed && next_percent() < valid_percent) begin
         tdata <= beats[next][31:0];
         tlast <= beats[next][32];
+        tdrops <= beats[next][33];
         tvalid <= 1'b1;
         if (beats[next][32])
           steps_offered++;

@@ -132,6 +132,7 @@ module elmshorn_snf
   logic [15:0]                 drop_order_count;
   logic [15:0]                 drop_range_count;
   logic [15:0]                 drop_overflow_count;
+  logic                        dropped;
 
   snf_sensor_filter u_sensor_filter (
     .clk(clk),
@@ -150,7 +151,8 @@ module elmshorn_snf
     .step_end(sensor_step_end),
     .drop_order_count(drop_order_count),
     .drop_range_count(drop_range_count),
-    .drop_overflow_count(drop_overflow_count)
+    .drop_overflow_count(drop_overflow_count),
+    .dropped(dropped)
   );
 
   logic         sensor_write;
@@ -371,6 +373,7 @@ module elmshorn_snf
     .status_accumulate(status_accumulate),
     .status_fire(status_fire),
     .status_spike_busy(spike_stream_busy | spike_port_busy),
+    .status_dropped(dropped),
     .step_cycles(step_cycles),
     .step_count(step_count),
     .drop_order_count(drop_order_count),

@@ -25,6 +25,7 @@ module snf_fabric_regs
   input  logic             status_accumulate,
   input  logic             status_fire,
   input  logic             status_spike_busy,
+  input  logic             status_dropped,
   input  logic [31:0]      step_cycles,
   input  logic [31:0]      step_count,
   input  logic [15:0]      drop_order_count,
@@ -111,7 +112,7 @@ module snf_fabric_regs
   always_comb begin
     case (offset)
       CTRL: fabric_read_data = {30'd0, step_pending, run};
-      STATUS: fabric_read_data = {27'd0, status_spike_busy, status_fire, status_accumulate, status_ready, status_stopped};
+      STATUS: fabric_read_data = {26'd0, status_dropped, status_spike_busy, status_fire, status_accumulate, status_ready, status_stopped};
       STEP_CYCLES: fabric_read_data = step_cycles;
       STEP_COUNT: fabric_read_data = step_count;
       DROP_ORDER: fabric_read_data = {16'd0, drop_order_count};

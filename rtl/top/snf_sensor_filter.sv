@@ -26,7 +26,8 @@ module snf_sensor_filter
 
   output logic [15:0] drop_order_count,
   output logic [15:0] drop_range_count,
-  output logic [15:0] drop_overflow_count
+  output logic [15:0] drop_overflow_count,
+  output logic        dropped
 );
 
   localparam int STEP_EVENTS = 1024;
@@ -202,6 +203,16 @@ module snf_sensor_filter
       drop_order_count <= saturating_add(drop_order_count, order_drops);
       drop_range_count <= saturating_add(drop_range_count, range_drops);
       drop_overflow_count <= saturating_add(drop_overflow_count, overflow_drops);
+    end
+  end
+
+  // Set with the first counted drop and cleared with the counters, so it
+  // reads 1 exactly while one of them is nonzero.
+  always_ff @(posedge clk) begin
+    if (!rst_n || drop_clear) begin
+      dropped <= 1'b0;
+    end else if (order_drops != 2'd0 || range_drops != 2'd0 || overflow_drops != 2'd0) begin
+      dropped <= 1'b1;
     end
   end
 
