@@ -27,3 +27,7 @@ EQUIV_SCRIPTS := tools/eqcheck.sh tools/strip_ports.py tools/rename_registers.py
 # four-state reset simulation: output folder, then an optional copy of the
 # project whose RTL it runs
 run_fourstate = tools/fourstate.sh
+
+# the workload with the power-window monitor: output folder, then an
+# optional monitor file
+run_power_windows = tools/power_windows.sh
