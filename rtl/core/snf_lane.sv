@@ -77,6 +77,8 @@ module snf_lane
 
   snf_ram_256x128 u_lower (
     .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
     .enable(lower_enable),
     .write(memory_access && memory_write),
     .addr(ram_address),
@@ -86,6 +88,8 @@ module snf_lane
 
   snf_ram_256x128 u_upper (
     .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
     .enable(upper_enable),
     .write(memory_access && memory_write),
     .addr(ram_address),

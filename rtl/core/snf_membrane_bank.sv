@@ -106,6 +106,8 @@ module snf_membrane_bank
 
   snf_regfile_32x46 u_membrane (
     .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
     .read_enable(array_read_enable),
     .read_addr(array_read_word),
     .read_data(array_data),

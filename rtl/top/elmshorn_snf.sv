@@ -190,6 +190,7 @@ module elmshorn_snf
   snf_event_list u_event_list (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .list_swap(list_swap),
     .sensor_write(sensor_write),
     .sensor_address(sensor_write_address),

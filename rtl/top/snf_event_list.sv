@@ -5,6 +5,7 @@
 module snf_event_list (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         list_swap,
 
@@ -55,6 +56,8 @@ module snf_event_list (
 
     snf_ram_256x128 u_ram (
       .clk(clk),
+      .rst_n(rst_n),
+      .scan_en(scan_en),
       .enable(building ? write_enable : read_enable),
       .write(building),
       .addr(building ? write_address : read_address),
