@@ -174,6 +174,7 @@ module snf_core
     ) u_queue (
       .clk(clk),
       .rst_n(reset_n),
+      .scan_en(scan_en),
       .push(match_push[q]),
       .push_data(match_data[q]),
       .pop(pop[q]),

@@ -5,6 +5,7 @@ module snf_match_queue #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             push,
   input  logic [WIDTH-1:0] push_data,
   input  logic             pop,
@@ -42,7 +43,19 @@ module snf_match_queue #(
       occupied <= {occupied[DEPTH-2:0], 1'b1};
   end
 
-  always_ff @(posedge clk) begin
+  // The entries change only on a push or a pop, so their clock stops
+  // while the queue is left alone.
+  logic entries_clk;
+
+  snf_icg u_icg (
+    .clk(clk),
+    .rst_n(rst_n),
+    .enable(push || pop),
+    .test_enable(scan_en),
+    .gated_clk(entries_clk)
+  );
+
+  always_ff @(posedge entries_clk) begin
     for (int i = 0; i < DEPTH; i++) begin
       if (pop)
         entries[i] <= (push && slot_popped[i]) ? push_data : shifted[i];
