@@ -29,5 +29,6 @@ flow::check_supplies $supply_nets $supply_pin_layer
 flow::check_constraints
 
 estimate_parasitics -placement
+flow::check_macro_clock_slews $clock_slew_limit
 flow::report_stage cts
 flow::save cts

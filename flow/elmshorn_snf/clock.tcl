@@ -9,20 +9,20 @@ if {$partition_views ne "views"} {
 
 set block [ord::get_db_block]
 
-# The tree builder would put the event-list SRAMs on one macro tree with
-# the partitions, and clock them about a partition's insertion delay ahead
-# of the hub's flops, which costs hold buffers on every SRAM input. So we
-# take their clock pins off the net while the tree is built and hang each
-# one on the nearest leaf net of the register tree afterwards, through a
-# buffer of its own: an SRAM clock pin loads a leaf as much as its flops.
-set sram_pins {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $list_master} continue
-    set pin [$inst findITerm clk]
+# Each event-list SRAM is clocked through a gate of its own. The tree
+# builder would put the gates on one macro tree with the partitions, and
+# clock them about a partition's insertion delay ahead of the hub's flops,
+# which costs hold buffers on every SRAM input. So we take the gates' clock
+# pins off the net while the tree is built and hang each one on the
+# nearest leaf net of the register tree afterwards, through a buffer of
+# its own. The SRAM stays behind its gate.
+set gate_pins {}
+foreach gate [flow::check_macro_gates] {
+    set pin [$gate findITerm CLK]
     if {[$pin getNet] ne [$block findNet clk]} {
-        flow::fail "[$inst getName]/clk is not on clk"
+        flow::fail "[$gate getName]/CLK is not on clk"
     }
-    lappend sram_pins $pin
+    lappend gate_pins $pin
     $pin disconnect
 }
 
@@ -88,7 +88,7 @@ if {![llength $leaves]} {
     flow::fail "no ungated leaf net on the clk tree"
 }
 
-foreach pin $sram_pins {
+foreach pin $gate_pins {
     lassign [$pin getAvgXY] found pin_x pin_y
     set best ""
     foreach leaf $leaves {
@@ -101,10 +101,12 @@ foreach pin $sram_pins {
     }
     $pin connect $best
     set name [[$pin getInst] getName]
-    insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins [get_pins $name/clk] \
+    insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins [get_pins $name/CLK] \
         -location [list [expr {$pin_x / double([ord::microns_to_dbu 1.0])}] \
                         [expr {$pin_y / double([ord::microns_to_dbu 1.0])}]] \
         -buffer_name clkbuf_sram -net_name clknet_sram
-    puts [format "FLOW-CLOCK: %s/clk on %s, %.1f um from its driver" \
+    puts [format "FLOW-CLOCK: %s/CLK on %s, %.1f um from its driver" \
               $name [$best getName] [expr {$best_distance / double([ord::microns_to_dbu 1.0])}]]
 }
+
+flow::buffer_macro_clocks $macro_clock_buffer

@@ -3,6 +3,7 @@
 source flow/lib/platform.tcl
 source flow/lib/checks.tcl
 source flow/lib/reports.tcl
+source flow/lib/macro_clocks.tcl
 
 set block_name $::env(FLOW_BLOCK)
 set results $::env(FLOW_RESULTS)/$::env(FLOW_BLOCK)

@@ -6,9 +6,13 @@
 # of the window buffer's input registers, which stand in a 55 um line
 # under the pins, from one end of the line, and their clock slew read
 # 65 ps at TT against the 60 ps limit.
+flow::check_macro_gates
+
 clock_tree_synthesis \
     -root_buf BUFx12f_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
     -sink_clustering_enable \
     -sink_clustering_size 24 \
     -balance_levels
+
+flow::buffer_macro_clocks $macro_clock_buffer
