@@ -266,7 +266,8 @@ ci:
 CHECKS_OUT ?= $(RESULTS)/checks
 CHECK_THREADS := 4
 CHECK_STAGE ?=
-OWN_CHECKS := scan-shift flat-timing flat-timing-eco eco-budgets vt-share fourstate floorplan-check floorplan-check-eco
+OWN_CHECKS := scan-shift flat-timing flat-timing-eco eco-budgets vt-share fourstate floorplan-check floorplan-check-eco \
+    power-windows
 
 .PHONY: $(OWN_CHECKS) own-checks signoff
 
@@ -302,6 +303,16 @@ floorplan-check:
 	@if env FLOW_PARTITION_VIEWS=$(PARTITION_VIEWS) python3 scripts/check_floorplan.py --results $(RESULTS) \
 	    $(if $(CHECK_STAGE),--stage $(CHECK_STAGE)); then echo "CHECK PASS floorplan"; \
 	else echo "CHECK FAIL floorplan"; exit 1; fi
+
+# Each level's power window held to the steps window that the port monitor
+# prints for the workload run. POWER_MONITOR names another monitor, such
+# as one with a fault.
+POWER_WINDOW_CONFIGS := signoff/snf_core.toml signoff/elmshorn_snf.toml signoff/elmshorn_snf_eco.toml
+POWER_MONITOR ?= tests/monitors/snf_power_windows.sv
+
+power-windows:
+	$(run_power_windows) $(CHECKS_OUT)/power_windows $(POWER_MONITOR)
+	python3 scripts/check_power_windows.py $(CHECKS_OUT)/power_windows/figures.txt $(POWER_WINDOW_CONFIGS)
 
 # Every check runs, even after another has failed.
 own-checks:
@@ -348,6 +359,34 @@ signoff:
 	passed=$$(grep -c '^CHECK PASS' $(SIGNOFF_OUT)/checks.log); \
 	[ "$$passed" -eq $(words $(OWN_CHECKS)) ] || status=1; \
 	exit $$status
+
+# Power of each level in the idle window and over the whole run, after
+# make signoff, whose runs take the steps window. The top's power counts
+# each partition's own run, so the partition's run of the same window goes
+# first. A run that fails or gives no power figure fails the target.
+POWER_OUT = $(RESULTS)/power
+POWER_JOBS := 3
+POWER_WINDOWS := idle whole
+POWER_FIGURES = $(CHECKS_OUT)/power_windows/figures.txt
+POWER_TOPS := elmshorn_snf elmshorn_snf_eco
+POWER_RUN = python3 scripts/power_configs.py signoff/$(1).toml $(POWER_OUT)/$(1)_$(2).toml --window $(2) \
+	    --figures $(POWER_FIGURES) $(3) && \
+	signoff run $(POWER_OUT)/$(1)_$(2).toml --only power -j $(POWER_JOBS) --out $(POWER_OUT)/$(1)_$(2) \
+	    > $(POWER_OUT)/$(1)_$(2).log 2>&1
+
+.PHONY: power-report
+
+power-report: power-windows
+	@rm -rf $(POWER_OUT); mkdir -p $(POWER_OUT); status=0; \
+	echo "power of snf_core, idle and whole run, from $$(date +%T)"; \
+	$(foreach window,$(POWER_WINDOWS),($(call POWER_RUN,snf_core,$(window))) & ) wait; \
+	echo "power of the top's revisions, idle and whole run, from $$(date +%T)"; \
+	$(foreach top,$(POWER_TOPS),$(foreach window,$(POWER_WINDOWS),\
+	    ($(call POWER_RUN,$(top),$(window),--partition-report $(POWER_OUT)/snf_core_$(window)/report.json)) & )) wait; \
+	for run in $(foreach level,snf_core $(POWER_TOPS),$(foreach window,$(POWER_WINDOWS),$(level)_$(window))); do \
+	    figure=$$(grep -o 'power_mw=[0-9.]*' $(POWER_OUT)/$$run.log | head -n 1); \
+	    if [ -n "$$figure" ]; then echo "  $$run: $$figure"; else echo "  $$run: no power figure"; status=1; fi; \
+	done; exit $$status
 
 # protocol models, outside CI
 include formal/model.mk

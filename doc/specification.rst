@@ -788,9 +788,26 @@ boundary.
 
 Clock gates are ICG cells behind ``snf_icg``, with the test enable on
 ``scan_en`` and the enable forced on in reset. In a core they gate each lane,
-each membrane bank, each window-buffer entry, the fire unit and the
-configuration registers. In the top they gate the configuration registers and
-the spike map.
+each membrane bank, each window-buffer entry, the fire unit, the
+configuration registers and the entries of each match queue. In the top they
+gate the configuration registers and the spike map.
+
+Every memory port has a gate of its own inside its wrapper, enabled exactly
+in the cycles that access the port: the clock pin of each SRAM (its
+``enable``) and the read and write clock pins of each register file (its
+``read_enable`` and ``write_enable``). A memory clock pin draws its full
+internal power on every edge whether or not the memory is accessed, and no
+memory is accessed between timesteps, so an idle memory sees no edge. Read
+data then holds between accesses. The gates count 18 in each core (ten
+SRAMs, four register files with two ports) and two in the top.
+
+Each gate drives its macro pin through a clock buffer of its own placed at
+the pin, since the gate alone gives a 25 fF pin far more than the 60 ps of
+clock slew allowed at TT. Both levels' clock stages fail when a memory clock
+pin is not behind its own gate, or when the slew at any memory clock pin
+exceeds 60 ps at SS, which bounds TT's. In the top the stage takes the two
+event-list gates off ``clk`` while the tree is built and hangs each gate's
+clock pin on the nearest ungated leaf through a buffer of its own.
 
 The two modes are ``func`` (``scan_en`` = 0, ``clk`` at 1.176 ns and ``pclk``
 at 10 ns) and ``shift`` (``scan_en`` = 1, both clocks at 10 ns). Capture uses
@@ -847,6 +864,47 @@ the full current of all four partitions. It does not cover the drop inside a
 partition below its M6 pins. The partition's own run covers that with its
 pins taken as ideal, and the two shares together bound the drop at any cell to
 3%. The chip grid above the top's M9 pins belongs to the chip's own budget.
+
+Power windows
+~~~~~~~~~~~~~
+
+Power is judged in three windows of the workload run, each found from the
+ports alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window
+     - From
+     - To
+     - In the workload run
+   * - steps
+     - the first sensor beat (``sensor_tvalid`` and ``sensor_tready`` at a
+       ``clk`` edge) after ``CTRL.RUN`` is written 1
+     - the last spike beat before ``CTRL.RUN`` is written 0
+     - 623,409 to 626,496 ns (3,087 ns)
+   * - idle
+     - after that stop, the 41st of 168 ``clk`` cycles in a row with no APB
+       access selected and no valid beat on either stream
+     - the end of the 168th
+     - 637,394 to 637,544 ns (128 cycles)
+   * - whole run
+     - time 0
+     - the end of the run
+     - 637,582 ns
+
+The steps window is the sustained workload, and sign-off takes its power
+there. The idle window is the fabric configured and stopped, with ``clk``
+running, as an always-on engine waits between timesteps. The whole run, which
+is mostly APB configuration and synapse load, is kept for continuity with
+earlier releases.
+
+A monitor bound into the testbench (``tests/monitors/snf_power_windows.sv``)
+watches the bench's wires at the design's ports and prints each window's ends.
+The sign-off command counts any bind in its bench as reaching into the design,
+so the monitor runs in our own simulation of the workload, and each level's
+sign-off configuration gives the steps window as times. ``make power-windows``
+fails when those times differ from what the monitor prints.
 
 Budgets
 -------

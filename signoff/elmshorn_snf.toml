@@ -7,6 +7,13 @@ synth = "build/elmshorn_snf/synth/synth.v"
 def = "build/elmshorn_snf/final/final.def"
 gds = "build/elmshorn_snf/final/final.gds"
 
+# Power is taken over the workload's steps, the window that the port
+# monitor prints for the workload run (Specification, section Power
+# windows); make power-windows holds these times to it.
+[power]
+from_ns = 623409
+to_ns = 626496
+
 # The functional ports keep their budgets in shift mode.
 [[timing.port]]
 name = "sensor_*"

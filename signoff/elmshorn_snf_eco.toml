@@ -7,6 +7,13 @@ synth = "build/elmshorn_snf/synth/synth.v"
 def = "build/elmshorn_snf/eco_final/eco_final.def"
 gds = "build/elmshorn_snf/eco_final/eco_final.gds"
 
+# Power is taken over the workload's steps, the window that the port
+# monitor prints for the workload run (Specification, section Power
+# windows); make power-windows holds these times to it.
+[power]
+from_ns = 623409
+to_ns = 626496
+
 # The change order raises the stream budgets to 590 ps (sensor) and
 # 645 ps (spike) outside each way. In the functional mode the locked
 # 470 ps entries come first and bind, so these hold the new budgets in

@@ -7,6 +7,13 @@ synth = "build/snf_core/synth/synth.v"
 def = "build/snf_core/final/final.def"
 gds = "build/snf_core/final/final.gds"
 
+# Power is taken over the workload's steps, the window that the port
+# monitor prints for the workload run (Specification, section Power
+# windows); make power-windows holds these times to it.
+[power]
+from_ns = 623409
+to_ns = 626496
+
 # Partition port budgets, derived in the specification's Budgets section from
 # the top's timing. A partition's budgets are its own, so they stand here.
 [[timing.port]]
