@@ -209,6 +209,7 @@ module elmshorn_snf
   snf_window_tx u_window_tx (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .start(list_swap),
     .sensor_words(sensor_words),
     .spike_words(spike_words),

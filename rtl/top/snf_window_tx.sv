@@ -9,6 +9,7 @@ module snf_window_tx
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
 
   input  logic                   start,
   input  logic [7:0]             sensor_words,
@@ -128,8 +129,19 @@ module snf_window_tx
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+  // Each entry is clocked only in the cycle that writes it.
+  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_entry
+    logic entry_clk;
+
+    snf_icg u_icg (
+      .clk(clk),
+      .rst_n(rst_n),
+      .enable(data_valid && write_pointer == 2'(i)),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
       if (data_valid && write_pointer == 2'(i)) begin
         entry_data[i] <= slots;
         entry_last[i] <= data_last;
@@ -227,7 +239,17 @@ module snf_window_tx
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic window_clk;
+
+  snf_icg u_window_icg (
+    .clk(clk),
+    .rst_n(rst_n),
+    .enable(send),
+    .test_enable(scan_en),
+    .gated_clk(window_clk)
+  );
+
+  always_ff @(posedge window_clk) begin
     if (send) begin
       win_data <= head_data;
     end
