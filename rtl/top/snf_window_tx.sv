@@ -129,9 +129,13 @@ module snf_window_tx
     end
   end
 
-  // Each entry is clocked only in the cycle that writes it.
+  // Each entry is clocked only in the cycle that writes it. The entries are
+  // registers of their own, since an array written under several clocks
+  // becomes a memory in synthesis.
   for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_entry
-    logic entry_clk;
+    logic                   entry_clk;
+    logic [WINDOW_BITS-1:0] data;
+    logic                   last;
 
     snf_icg u_icg (
       .clk(clk),
@@ -143,10 +147,13 @@ module snf_window_tx
 
     always_ff @(posedge entry_clk) begin
       if (data_valid && write_pointer == 2'(i)) begin
-        entry_data[i] <= slots;
-        entry_last[i] <= data_last;
+        data <= slots;
+        last <= data_last;
       end
     end
+
+    assign entry_data[i] = data;
+    assign entry_last[i] = last;
   end
 
   always_ff @(posedge clk) begin
