@@ -18,6 +18,7 @@ estimate_parasitics -placement
 
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
+flow::mend_port_buffers
 detailed_placement
 global_connect
 

@@ -15,6 +15,7 @@ global_route -start_incremental
 estimate_parasitics -global_routing
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
+flow::mend_port_buffers
 detailed_placement
 global_connect
 global_route -end_incremental

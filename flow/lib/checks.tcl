@@ -226,3 +226,25 @@ proc flow::check_route {report} {
     }
     puts "FLOW-CHECK: routed with no violations"
 }
+
+# An input port must reach logic through a buffer. Timing repair can move a
+# load onto the port's own net, so such loads get a buffer back.
+proc flow::mend_port_buffers {} {
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[$bterm getIoType] ne "INPUT"} continue
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {![string match BUF* [[$inst getMaster] getName]]} {
+                lappend loads "[$inst getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+        if {![llength $loads]} continue
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins $loads] \
+            -buffer_name port_buffer -net_name port_net
+        puts "FLOW-PORT: [$bterm getName] reached [llength $loads] pins without a buffer; one added"
+    }
+}
