@@ -363,7 +363,10 @@ signoff:
 # Power of each level in the idle window and over the whole run, after
 # make signoff, whose runs take the steps window. The top's power counts
 # each partition's own run, so the partition's run of the same window goes
-# first. A run that fails or gives no power figure fails the target.
+# first. The top takes a partition's run only when it has read the
+# partition's GDS, so that run does lvs as well. A run that fails or gives
+# no power figure fails the target.
+comma := ,
 POWER_OUT = $(RESULTS)/power
 POWER_JOBS := 3
 POWER_WINDOWS := idle whole
@@ -371,7 +374,7 @@ POWER_FIGURES = $(CHECKS_OUT)/power_windows/figures.txt
 POWER_TOPS := elmshorn_snf elmshorn_snf_eco
 POWER_RUN = python3 scripts/power_configs.py signoff/$(1).toml $(POWER_OUT)/$(1)_$(2).toml --window $(2) \
 	    --figures $(POWER_FIGURES) $(3) && \
-	signoff run $(POWER_OUT)/$(1)_$(2).toml --only power -j $(POWER_JOBS) --out $(POWER_OUT)/$(1)_$(2) \
+	signoff run $(POWER_OUT)/$(1)_$(2).toml --only $(4) -j $(POWER_JOBS) --out $(POWER_OUT)/$(1)_$(2) \
 	    > $(POWER_OUT)/$(1)_$(2).log 2>&1
 
 .PHONY: power-report
@@ -379,10 +382,10 @@ POWER_RUN = python3 scripts/power_configs.py signoff/$(1).toml $(POWER_OUT)/$(1)
 power-report: power-windows
 	@rm -rf $(POWER_OUT); mkdir -p $(POWER_OUT); status=0; \
 	echo "power of snf_core, idle and whole run, from $$(date +%T)"; \
-	$(foreach window,$(POWER_WINDOWS),($(call POWER_RUN,snf_core,$(window))) & ) wait; \
+	$(foreach window,$(POWER_WINDOWS),($(call POWER_RUN,snf_core,$(window),,power$(comma)lvs)) & ) wait; \
 	echo "power of the top's revisions, idle and whole run, from $$(date +%T)"; \
 	$(foreach top,$(POWER_TOPS),$(foreach window,$(POWER_WINDOWS),\
-	    ($(call POWER_RUN,$(top),$(window),--partition-report $(POWER_OUT)/snf_core_$(window)/report.json)) & )) wait; \
+	    ($(call POWER_RUN,$(top),$(window),--partition-report $(POWER_OUT)/snf_core_$(window)/report.json,power)) & )) wait; \
 	for run in $(foreach level,snf_core $(POWER_TOPS),$(foreach window,$(POWER_WINDOWS),$(level)_$(window))); do \
 	    figure=$$(grep -o 'power_mw=[0-9.]*' $(POWER_OUT)/$$run.log | head -n 1); \
 	    if [ -n "$$figure" ]; then echo "  $$run: $$figure"; else echo "  $$run: no power figure"; status=1; fi; \

@@ -14,6 +14,14 @@ gds = "build/elmshorn_snf/final/final.gds"
 from_ns = 623409
 to_ns = 626496
 
+# Power over the steps at least 15% below release 1.2's 359.484 mW, from the
+# first revision's power run over the same window on release 1.2's layout
+# (elmshorn_snf_fix, with each partition's run of that window). Run record
+# 2026-12-23, release 1.3 power.
+[[goal]]
+figure = "power_mw"
+max = 305.56
+
 # The functional ports keep their budgets in shift mode.
 [[timing.port]]
 name = "sensor_*"

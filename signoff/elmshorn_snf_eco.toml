@@ -14,6 +14,15 @@ gds = "build/elmshorn_snf/eco_final/eco_final.gds"
 from_ns = 623409
 to_ns = 626496
 
+# Power over the steps at least 15% below release 1.2's 359.484 mW, from the
+# first revision's power run over the same window on release 1.2's layout
+# (elmshorn_snf_fix, with each partition's run of that window); the change
+# order keeps the target of the revision it changes. Run record 2026-12-23,
+# release 1.3 power.
+[[goal]]
+figure = "power_mw"
+max = 305.56
+
 # The change order raises the stream budgets to 590 ps (sensor) and
 # 645 ps (spike) outside each way. In the functional mode the locked
 # 470 ps entries come first and bind, so these hold the new budgets in

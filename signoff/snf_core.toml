@@ -14,6 +14,13 @@ gds = "build/snf_core/final/final.gds"
 from_ns = 623409
 to_ns = 626496
 
+# Power over the steps at least 15% below release 1.2's 86.296 mW, from the
+# partition's power run over the same window on release 1.2's layout. Run
+# record 2026-12-23, release 1.3 power.
+[[goal]]
+figure = "power_mw"
+max = 73.35
+
 # Partition port budgets, derived in the specification's Budgets section from
 # the top's timing. A partition's budgets are its own, so they stand here.
 [[timing.port]]
