@@ -14,7 +14,7 @@ scan_stitch $scan_chains $scan_strips scan_in scan_out [flow::stage_dir place]/s
 # Spares come after the chains are stitched, so that no chain takes their
 # flops, and before repair, which leaves them alone.
 source flow/spares.tcl
-spares::insert $spare_pitch $spare_cover [spare_sites]
+spares::insert $spare_pitch $spare_cover $spare_clusters [spare_sites]
 
 estimate_parasitics -placement
 buffer_ports

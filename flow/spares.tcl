@@ -83,7 +83,7 @@ proc spares::middle {points} {
 # A tile gets a cluster when some of its logic lies farther than cover
 # (Manhattan distance) from every cluster so far, at the point of that
 # logic nearest its mean.
-proc spares::tile_sites {pitch cover} {
+proc spares::tile_sites {pitch cover least} {
     set sites {}
     set core [[ord::get_db_block] getCoreArea]
     set step [ord::microns_to_dbu $pitch]
@@ -99,7 +99,8 @@ proc spares::tile_sites {pitch cover} {
     dict for {key points} $tiles {
         lappend order [list [llength $points] $key]
     }
-    foreach entry [lsort -integer -decreasing -index 0 [lsort -dictionary -index 1 $order]] {
+    set order [lsort -integer -decreasing -index 0 [lsort -dictionary -index 1 $order]]
+    foreach entry $order {
         set key [lindex $entry 1]
         set far {}
         foreach point [dict get $tiles $key] {
@@ -119,6 +120,19 @@ proc spares::tile_sites {pitch cover} {
         if {[llength $far]} {
             lappend sites [list $key {*}[middle $far]]
         }
+    }
+
+    # A placement that the cover serves with fewer clusters than the plan
+    # still gets the plan's count, the rest in the fullest tiles without one.
+    set taken [dict create]
+    foreach site $sites {
+        dict set taken [lindex $site 0] 1
+    }
+    foreach entry $order {
+        if {[llength $sites] >= $least} break
+        set key [lindex $entry 1]
+        if {[dict exists $taken $key]} continue
+        lappend sites [list $key {*}[middle [dict get $tiles $key]]]
     }
     return $sites
 }
@@ -215,8 +229,8 @@ proc spares::nearest_register {x y} {
     return [nearest $registers $x $y]
 }
 
-proc spares::insert {pitch cover {port_sites {}}} {
-    set sites [tile_sites $pitch $cover]
+proc spares::insert {pitch cover least {port_sites {}}} {
+    set sites [tile_sites $pitch $cover $least]
     set added 0
     foreach site $sites {
         lassign $site tile x y

@@ -82,9 +82,10 @@ set route_adjustment 0.25
 # moves of detailed placement and repair. Clusters without flops stand at
 # the stream ports: the sensor pins, the spike pins and where the change
 # order puts the spike pins, at the start of the east third of the south
-# edge.
+# edge. The logic gets at least the 14 clusters of the plan.
 set spare_pitch 36.0
 set spare_cover 26.0
+set spare_clusters 14
 set spare_register_reach 12.0
 proc spare_sites {} {
     set block [ord::get_db_block]

@@ -76,9 +76,11 @@ set route_adjustment 0.25
 
 # Spare cells: clusters over the logic in 36 um tiles, each tile's logic
 # within 26 um of a cluster, which leaves 14 um of the 40 um reach for the
-# moves of detailed placement and repair
+# moves of detailed placement and repair, and at least the 25 clusters of
+# the plan
 set spare_pitch 36.0
 set spare_cover 26.0
+set spare_clusters 25
 set spare_register_reach 12.0
 proc spare_sites {} {
     return {}
