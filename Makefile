@@ -391,6 +391,15 @@ power-report: power-windows
 	    if [ -n "$$figure" ]; then echo "  $$run: $$figure"; else echo "  $$run: no power figure"; status=1; fi; \
 	done; exit $$status
 
+# Release 1.2 measured in the same three windows, built from its own commit
+# in a folder of its own, for the comparison in the Integration notes
+MEASURE_OUT ?= $(RESULTS)/release_1.2
+
+.PHONY: measure-release-1.2
+
+measure-release-1.2: power-windows
+	python3 scripts/measure_release_1_2.py --work $(MEASURE_OUT) --figures $(POWER_FIGURES) --jobs 4
+
 # protocol models, outside CI
 include formal/model.mk
 
