@@ -267,6 +267,33 @@ dict for {cell target} $moving {
     dict set moving $cell [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
 }
 
+# The logic between a spike input's chain and the first registers may be
+# resized as well. The wider input budget and the longer wire leave it
+# less time than the first revision gave it, and a resize keeps its
+# function. Such a cell is placed again on the free sites nearest its own.
+set cone 0
+foreach entry $chains {
+    lassign $entry name chain anchor
+    if {$anchor eq "" || [[$block findBTerm $name] getIoType] ne "INPUT"} continue
+    set front [list $anchor]
+    while {[llength $front]} {
+        set next {}
+        foreach inst $front {
+            set master [$inst getMaster]
+            if {[dict exists $moving [$inst getName]] || [$master isBlock] || [$master isSequential]
+                || [string match ICG* [$master getName]]} continue
+            dict set moving [$inst getName] [centre $inst]
+            incr cone
+            set net [output_net $inst]
+            if {$net ne ""} {
+                lappend next {*}[loads $net]
+            }
+        }
+        set front $next
+    }
+}
+puts "FLOW-ECO: $cone cells between the spike inputs and their registers open to resizing"
+
 # Only the moved cells, the nets on them and the repair's new cells may
 # change. Every other cell is locked in place and kept from resizing, and
 # every other net, the clock nets among them, from buffering.
@@ -318,10 +345,9 @@ foreach corner {SS FF} {
 
 # The ECO repairs only what it breaks: hold is repaired without a margin,
 # since the paths that it leaves alone keep the margin they were signed
-# off with. Clones and pin swaps stay off, and the clock tree stays as it
-# is.
+# off with. The clock tree stays as it is.
 repair_design
-repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_last_gasp
+repair_timing -setup
 repair_timing -hold -hold_margin 0
 estimate_parasitics -global_routing
 foreach corner {SS FF} {
