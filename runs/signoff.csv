@@ -23,7 +23,7 @@ elmshorn_snf_eco,bench_step_cycles,646
 elmshorn_snf_eco,cell_area_um2,2403.03
 elmshorn_snf_eco,core_area_um2,172531
 elmshorn_snf_eco,die_area_um2,172531
-elmshorn_snf_eco,eco_cells_changed,100
+elmshorn_snf_eco,eco_cells_changed,118
 elmshorn_snf_eco,excepted_endpoints,324
 elmshorn_snf_eco,exceptions,14
 elmshorn_snf_eco,hold_slack_ns,0.012652
