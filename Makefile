@@ -391,6 +391,16 @@ power-report: power-windows
 	    if [ -n "$$figure" ]; then echo "  $$run: $$figure"; else echo "  $$run: no power figure"; status=1; fi; \
 	done; exit $$status
 
+# Each revision's idle power against release 1.2's in the same window, from
+# make power-report's runs
+.PHONY: idle-power
+
+idle-power:
+	@status=0; for top in $(POWER_TOPS); do \
+	    echo "$$top:"; \
+	    python3 scripts/check_idle_power.py $(POWER_OUT)/$${top}_idle $(POWER_OUT)/snf_core_idle || status=1; \
+	done; exit $$status
+
 # Release 1.2 measured in the same three windows, built from its own commit
 # in a folder of its own, for the comparison in the Integration notes
 MEASURE_OUT ?= $(RESULTS)/release_1.2

@@ -344,8 +344,8 @@ class Level:
         # the run writes each macro's Liberty into its power folder
         paths = library_paths(folder)
         library = read_libraries(paths)
-        power_folder = os.path.abspath(os.path.join(folder, "power"))
-        macro_files = {path for path in paths if os.path.dirname(os.path.abspath(path)) == power_folder}
+        power_folder = os.path.realpath(os.path.join(folder, "power"))
+        macro_files = {path for path in paths if os.path.dirname(os.path.realpath(path)) == power_folder}
         self.blocks = set(self.block_notes)
         self.macros = {cell for cell, data in library.items()
                        if data["file"] in macro_files and cell not in self.blocks}
