@@ -12,9 +12,6 @@ set top elmshorn_snf
 set results [setting BUDGET_RESULTS build]
 set out [setting BUDGET_OUT build/checks/eco_budgets]
 set sdc [setting BUDGET_SDC constraints/elmshorn_snf_eco_func.sdc]
-# BUDGET_STAGE names the top's stage to read, such as eco_fix for the
-# change-order revision with the metal-only fix.
-set stage [setting BUDGET_STAGE eco]
 
 # Least -max of each stream in ns, each way, from the mean arrival of clk
 set stream_clock clk
@@ -29,11 +26,7 @@ proc item {ok name detail} {
 }
 
 proc finish {} {
-    set name eco-budgets
-    if {$::stage ne "eco"} {
-        append name -[string map {_ -} $::stage]
-    }
-    puts "CHECK [expr {$::failures ? "FAIL" : "PASS"}] $name"
+    puts "CHECK [expr {$::failures ? "FAIL" : "PASS"}] eco-budgets"
     exit [expr {$::failures ? 1 : 0}]
 }
 
@@ -48,8 +41,8 @@ proc ns {value} {
 
 source flow/lib/platform.tcl
 set flow::blocks [list $partition $results/$partition/views]
-set netlist $results/$top/$stage/$stage.v
-set spef $results/$top/$stage/$stage.spef
+set netlist $results/$top/eco/eco.v
+set spef $results/$top/eco/eco.spef
 set libs [flow::corner_libs SS]
 foreach file [concat $libs [list $netlist $spef $sdc /opt/signoff/sdc.tcl]] {
     if {![file readable $file]} {

@@ -13,9 +13,6 @@ import sys
 import tomllib
 from collections import defaultdict
 
-sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from scan_shift import read_used  # noqa: E402
-
 # targets of the specification
 UTILISATION_PCT = 53.0
 UTILISATION_TOLERANCE = 1.5
@@ -505,17 +502,8 @@ def nearest(point, others):
     return min((abs(point[0] - x) + abs(point[1] - y) for x, y in others), default=math.inf)
 
 
-# Spare cells of the top that a metal-only fix took. They count as the
-# design's own cells from then on: logic, scan flops and clock sinks. The
-# partition's spares have names of the same form, so the set holds only
-# while the top is checked.
-USED_SPARES = {}
-
-
 def is_spare(name):
-    return name.startswith("spare_") and name not in USED_SPARES
-
-
+    return name.startswith("spare_")
 
 
 def logic_cells(design, masters):
@@ -531,11 +519,8 @@ def unit_of(name):
     return ".".join(parts[:2]) if parts[0].startswith("g_") and len(parts) > 1 else parts[0]
 
 
-def check_spares(report, level, design, masters, unit_pins=None, used=None):
-    """The spare cells of a level: count, ties, reach and each unit's share.
-    Spares that a fix used are counted apart, and the reach is that of the
-    spares left."""
-    used = used or {}
+def check_spares(report, level, design, masters, unit_pins=None):
+    """The spare cells of a level: count, ties, reach and each unit's share."""
     spares = defaultdict(list)
     strange = []
     for component in design.components.values():
@@ -546,30 +531,15 @@ def check_spares(report, level, design, masters, unit_pins=None, used=None):
             strange.append(f"{component.name} ({component.master})")
             continue
         spares[kind].append(component)
-    taken = defaultdict(list)
-    for name, master_name in sorted(used.items()):
-        component = design.components.get(name)
-        kind = spare_kind(master_name)
-        if component is None or component.master != master_name or kind is None:
-            strange.append(f"{name} listed as a used {master_name}, "
-                           f"{'absent' if component is None else 'placed as ' + component.master}")
-            continue
-        taken[kind].append(component)
     clusters = len(spares["tie"])
     over_logic, at_ports = SPARE_CLUSTERS[level]
     planned = {kind: count * over_logic + (0 if kind == "flop" else count * at_ports) for kind, count in SPARE_MIX.items()}
-    short = [f"{kind} {len(spares[kind]) + len(taken[kind])} of {planned[kind]}" for kind in SPARE_MIX
-             if len(spares[kind]) + len(taken[kind]) < planned[kind]]
+    short = [f"{kind} {len(spares[kind])} of {planned[kind]}" for kind in SPARE_MIX if len(spares[kind]) < planned[kind]]
     total = sum(len(cells) for cells in spares.values())
     logic = logic_cells(design, masters)
-    detail = (f"{total} spares {'left ' if used else ''}in {clusters} clusters "
-              f"(plan {over_logic} over the logic and {at_ports} at ports), "
-              + ", ".join(f"{len(spares[kind])} {kind}" for kind in SPARE_MIX))
-    if used:
-        detail += (f"; {sum(len(cells) for cells in taken.values())} used by the fix, "
-                   + ", ".join(f"{len(taken[kind])} {kind}" for kind in SPARE_MIX if taken[kind]))
     report.item(f"{level} spare count", not short and not strange and clusters >= over_logic + at_ports,
-                detail
+                f"{total} spares in {clusters} clusters (plan {over_logic} over the logic and {at_ports} at ports), "
+                + ", ".join(f"{len(spares[kind])} {kind}" for kind in SPARE_MIX)
                 + (f"; short: {', '.join(short)}" if short else "")
                 + (f"; not of the mix: {', '.join(strange[:3])}" if strange else ""))
 
@@ -590,24 +560,13 @@ def check_spares(report, level, design, masters, unit_pins=None, used=None):
                     faults.append(f"{cell.name}/{pin} on {net}")
                 elif direction == "OUTPUT" and kind != "tie" and net is not None and len(design.nets[net]) > 1:
                     faults.append(f"{cell.name}/{pin} drives {net}")
-    # A used spare may keep an input on its tie as a constant, but one with
-    # every input still tied was not used. It must not have moved either.
-    for kind, cells in taken.items():
-        for cell in cells:
-            if cell.status not in ("FIXED", "FIRM"):
-                faults.append(f"{cell.name}, used, is {cell.status}")
-            inputs = [pin for pin, (direction, use) in masters[cell.master].pins.items()
-                      if direction == "INPUT" and use not in ("POWER", "GROUND")]
-            if all(nets.pin_net[cell.name].get(pin) in tie_nets for pin in inputs):
-                faults.append(f"{cell.name} is listed as used, but every input is on a tie")
     for net in tie_nets:
-        foreign = [owner for owner, pin in design.nets[net] if not owner.startswith("spare_")]
+        foreign = [owner for owner, pin in design.nets[net] if not is_spare(owner)]
         if foreign:
             faults.append(f"{net} reaches {foreign[0]}")
     report.item(f"{level} spare ties", not faults and bool(tie_nets),
-                f"every {'unused ' if used else ''}spare input on one of {len(tie_nets)} spare tie nets, outputs open, "
-                f"all fixed; {len(spares['flop'])} flops off the chains and the clock"
-                + (f"; the {len(used)} used spares fixed and wired" if used else "") if not faults else
+                f"every spare input on one of {len(tie_nets)} spare tie nets, outputs open, all fixed; "
+                f"{len(spares['flop'])} flops off the chains and the clock" if not faults else
                 f"{len(faults)} faults, such as {'; '.join(faults[:3])}")
 
     # reach from every logic cell
@@ -620,61 +579,36 @@ def check_spares(report, level, design, masters, unit_pins=None, used=None):
         far[kind] = sum(1 for distance, _ in distances if distance > SPARE_REACH)
     missing = [kind for kind in SPARE_MIX if kind not in spares]
     over = [kind for kind in worst if far[kind]]
-    detail = (f"{len(logic)} logic cells; the farthest from a spare of each kind is "
-              f"{max(distance for distance, _ in worst.values()):.1f} um (at most {SPARE_REACH:.0f})"
-              if not missing and not over and logic else
-              f"kinds missing: {missing}; beyond {SPARE_REACH:.0f} um: "
-              + ", ".join(f"{kind} {far[kind]} cells, worst {worst[kind][0]:.1f} um at {worst[kind][1]}" for kind in over))
-    passed = not missing and not over and bool(logic)
-    if used:
-        # The bar holds the spares as placed, the used ones included, since a
-        # fix in metal cannot add spares; the reach of those left is a figure.
-        before = max(max((nearest(centre(cell), [centre(spare) for spare in spares[kind] + taken[kind]])
-                          for cell in logic), default=math.inf) for kind in SPARE_MIX)
-        passed = not missing and before <= SPARE_REACH and bool(logic)
-        detail = (f"{len(logic)} logic cells; the farthest from a spare of each kind is {before:.1f} um "
-                  f"(at most {SPARE_REACH:.0f}) with the used spares counted; of the spares left, farthest by kind: "
-                  + ", ".join(f"{kind} {worst[kind][0]:.1f}" for kind in SPARE_MIX if kind in worst) + " um"
-                  + (f", and beyond {SPARE_REACH:.0f} um: "
-                     + ", ".join(f"{kind} {far[kind]} cells, worst at {worst[kind][1]}" for kind in over)
-                     if over else ""))
-    report.item(f"{level} spare reach", passed, detail)
+    report.item(f"{level} spare reach", not missing and not over and bool(logic),
+                f"{len(logic)} logic cells; the farthest from a spare of each kind is "
+                f"{max(distance for distance, _ in worst.values()):.1f} um (at most {SPARE_REACH:.0f})"
+                if not missing and not over and logic else
+                f"kinds missing: {missing}; beyond {SPARE_REACH:.0f} um: "
+                + ", ".join(f"{kind} {far[kind]} cells, worst {worst[kind][0]:.1f} um at {worst[kind][1]}" for kind in over))
 
     # each unit's region: the box of its registers, grown by the reach
     units = defaultdict(list)
     for cell in logic:
-        if cell.name in used:
-            continue
         if "SI" in masters[cell.master].pins or "CLK" in masters[cell.master].pins:
             units[unit_of(cell.name)].append(cell.box)
     for name, pins in (unit_pins or {}).items():
         units[name].extend(pins)
     lacking = []
     counts = []
-    fewer = []
     for unit, boxes in sorted(units.items()):
         region = (min(b[0] for b in boxes) - SPARE_REACH, min(b[1] for b in boxes) - SPARE_REACH,
                   max(b[2] for b in boxes) + SPARE_REACH, max(b[3] for b in boxes) + SPARE_REACH)
-
-        def within(cells):
-            return sum(1 for cell in cells if region[0] <= centre(cell)[0] <= region[2]
-                       and region[1] <= centre(cell)[1] <= region[3])
-
-        inside = {kind: within(cells) for kind, cells in spares.items()}
+        inside = {kind: sum(1 for cell in cells if region[0] <= centre(cell)[0] <= region[2]
+                            and region[1] <= centre(cell)[1] <= region[3]) for kind, cells in spares.items()}
         needed = [kind for kind in SPARE_MIX if kind != "flop" or unit not in (unit_pins or {})]
         if any(not inside.get(kind) for kind in needed):
             lacking.append(f"{unit} ({', '.join(kind for kind in needed if not inside.get(kind))})")
         counts.append(f"{unit} {inside.get('tie', 0)}")
-        lost = {kind: within(cells) for kind, cells in taken.items()}
-        if any(lost.values()):
-            fewer.append(f"{unit} " + ", ".join(f"{kind} {inside.get(kind, 0)} of {inside.get(kind, 0) + number}"
-                                                for kind, number in sorted(lost.items()) if number))
-    detail = (f"every one of {len(units)} units has each kind {'left ' if used else ''}within {SPARE_REACH:.0f} um "
-              f"of its registers (gates alone at port pins); clusters a unit: {', '.join(counts)}" if not lacking else
-              f"{len(lacking)} units lack a kind: {', '.join(lacking[:5])}")
-    if used:
-        detail += f"; left where the fix took spares: {'; '.join(fewer) if fewer else 'no unit'}"
-    report.item(f"{level} spares by unit", not lacking and bool(units), detail)
+    report.item(f"{level} spares by unit", not lacking and bool(units),
+                f"every one of {len(units)} units has each kind within {SPARE_REACH:.0f} um of its registers "
+                f"(gates alone at port pins); "
+                f"clusters a unit: {', '.join(counts)}" if not lacking else
+                f"{len(lacking)} units lack a kind: {', '.join(lacking[:5])}")
     return spares
 
 
@@ -980,16 +914,12 @@ def check_top(report, results, def_path, partition_design, partition_values, eco
         for stream in ("sensor", "spike"):
             if name.startswith(stream + "_"):
                 ports[f"{stream} pins"] += [shape[1:] for shape in shapes]
-    check_spares(report, "top", design, masters, ports, USED_SPARES)
+    check_spares(report, "top", design, masters, ports)
 
 
-def check_tree(report, results, eco, revision=None, used=None):
+def check_tree(report, results, eco):
     """Spare flops against the clock tree of the routed layouts."""
-    top_stage = revision or ("eco_final" if eco else "final")
-    for level, block, stage in (("core", PARTITION, "final"), ("top", TOP, top_stage)):
-        USED_SPARES.clear()
-        if level == "top":
-            USED_SPARES.update(used or {})
+    for level, block, stage in (("core", PARTITION, "final"), ("top", TOP, "eco_final" if eco else "final")):
         values = settings(block, results)
         masters = read_lefs(values["flow::lefs"].split())
         design = read_def(os.path.join(results, block, stage, f"{stage}.def"), masters)
@@ -1005,36 +935,20 @@ def main():
                         help="hold the top to the change order's spike pins; the top defaults to the ECO's layout")
     parser.add_argument("--stage", choices=["place", "final"], default="place",
                         help="final also holds the spare flops to the routed clock tree")
-    parser.add_argument("--revision", choices=["fix", "eco_fix"],
-                        help="the top's fixed revision, its spares_used.txt counted as used; implies --stage final "
-                             "and, for eco_fix, --eco")
-    parser.add_argument("--used", help="another list of the spares that the fix used")
     args = parser.parse_args()
-    if args.revision:
-        args.stage = "final"
-        args.eco = args.eco or args.revision == "eco_fix"
     core_def = args.core_def or os.path.join(args.results, PARTITION, "place", "place.def")
     top_def = args.top_def or os.path.join(args.results, TOP, "place", "place.def")
     if args.eco and not args.top_def:
         top_def = os.path.join(args.results, TOP, "eco_final", "eco_final.def")
-    if args.revision and not args.top_def:
-        top_def = os.path.join(args.results, TOP, args.revision, f"{args.revision}.def")
 
     report = Report()
     try:
-        used = {}
-        if args.revision:
-            used_path = args.used or os.path.join(args.results, TOP, args.revision, "spares_used.txt")
-            used = read_used(used_path)
-            report.item("top used spares", bool(used),
-                        f"{len(used)} spares used by the {args.revision} revision, from {used_path}")
         top_values = settings(TOP, args.results)
         partition_values = settings(PARTITION, args.results)
         partition = check_partition(report, args.results, core_def, top_values["scan_no_end"])
-        USED_SPARES.update(used)
         check_top(report, args.results, top_def, partition, partition_values, args.eco)
         if args.stage == "final":
-            check_tree(report, args.results, args.eco, args.revision, used)
+            check_tree(report, args.results, args.eco)
         else:
             print("NOT RUN  spare flops by clock leaves: placement has no clock tree (--stage final)")
     except (OSError, KeyError, ValueError, RuntimeError, AttributeError) as error:

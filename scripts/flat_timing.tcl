@@ -8,18 +8,8 @@ proc setting {name default} {
 }
 
 # FLAT_ECO=1 takes the top's change-order revision, with its own SDC.
-# FLAT_FIX names a fixed revision of the top (fix or eco_fix), which is
-# timed on the final partition; eco_fix takes the change order's SDC.
 proc sdc_revision {} {
-    return [expr {[setting FLAT_ECO 0] || [setting FLAT_FIX ""] eq "eco_fix" ? "_eco" : ""}]
-}
-
-proc check_name {} {
-    set fix [setting FLAT_FIX ""]
-    if {$fix ne ""} {
-        return flat_timing_$fix
-    }
-    return flat_timing[sdc_revision]
+    return [expr {[setting FLAT_ECO 0] ? "_eco" : ""}]
 }
 
 set partition snf_core
@@ -131,7 +121,7 @@ proc item {ok name detail} {
 }
 
 proc finish {} {
-    puts "CHECK [expr {$::failures ? "FAIL" : "PASS"}] [check_name]"
+    puts "CHECK [expr {$::failures ? "FAIL" : "PASS"}] flat_timing[sdc_revision]"
     exit [expr {$::failures ? 1 : 0}]
 }
 
@@ -140,22 +130,6 @@ proc finish {} {
 # stage to take.
 proc level_files {level} {
     global results out
-    set fix [setting FLAT_FIX ""]
-    if {$fix ne ""} {
-        if {$level eq $::top} {
-            set stage $fix
-        } else {
-            set stage final
-        }
-        set netlist $results/$level/$stage/$stage.v
-        if {![file exists $netlist]} {
-            return {}
-        }
-        if {$stage eq "final"} {
-            return [list $stage $netlist $results/$level/route/route.spef {}]
-        }
-        return [list $stage $netlist $results/$level/$stage/$stage.spef {}]
-    }
     if {$level eq $::top && [sdc_revision] ne ""} {
         set netlist $results/$level/eco/eco.v
         if {![file exists $netlist]} {
@@ -179,11 +153,7 @@ set tree 1
 foreach level [list $partition $top] {
     set files [level_files $level]
     if {![llength $files]} {
-        if {[setting FLAT_FIX ""] ne ""} {
-            item 0 "$level files" "no netlist of the [setting FLAT_FIX ""] revision's stage under $results/$level"
-        } else {
-            item 0 "$level files" "no final, routed or placed netlist under $results/$level"
-        }
+        item 0 "$level files" "no final, routed or placed netlist under $results/$level"
         finish
     }
     lassign $files stage netlist spef def
@@ -208,39 +178,6 @@ foreach level [list $partition $top] {
 }
 if {!$tree} {
     puts "NOTE  a level is only placed, so every clock is ideal and no skew or insertion delay is reported"
-}
-
-# The spares that a fix used drive its new nets, so each must carry
-# extracted parasitics. Unused spares and ties drive none and are left out
-# of the extraction.
-proc check_used_spares {text log} {
-    set fix [setting FLAT_FIX ""]
-    set path $::results/$::top/$fix/spares_used.txt
-    if {[catch {open $path} channel]} {
-        item 0 "used spares" "no list of the spares used ($path)"
-        return
-    }
-    set used {}
-    foreach line [split [read $channel] \n] {
-        if {[llength $line] == 2} {
-            lappend used [lindex $line 0]
-        }
-    }
-    close $channel
-    set bare {}
-    set listed 0
-    foreach line [split $text \n] {
-        if {[regexp {^Found \d+ (partially )?unannotated drivers} $line - partial]} {
-            set listed [expr {$partial eq ""}]
-        } elseif {$listed && [regexp {^\s*(spare_\S+)/\S+$} $line - instance] && $instance in $used} {
-            lappend bare $instance
-        }
-    }
-    set detail "[llength $used] spares used by the fix, [llength $bare] of them driving a net without parasitics"
-    if {[llength $bare]} {
-        append detail " ([join [lrange $bare 0 2] {, }], see $log)"
-    }
-    item [expr {[llength $used] && ![llength $bare]}] "used spares" $detail
 }
 
 # four sessions, FLAT_JOBS at a time
@@ -275,9 +212,6 @@ foreach mode {func shift} {
         if {$mode eq "func" && $corner eq "SS"
             && [regexp {Found (\d+) unannotated drivers.*Found (\d+) partially unannotated drivers} $text - none part]} {
             puts "INFO  parasitics: $none drivers without and $part drivers with partial annotation, listed in $log"
-        }
-        if {$mode eq "func" && $corner eq "SS" && [setting FLAT_FIX ""] ne ""} {
-            check_used_spares $text $log
         }
         item [expr {$setup >= 0}] "$mode $corner setup" "worst slack $setup ps, total negative slack $setup_tns ps"
         item [expr {$hold >= 0}] "$mode $corner hold" "worst slack $hold ps, total negative slack $hold_tns ps"

@@ -12,8 +12,6 @@ from collections import defaultdict
 PARTITION = "snf_core"
 TOP = "elmshorn_snf"
 STAGES = ("final", "route", "place")
-# Fixed revisions of the top and the routed database each was made on
-FIX_BASES = {"fix": "final", "eco_fix": "eco_final"}
 KIT_GROUPS = ("AO", "INVBUF", "OA", "SIMPLE")
 OWN_MODELS = "tb/macros"
 CLOCKS = ("clk", "pclk")
@@ -241,7 +239,7 @@ def trace_chain(module, index, blocks):
             return None, f"no scan output after {chain['length']} flops"
 
 
-def trace_level(report, level, module, blocks, used=frozenset()):
+def trace_level(report, level, module, blocks):
     chains = []
     on_chain = defaultdict(int)
     block_chains = defaultdict(int)
@@ -263,9 +261,8 @@ def trace_level(report, level, module, blocks, used=frozenset()):
                     f"{', and ' + through if through else ''}), {'inverting' if chain['inverted'] else 'not inverting'}")
         chains.append(chain)
 
-    # Unused spare flops stay off the chains, their inputs tied (floorplan
-    # check). A spare flop taken by a fix is a scan flop like any other.
-    spares = {flop for flop in module.flops if flop.startswith("spare_") and flop not in used}
+    # Unused spare flops stay off the chains, their inputs tied (floorplan check).
+    spares = {flop for flop in module.flops if flop.startswith("spare_")}
     missing = set(module.flops) - set(on_chain) - spares
     twice = [flop for flop, times in on_chain.items() if times > 1]
     stray = sorted(flop for flop in spares if flop in on_chain)
@@ -282,42 +279,6 @@ def trace_level(report, level, module, blocks, used=frozenset()):
                     if set(block_chains) == expected else
                     f"{len(expected - set(block_chains))} partition chains on no chain of this level")
     return chains
-
-
-def compare_chains(report, level, chains, base_chains, used):
-    """Each chain of a fixed revision against the same chain of its base:
-    the same flops in the same order, less the used spare flops that it
-    gained."""
-    used_flops = {name for name, cell in used.items() if FLOP.match(cell)}
-    placed = defaultdict(list)
-    for index, (chain, base) in enumerate(zip(chains, base_chains)):
-        if chain is None or base is None:
-            report.item(f"{level} chain {index} against the base", False, "a chain did not trace")
-            continue
-        gained = [flop for flop in chain["flops"] if flop in used_flops]
-        for flop in gained:
-            placed[flop].append(index)
-        kept = [flop for flop in chain["flops"] if flop not in used_flops]
-        same = kept == base["flops"] and chain["blocks"] == base["blocks"]
-        grown = chain["length"] - base["length"]
-        if not gained and same and grown == 0 and chain["inverted"] == base["inverted"]:
-            continue
-        positions = []
-        for flop in gained:
-            at = chain["flops"].index(flop)
-            after = chain["flops"][at + 1].lstrip("\\") if at + 1 < len(chain["flops"]) else "the scan output"
-            positions.append(f"{flop} ahead of {after}")
-        detail = (f"{chain['length']} flops, {'inverting' if chain['inverted'] else 'not inverting'}; "
-                  f"the base had {base['length']}, {'inverting' if base['inverted'] else 'not inverting'}; "
-                  f"{grown:+d} flop{'' if abs(grown) == 1 else 's'}" + (f" ({', '.join(positions)})" if positions else ""))
-        if not same:
-            detail += "; its other flops differ from the base's"
-        report.item(f"{level} chain {index} grown", same and grown == len(gained), detail)
-    unplaced = sorted(flop for flop in used_flops if len(placed[flop]) != 1)
-    report.item(f"{level} used spare flops", not unplaced,
-                f"{len(used_flops)} spare flop{'' if len(used_flops) == 1 else 's'} taken by the fix, each on one chain "
-                f"({', '.join(f'{flop} on chain {placed[flop][0]}' for flop in sorted(used_flops))})"
-                if not unplaced else "; ".join(f"{flop} on {len(placed[flop])} chains" for flop in unplaced))
 
 
 # simulation
@@ -477,21 +438,7 @@ def pick_netlist(results, level, stage):
     return None
 
 
-def read_used(path):
-    """Spare cells that a fix took, by name, with their cells."""
-    used = {}
-    with open(path) as handle:
-        for line in handle:
-            words = line.split()
-            if not words:
-                continue
-            if len(words) != 2 or not words[0].startswith("spare_"):
-                raise ValueError(f"{path}: unparsed line '{line.strip()}'")
-            used[words[0]] = words[1]
-    return used
-
-
-def run_level(report, level, netlist, partition_netlist, out, threads, flow_home, fix=None):
+def run_level(report, level, netlist, partition_netlist, out, threads, flow_home):
     print(f"{level}: {netlist}" + (f" with {partition_netlist}" if partition_netlist else ""), flush=True)
     modules = read_netlist(netlist)
     netlists = {netlist: modules}
@@ -502,21 +449,7 @@ def run_level(report, level, netlist, partition_netlist, out, threads, flow_home
         partition = partition_modules[PARTITION]
         blocks[PARTITION] = [trace_chain(partition, index, {})[0] for index in range(partition.width("scan_in"))]
     module = modules[level]
-    used = {}
-    if fix:
-        used = read_used(fix["used"])
-        absent = sorted(name for name, cell in used.items()
-                        if name not in module.by_name or module.by_name[name][1] != cell)
-        flops = sorted(name for name, cell in used.items() if FLOP.match(cell))
-        report.item(f"{level} used spares", bool(used) and not absent,
-                    f"{len(used)} spare cells taken by the fix, {len(flops)} of them flops ({', '.join(flops) or 'none'}), "
-                    f"from {fix['used']}" + (f"; not in the netlist as listed: {', '.join(absent[:3])}" if absent else ""))
-    chains = trace_level(report, level, module, blocks, used)
-    if fix:
-        print(f"{level} base: {fix['base']}", flush=True)
-        base = read_netlist(fix["base"])[level]
-        base_chains = [trace_chain(base, index, blocks)[0] for index in range(base.width("scan_in"))]
-        compare_chains(report, level, chains, base_chains, used)
+    chains = trace_level(report, level, module, blocks)
     if any(chain is None for chain in chains) or not chains:
         report.item(f"{level} shift", False, "not simulated, since a chain did not trace")
         return
@@ -527,8 +460,6 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--results", default="build")
     parser.add_argument("--stage", choices=STAGES)
-    parser.add_argument("--revision", choices=sorted(FIX_BASES),
-                        help="the top's fixed revision, on the final partition, held to its base")
     parser.add_argument("--core-netlist")
     parser.add_argument("--top-netlist")
     parser.add_argument("--levels", default=f"{PARTITION},{TOP}")
@@ -541,17 +472,6 @@ def main():
     core = args.core_netlist or pick_netlist(args.results, PARTITION, args.stage)
     top = args.top_netlist or pick_netlist(args.results, TOP, args.stage)
     levels = args.levels.split(",")
-    fix = None
-    if args.revision:
-        # The fix leaves the partition as signed off, so only the top is
-        # traced and shifted again.
-        folder = os.path.join(args.results, TOP, args.revision)
-        base = FIX_BASES[args.revision]
-        core = args.core_netlist or pick_netlist(args.results, PARTITION, "final")
-        top = args.top_netlist or os.path.join(folder, f"{args.revision}.v")
-        fix = {"used": os.path.join(folder, "spares_used.txt"),
-               "base": os.path.join(args.results, TOP, base, f"{base}.v")}
-        levels = [TOP]
     try:
         if core is None:
             report.item(f"{PARTITION} netlist", False, "none found")
@@ -560,12 +480,11 @@ def main():
         if TOP in levels and (top is None or core is None):
             report.item(f"{TOP} netlist", False, "none found" if top is None else "no partition netlist")
         elif TOP in levels:
-            run_level(report, TOP, top, core, args.out, args.threads, flow_home, fix)
+            run_level(report, TOP, top, core, args.out, args.threads, flow_home)
     except (OSError, KeyError, ValueError, IndexError) as error:
         report.item("scan shift", False, f"{type(error).__name__}: {error}")
 
-    name = f"scan_shift_{args.revision}" if args.revision else "scan_shift"
-    print(f"CHECK {'FAIL' if report.failures else 'PASS'} {name}")
+    print(f"CHECK {'FAIL' if report.failures else 'PASS'} scan_shift")
     return 1 if report.failures else 0
 
 

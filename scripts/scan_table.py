@@ -108,9 +108,6 @@ def main():
     parser.add_argument("--partition", default=f"build/{PARTITION}/final/final.v")
     parser.add_argument("--first", default=f"build/{TOP}/final/final.v")
     parser.add_argument("--change-order", default=f"build/{TOP}/eco_final/eco_final.v")
-    parser.add_argument("--fix", default=f"build/{TOP}/fix/fix.v",
-                        help="the first revision with the metal-only fix; 'none' leaves the fixed revisions out")
-    parser.add_argument("--eco-fix", default=f"build/{TOP}/eco_fix/eco_fix.v")
     parser.add_argument("--run", required=True, help="the build that the netlists come from")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -122,11 +119,6 @@ def main():
         core_clocks = {PARTITION: [chain["clocks"] for chain in core]}
         first = read_level(args.first, TOP, blocks, core_clocks)
         change = read_level(args.change_order, TOP, blocks, core_clocks)
-        fixed = []
-        if args.fix != "none":
-            fixed = [("first revision", first, read_level(args.fix, TOP, blocks, core_clocks), args.fix),
-                     ("change-order revision", change, read_level(args.eco_fix, TOP, blocks, core_clocks),
-                      args.eco_fix)]
     except (OSError, ValueError, KeyError, IndexError) as error:
         print(f"scan_table: {error}", file=sys.stderr)
         return 1
@@ -158,27 +150,6 @@ def main():
         + f"A pattern takes the longest chain's shift and {CAPTURE_CYCLES} capture cycle, at "
         f"{SHIFT_PERIOD_NS:g} ns a cycle (100 MHz). Unloading one pattern overlaps loading the next, so "
         f"N patterns take N times the cycles above plus one more unload of the longest chain.")
-    if fixed:
-        rows = []
-        for label, base, chains, _ in fixed:
-            if len(base) != len(chains):
-                print(f"scan_table: the fixed {label} has {len(chains)} chains, its base {len(base)}", file=sys.stderr)
-                return 1
-            for index, (old, new) in enumerate(zip(base, chains)):
-                if comparable([old]) == comparable([new]) and old["inverted"] == new["inverted"]:
-                    continue
-                added = [flop for flop in new["flops"] if flop not in set(old["flops"])]
-                rows.append([f"``{TOP}``, {label} with the fix", str(index), f"{old['length']:,}", f"{new['length']:,}",
-                             "yes" if old["inverted"] else "no", "yes" if new["inverted"] else "no",
-                             ", ".join(f"``{flop}``" for flop in added) or "none"])
-        lines.append("")
-        lines += list_table(["Revision", "Chain", "Flops before", "Flops after", "Inverts before", "Inverts after",
-                             "Flops added"], rows)
-        lines.append("")
-        lines.append(
-            "The metal-only fix of release 1.2 changes only the chains above, traced in the same way in "
-            + " and ".join(f"``{os.path.relpath(path)}``" for _, _, _, path in fixed)
-            + ". An inverting chain shifts out the complement of what was shifted in.")
     with open(args.out, "w") as handle:
         handle.write("\n".join(lines).rstrip() + "\n")
     return 0

@@ -48,8 +48,6 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--results", default="build")
     parser.add_argument("--stage", choices=STAGES)
-    parser.add_argument("--revision", choices=("fix", "eco_fix"),
-                        help="the top's fixed revision, with the final partition")
     parser.add_argument("--core-netlist")
     parser.add_argument("--top-netlist")
     args = parser.parse_args()
@@ -58,19 +56,9 @@ def main():
     totals = {}
     partitions = 0
     for level, given in ((PARTITION, args.core_netlist), (TOP, args.top_netlist)):
-        if given:
-            path, stage = given, "given"
-        elif args.revision and level == TOP:
-            path, stage = os.path.join(args.results, TOP, args.revision, f"{args.revision}.v"), args.revision
-            if not os.path.exists(path):
-                path = None
-        else:
-            path, stage = pick_netlist(args.results, level, "final" if args.revision else args.stage)
+        path, stage = (given, "given") if given else pick_netlist(args.results, level, args.stage)
         if path is None:
-            wanted = "final, routed or placed"
-            if args.revision:
-                wanted = args.revision if level == TOP else "final"
-            print(f"FAIL  {level}: no {wanted} netlist under {args.results}/{level}")
+            print(f"FAIL  {level}: no final, routed or placed netlist under {args.results}/{level}")
             failures += 1
             continue
         flavours, instances = count(path)
@@ -79,7 +67,7 @@ def main():
             partitions = instances
         percent, total = share(flavours)
         ok = total > 0 and percent <= SLVT_MAX_PCT
-        note = "" if stage in ("final", "given", args.revision) else f" (the {stage} stage's netlist, not the final one)"
+        note = "" if stage in ("final", "given") else f" (the {stage} stage's netlist, not the final one)"
         print(f"{'PASS' if ok else 'FAIL'}  {level}: {describe(flavours)}, in {path}{note}")
         failures += not ok
 
@@ -90,7 +78,7 @@ def main():
         print(f"{'PASS' if ok else 'FAIL'}  fabric: {describe(fabric)}, the top and {partitions} partitions")
         failures += not ok
 
-    print(f"CHECK {'FAIL' if failures else 'PASS'} vt_share{'_' + args.revision if args.revision else ''}")
+    print(f"CHECK {'FAIL' if failures else 'PASS'} vt_share")
     return 1 if failures else 0
 
 
