@@ -535,3 +535,67 @@ frozen.
        the other revision's GDS. Run record 2026-12-22, STATUS.DROPPED in
        metal.
      - Done. The fix now also leaves M7 and V6 unchanged.
+   * - DR-40
+     - The bench is locked with the limits and reads its cases from
+       ``tests/cases/``, while release 1.2's fixed levels ran a patched copy
+       that read the cases from the build folder. A main that kept the copy
+       would fail the lock check, or run a bench that is not the locked one.
+     - high
+     - The patches of release 1.2 are applied to the sources, the lock is
+       copied in, and main writes no patched copy. Release 1.2 builds from
+       its own commit, whose lock check fails against today's lock.
+     - Sign-off lock and bench, in CI and in the release run.
+     - Done.
+   * - DR-41
+     - A clock gate with one 25 fF memory pin as its only load gets no
+       buffer from the tree builder, and an ICGx1 alone gives that pin far
+       more than the 60 ps of clock slew allowed at TT.
+     - medium
+     - Each gated memory pin gets a clock buffer of its own beside it, where
+       the tree builder left none, and the tree stage fails on a memory clock
+       slew over 60 ps at SS.
+     - Tree stage logs: the partition's builder buffered all 18 gated pins
+       (34.0 ps at most); at the top a BUFx4 gave 64.6 ps and the stage
+       failed, a BUFx8 gives 37.5 ps. Sign-off clocks at both levels.
+     - Done.
+   * - DR-42
+     - The top's tree stage took the event-list SRAMs' clock pins off
+       ``clk`` and hung each on a leaf. With a gate in front it would stop,
+       or with its check dropped hang the SRAM back on an ungated leaf and
+       leave the gate driving nothing.
+     - high
+     - The stage takes each gate's clock pin off ``clk`` and hangs that,
+       with the SRAM behind its gate, and both levels' tree stages fail when
+       a memory clock pin is not behind a gate of its own.
+     - The partition's tree stage on release 1.2's ungated memories stops
+       on the first register file's ``rclk``. Run record 2026-12-23,
+       release 1.3 power.
+     - Done.
+   * - DR-43
+     - Stopped memory clocks alone leave the block's idle power at about 12%
+       of release 1.2's (7.5 mW of memory leakage and 15.1 mW of cells),
+       over the 10% bar, so the registers and the tree must give their share
+       and be held to a figure of their own.
+     - high
+     - The largest groups clocked in every cycle with nothing to capture
+       are gated (the match queues' entries, the window broadcast's
+       registers), and the idle figure of the cells is held to 70% of
+       release 1.2's.
+     - ``make power-report``, idle window, against release 1.2's runs of
+       the same window. Run record 2026-12-23, release 1.3 power.
+     - Done. The block's cells and memories take 13.78 mW at idle, 7.2% of
+       release 1.2's 191.76 mW, and the standard cells 6.31 mW, 58.2% below
+       its 15.08 mW.
+   * - DR-44
+     - The sign-off power averaged the whole workload run, mostly APB
+       configuration and synapse load, so it was neither the power of
+       sustained steps nor that of an engine waiting between them. A window
+       taken from the bench's own progress would move with the bench.
+     - medium
+     - The steps and idle windows are defined at the ports and printed by a
+       monitor bound into the bench; each level's configuration takes the
+       steps window, and ``make power-windows`` fails when the two differ.
+     - ``make power-windows``, which failed given a monitor that ends the
+       window at the first spike beat.
+     - Done. The sign-off command refuses the bound monitor in its own
+       bench, so the windows reach it as times.

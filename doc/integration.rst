@@ -130,6 +130,12 @@ the block's registers, which the chip's tree must balance against.
 
 .. include:: clock_insertion.rst
 
+Every memory clock pin is behind a clock gate of its own, enabled in the
+cycles that access the memory, and the block's registers are mostly behind
+gates that close when their unit is idle. With ``clk`` running and no event
+or APB access, no memory sees a clock edge. The chip's clock tree sees the
+same load on ``clk`` in every cycle, since the gates sit inside the block.
+
 For example, at SS the hub's port registers see ``clk`` about 533 ps after the
 pin, so a chip register that launches into ``sensor_tdata`` should be clocked
 about 533 ps after the edge at the block's ``clk`` pin, and its data must then
@@ -177,14 +183,26 @@ every top cell and to each partition's M6 pins, and 1.0% (7 mV) inside each
 partition, below its M6 pins. The drop in the chip grid above the block's M9
 pins is outside these shares and belongs to the chip's own budget.
 
-The power below splits each level into its standard cells, the power that the
-macros' Liberty views give, and the specification's figures for the macros
-(3.0 mW for each 256x128 SRAM and 0.8 mW for each 32x46 register file). The
-sign-off power and IR checks add the two macro parts, so a register file
-counts about 5.5 mW against the specification's 0.8 mW. The top's IR run
-loads each partition's M6 pins with the partition's whole power from its own
-run. The drops analysed are therefore a bound above the specification's case,
-and the chip should size its grid above the block from the totals below.
+Power is given in three windows of the workload run (Specification,
+section Power windows): the steps, where the fabric runs timesteps without a
+pause; idle, with the fabric configured and stopped and ``clk`` running; and
+the whole run, for comparison with earlier releases. Sign-off takes its power,
+and the IR drop, over the steps. The chip should size its supply for the steps
+figure and its standby budget for the idle figure, both at TT.
+
+The sign-off figures add the specification's fixed figures for the memories
+(3.0 mW for each 256x128 SRAM and 0.8 mW for each 32x46 register file) to the
+power that the memories' Liberty views give, and these fixed figures do not
+depend on activity. The idle figure below therefore counts the cells and the
+memories as their Liberty views give them, without the fixed figures. The top's
+IR run loads each partition's M6 pins with the partition's whole power from its
+own run of the same window, so the drops analysed are a bound above the
+specification's case.
+
+.. include:: power_windows.rst
+
+The split of each level's sign-off power over the steps into cells, macros by
+Liberty and the specification's figures:
 
 .. include:: power_split.rst
 
@@ -229,8 +247,8 @@ The spare flops' clock, scan input and scan enable are tied too, so they are
 on no scan chain and no clock net, and the chains keep the lengths given
 under Scan. A fix that uses a spare flop joins its clock pin to the leaf net
 of a nearby register, which lies within 30 um, and splices the flop into that
-register's scan chain, so that full scan is kept. Release 1.2 does so for
-its one flop (see Release 1.2 fix).
+register's scan chain, so that full scan is kept. Release 1.2's fix did so
+for its one flop.
 
 Every gate and flop of the design lies within 40 um of a spare of each kind.
 The spares are in the hand-off netlists, the GDS and the LVS, and their
@@ -246,77 +264,41 @@ the partitions stay as signed off, and at most 2% of the top's instances are
 added or moved. The revision is proved equivalent to the unchanged RTL and
 signed off against the same limits with the new pins and budgets.
 
-The layout placed the spike output registers at y = 130 um in the hub rather
-than at its south side, so each spike net runs about 290 um to the first site
-and about 330 um to the second. The ECO moves the 19 pins to the east third,
-6 um east of its start, and takes along the 68 cells that serve only the port
-(its port buffers, the repeaters behind them and the tie cell of the constant
-bits). It then repairs those nets with every other cell and net held, and
-places the new cells on free sites in place of fill. In release 1.1 the ECO
-added 45 cells and moved 55, against the sign-off configuration's limit of
-291 (2% of release 1.0's top, below 2% of the 14,772 cells of 1.1, spares
-included), and changed no cell on a clock net and no spare. Its setup slack at SS with the new budgets is +28.1 ps in the
-flow's own extraction (release 1.0: 32 added, 53 moved, +38.0 ps).
+The ECO moves the 19 spike pins to the east third, 6 um east of its start,
+and takes along the cells that serve only the port (its port buffers, the
+repeaters behind them and the tie cell of the constant bits). The wider
+budget of ``spike_tready`` and its longer wire leave the hub's logic behind
+that input less time than the first revision gave it, so the 26 cells between
+the input's repeaters and its first registers may be resized too and are
+placed again on the free sites nearest their own. The ECO then repairs those
+nets with every other cell and net held, and places the new cells on free
+sites in place of fill. In release 1.3 it added 44 cells and moved 74 (118
+against the sign-off configuration's limit of 291), changed no cell on a
+clock net and no spare, and left the logic's function, the ports and the
+outline as they were.
 
-Release 1.2 fix
----------------
+STATUS.DROPPED
+--------------
 
-Release 1.2 adds bit 5 of ``STATUS``, ``DROPPED``, which reads 1 exactly
-while one of ``DROP_ORDER``, ``DROP_RANGE`` and ``DROP_OVERFLOW`` is nonzero
-and is cleared with them by a ``DROP_CLEAR`` write or a core reset (Interface
-of ELMSHORN-SNF as patched for release 1.2, section Register map; the patch
-is in ``eco/``, and ``make fix-source`` applies it to a copy). Every other bit and register is as in
-release 1.1. Firmware that reads ``STATUS`` once a timestep learns from that
-read whether sensor events were lost, and reads the three counters only then.
-
-The fix is made in the metal and via layers alone, on the base layers of
-release 1.1, in both revisions: ``elmshorn_snf_fix`` is the first revision
-with the fix and ``elmshorn_snf_eco_fix`` the change-order revision with it.
-Each starts from the release 1.1 database of its revision, whose GDS equals
-the 1.1 hand-off, and the partitions are those of 1.1 unchanged. A chip that
-has taped out 1.1 takes new masks for the layers below, and no other.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Layers
-     - Changed in both revisions
-   * - M1 to M6, V1 to V5
-     - yes (M1 by via landings only)
-   * - M7 to M9, V6 to V8
-     - no
-   * - every layer below M1 (cells and fill)
-     - no
-
-The fix uses 11 of the top's 294 spare cells, all in the clusters by the
-sensor filter and the APB target (sites 13_0, 14_0 and 14_1): five NAND2,
-three NOR2, one AO21, one OA21 and one ``SDFHx1`` flop, which holds the
-flag. The flop is clocked from a leaf net of the ungated core clock, is reset
-by the synchronised core reset through its data input, and joins chain 8
-(the top's ``clk`` chain) in front of ``u_window_tx.entry_data[0][12]``, so
-chain 8 is one flop longer in both fixed revisions and its output inverts
-once more (Scan). The spare flop keeps its name, ``spare_14_1_flop_4``,
-in the netlist, and the test program must count it on chain 8. The other
-283 spares stay tied and unused. With the used ones gone, some logic lies
-farther than 40 um from the nearest NAND2 (49.5 um at most) or NOR2
-(40.7 um) left, so a later fix there may need a longer wire.
-
-The fixed revisions are timed, proved and signed off with the limits of
-their base revision, and are collected by ``make handoff`` like the others,
-in ``build/handoff/elmshorn_snf_fix`` and
-``build/handoff/elmshorn_snf_eco_fix``.
+Bit 5 of ``STATUS``, ``DROPPED``, reads 1 exactly while one of
+``DROP_ORDER``, ``DROP_RANGE`` and ``DROP_OVERFLOW`` is nonzero and is cleared
+with them by a ``DROP_CLEAR`` write or a core reset (Interface of
+ELMSHORN-SNF, section Register map). Firmware that reads ``STATUS`` once a
+timestep learns from that read whether sensor events were lost, and reads the
+three counters only then. Release 1.2 made the bit in the metal layers of
+release 1.1, as two fixed revisions that stay with release 1.2's commit.
+From release 1.3 on the bit is in the RTL of both revisions.
 
 Hand-off views
 --------------
 
-``make signoff`` builds the four revisions from a clean checkout and signs
-them off, and ``make handoff`` then collects each revision into a folder of
-its own (``build/handoff/elmshorn_snf``, ``build/handoff/elmshorn_snf_eco``,
-``build/handoff/elmshorn_snf_fix`` and ``build/handoff/elmshorn_snf_eco_fix``)
-with a manifest that gives every file's size and SHA-256, the commit built and the
+``make signoff`` builds both revisions from a clean checkout and signs them
+off, and ``make handoff`` then collects each revision into a folder of its own
+(``build/handoff/elmshorn_snf`` and ``build/handoff/elmshorn_snf_eco``) with a
+manifest that gives every file's size and SHA-256, the commit built and the
 sign-off runs that judged it. The manifests of the release are committed in
 ``handoff/``, and ``make handoff-compare`` holds a rebuilt hand-off to them.
-The LEF and Liberty views of the partition and of the four revisions are also
+The LEF and Liberty views of the partition and of both revisions are also
 committed in ``views/``, and each level's sign-off run compares them with the
 rebuilt ones.
 
