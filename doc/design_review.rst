@@ -554,9 +554,10 @@ frozen.
      - Each gated memory pin gets a clock buffer of its own beside it, where
        the tree builder left none, and the tree stage fails on a memory clock
        slew over 60 ps at SS.
-     - Tree stage logs: the partition's builder buffered all 18 gated pins
-       (34.0 ps at most); at the top a BUFx4 gave 64.6 ps and the stage
-       failed, a BUFx8 gives 37.5 ps. Sign-off clocks at both levels.
+     - Tree stage logs: the partition's builder buffered all 18 gated pins;
+       at the top a BUFx4 gave 64.6 ps and the stage failed, and a BUFx8
+       gives 37.2 ps (partition 33.7 ps) in the release rebuild. Sign-off
+       clocks at both levels.
      - Done.
    * - DR-42
      - The top's tree stage took the event-list SRAMs' clock pins off

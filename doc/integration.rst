@@ -136,9 +136,9 @@ gates that close when their unit is idle. With ``clk`` running and no event
 or APB access, no memory sees a clock edge. The chip's clock tree sees the
 same load on ``clk`` in every cycle, since the gates sit inside the block.
 
-For example, at SS the hub's port registers see ``clk`` about 533 ps after the
+For example, at SS the hub's port registers see ``clk`` about 491 ps after the
 pin, so a chip register that launches into ``sensor_tdata`` should be clocked
-about 533 ps after the edge at the block's ``clk`` pin, and its data must then
+about 491 ps after the edge at the block's ``clk`` pin, and its data must then
 reach the pin within the budget.
 
 Resets
