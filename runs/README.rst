@@ -328,3 +328,83 @@ produce the figure.
      - \-
      - 0
      - 2,307
+   * - Memory clocks gated, partition, first build (commit ``9863d89``); the
+       tree builder buffered all 18 gated pins
+     - snf_core
+     - routed
+     - 0 (worst +29.5)
+     - 0
+     - 0 (FF +17.3)
+     - 0
+     - 0
+     - 5,336
+   * - Gated top with BUFx4 after each event-list gate: tree stage failed on
+       64.6 ps of memory clock slew (commit ``9863d89``, uncommitted BUFx4)
+     - elmshorn_snf
+     - tree stage, failed
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - Gated top, development sign-off: electrical failed ``port_buffers``
+       on ``rst_n`` (``2026-12-23-release-1.3-power``, commit ``b86158a``)
+     - elmshorn_snf
+     - routed, GDS, sign-off
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - \-
+   * - Change order on the gated top: setup missed at sign-off
+       (``2026-12-23-release-1.3-power``, commit ``c1be99c``)
+     - elmshorn_snf_eco
+     - ECO, sign-off slack
+     - -25.8
+     - -164.6
+     - 0 (FF +12.7)
+     - 0
+     - \-
+     - 2,397
+   * - Change order with the spike input's logic open to resizing
+       (``2026-12-23-release-1.3-power``, commit ``d3bc74b``)
+     - elmshorn_snf_eco
+     - ECO, sign-off slack
+     - 0 (worst +95.0)
+     - 0
+     - 0 (FF +12.7)
+     - 0
+     - \-
+     - 2,403
+   * - Release 1.3 rebuild, partition, ``SIGNOFF PASS`` with the release bars
+       (``2026-12-23-release-1.3-rebuild``, commit ``06657bb``)
+     - snf_core
+     - routed, GDS, sign-off
+     - 0 (worst +68.1)
+     - 0
+     - 0 (FF +17.4)
+     - 0
+     - 0
+     - 5,431
+   * - Release 1.3 rebuild, first revision, ``SIGNOFF PASS`` with the release
+       bars (``2026-12-23-release-1.3-rebuild``, commit ``06657bb``)
+     - elmshorn_snf
+     - routed, GDS, sign-off
+     - 0 (worst +118.3)
+     - 0
+     - 0 (FF +12.6)
+     - 0
+     - 0
+     - 2,392
+   * - Release 1.3 rebuild, change-order revision, ``SIGNOFF PASS`` with the
+       release bars (``2026-12-23-release-1.3-rebuild``, commit ``06657bb``)
+     - elmshorn_snf_eco
+     - ECO, GDS, sign-off
+     - 0 (worst +95.0)
+     - 0
+     - 0 (FF +12.7)
+     - 0
+     - 0
+     - 2,403

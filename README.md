@@ -7,18 +7,18 @@ list from a 32-bit AXI4-Stream sensor input, broadcasts it to the cores,
 collects their spikes and sends them out on a 16-bit AXI4-Stream port. APB
 configures it and loads the synapses. It is implemented in ASAP7 for 850 MHz at
 the slow corner (SS, 0.63 V, 100 C), with five lanes a core (set by the trial
-synthesis), 42 SRAMs of 256x128 and 16 register files of 32x46.
+synthesis), 42 SRAMs of 256x128 and 16 register files of 32x46. Every memory
+clock pin is behind a clock gate of its own, so an idle memory sees no clock
+edge.
 
 ![Routed top: four partitions and the hub with the two event-list SRAMs](doc/images/elmshorn_snf.png)
 
 The design is specified in `doc/` (Specification, Interface, Design review,
-Integration notes, Pins). The RTL is frozen at commit `89b0e0b`; after it an
+Integration notes, Pins). The RTL was frozen at commit `89b0e0b`; after it an
 RTL change needs a reason from a report, a review or a failing test, named in
-its commit. The top is delivered in four revisions: the first; the
+its commit. The top is delivered in two revisions: the first, and the
 change-order revision, an ECO on the first that moves the spike pins to the
-east third of the south edge and widens the stream budgets; and each of them
-again with release 1.2's fix, `STATUS.DROPPED`, made in the metal layers
-alone on its release 1.1 database.
+east third of the south edge and widens the stream budgets.
 
 ## Release history
 
@@ -29,222 +29,246 @@ commit as well.
 |---|---|---|---|---|
 | 1.0 | `v1.0` | `617a57b` | `b5c8b37` | `SIGNOFF PASS` for `snf_core`, `elmshorn_snf` and `elmshorn_snf_eco`; every own check passed |
 | 1.1 | `v1.1` | `ce07018` | `abc4973` | `SIGNOFF PASS` for `snf_core`, `elmshorn_snf` and `elmshorn_snf_eco`; every own check and `make handoff-sdc` passed |
-| 1.2 | `v1.2` | the commit tagged `v1.2`, whose message starts "Release 1.2" | `5640079` | `SIGNOFF PASS` for `snf_core`, `elmshorn_snf`, `elmshorn_snf_eco`, `elmshorn_snf_fix` and `elmshorn_snf_eco_fix`; every own check, `make handoff-sdc` and `make handoff-compare` passed |
+| 1.2 | `v1.2` | `c6f67e6` | `5640079` | `SIGNOFF PASS` for `snf_core`, `elmshorn_snf`, `elmshorn_snf_eco`, `elmshorn_snf_fix` and `elmshorn_snf_eco_fix`; every own check, `make handoff-sdc` and `make handoff-compare` passed |
+| 1.3 | `v1.3` | the commit tagged `v1.3`, whose message starts "Release 1.3" | `06657bb` | `SIGNOFF PASS` for `snf_core`, `elmshorn_snf` and `elmshorn_snf_eco`; every own check, `make idle-power`, `make handoff-sdc` and `make handoff-compare` passed |
 
-Each release stays buildable from its own commit: check it out and run the
-rebuild below from an empty build folder. Release 1.2 leaves the sources of
-1.1 as they are, so its commit rebuilds the 1.1 databases byte for byte.
+Each release builds from its own commit: check it out and run the rebuild
+below from an empty build folder. Release 1.2's metal-only fix, its two fixed
+revisions, `make fix-source` and the fix stage belong to commit `c6f67e6`;
+main no longer carries them. The testbench and its cases are now locked with
+the limits, so an earlier release rebuilt today fails its `lock` check, since
+its bench is not the locked one; its other checks are as released.
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 adds bit 5 of `STATUS`, `DROPPED`, which reads 1 exactly while
-one of the three drop counters is nonzero, so that firmware learns from one
-read a timestep whether sensor events were lost. The base layers of release
-1.1 are taken as taped out, so the bit is made in the metal layers alone,
-from the spare cells that 1.1 put in, in both revisions of the top:
-`elmshorn_snf_fix` (the first revision with the fix) and
-`elmshorn_snf_eco_fix` (the change-order revision with it). The partitions
-are those of 1.1.
+Release 1.3 is a new full-layer revision of both levels with the function of
+release 1.2 (`STATUS.DROPPED` is now in the RTL itself) and less power, above
+all while the always-on engine waits between timesteps. Power is judged in
+three windows of the workload run, found at the ports (Specification, section
+Power windows): the steps, where timesteps run without a pause; idle, with the
+fabric configured and stopped and `clk` running; and the whole run, as
+release 1.2 was signed off. Sign-off now takes its power, and the IR drop, over
+the steps.
 
-The change to the sources is a set of patches in `eco/` (RTL, reference
-model, cases, bench, and the Interface and Specification text of the bit),
-which `make fix-source` applies to a copy in `build/fix_source`; `rtl/`,
-`tb/`, `model/` and `tests/` stay those of 1.1. The patch in the layout is
-the scripted stage `flow/elmshorn_snf/fix.tcl`, run by `make
-fix-elmshorn_snf` and `make eco-fix-elmshorn_snf` on each revision's routed
-1.1 database once that database's GDS and the partition's equal the 1.1
-hand-off manifests. It picks the spares nearest the nets they mend by query,
-hangs the flag's flop on a leaf of the ungated core clock, splices it into
-scan chain 8, routes only the changed nets while every other net's wiring
-is held, and writes the GDS, with every cell of the base in its place and no
-other net's wiring changed. The run record
-`runs/2026-12-22-dropped-fix.rst` gives the patch gate by gate.
+We measured release 1.2 in the three windows first, built from its own commit
+(`make measure-release-1.2`), and changed what the measurement pointed at
+(`runs/2026-12-23-release-1.3-power.rst`):
 
-![The fix's region: the spares it used and their new wires](doc/images/fix_region.png)
+- The memory clock pins took 169 mW of the block in every window, idle
+  included. Each SRAM clock pin and each register file's read and write clock
+  pins now have a clock gate of their own, enabled exactly in the cycles that
+  access that port, with the test enable on `scan_en` and the gate held open
+  in reset.
+- The partition's idle register power was almost all in the twenty match
+  queues, clocked in every cycle. Their entries are now clocked only on a push
+  or pop, and the window broadcast's prefetch entries and window register at
+  the top only when written. The gated share of flops rose from 69.7% to
+  90.9% in the partition and from 42.7% to 58.9% at the top.
+- Both levels' clock-tree stages now fail unless every memory clock pin is
+  behind a gate of its own, give each gated pin a buffer beside it, and fail
+  on a memory clock slew over 60 ps. The top hangs each event-list gate's clock
+  pin on the nearest ungated leaf, with the SRAM behind its gate.
+- The change-order ECO runs as before on the new top database, and may now
+  also resize the 26 cells between `spike_tready` and its first registers, and
+  clone gates and swap like pins: without them it missed setup by 25.8 ps on
+  the gated top.
+- Cell leakage is 0.05 mW of the block at TT, so no threshold voltage was
+  changed.
 
-Every figure of release 1.2 comes from one clean `make signoff
-SIGNOFF_FLAGS=--release` on commit `5640079`, from an empty build folder
-(`runs/2026-12-22-release-1.2-rebuild.rst`), followed by `make handoff` and
-`make handoff-compare`. It ended:
+Power at TT, release 1.2 against release 1.3 (the whole block is four
+partitions and the top's own cells and SRAMs; sign-off adds the
+specification's fixed 138.8 mW of memory figures to the block and 33.2 mW to
+a partition in every window, and the idle figures leave them out):
 
-    snf_core: SIGNOFF PASS snf_core: 31 passed; not applicable: frozen, antenna, levels
-    elmshorn_snf: SIGNOFF PASS elmshorn_snf: 31 passed; not applicable: frozen, antenna, faults
-    elmshorn_snf_eco: SIGNOFF PASS elmshorn_snf_eco: 32 passed; not applicable: antenna, faults
-    elmshorn_snf_fix: SIGNOFF PASS elmshorn_snf_fix: 33 passed; not applicable: antenna
-    elmshorn_snf_eco_fix: SIGNOFF PASS elmshorn_snf_eco_fix: 33 passed; not applicable: antenna
+| Window and figure | Block, 1.2 | Block, 1.3 | Partition, 1.2 | Partition, 1.3 |
+|---|---|---|---|---|
+| Steps, sign-off power | 359.48 mW | 255.95 mW (-28.8%) | 86.30 mW | 61.51 mW (-28.7%) |
+| Steps, standard cells | 42.87 mW | 35.87 mW (-16.3%) | 9.85 mW | 8.23 mW (-16.5%) |
+| Idle, cells and memories by Liberty | 191.76 mW | 13.78 mW (7.2% of 1.2) | 46.05 mW | 2.87 mW (6.2%) |
+| Idle, standard cells | 15.08 mW | 6.31 mW (-58.2%) | 3.09 mW | 1.06 mW (-65.6%) |
+| Whole run, sign-off power | 331.00 mW | 153.36 mW (-53.7%) | 79.35 mW | 36.25 mW (-54.3%) |
 
-with all twenty own checks passing. From the fixed revisions' reports,
-abridged:
+The Integration notes (Power and IR drop) give every group in all three
+windows.
 
-    PASS  frozen       10 of 10 items passed
-            base_layers : 0 changes
-            clock_tree : 0 changes          (frozen.except allows 1: the flag's flop)
-            layer/M8, layer/M9, layer/V7, layer/V8 : 0 changes
-    PASS  slack        36 of 36 items passed
-            setup/func/SS : 0.15588 ns (0.049131 ns in elmshorn_snf_eco_fix)
-            hold/func/FF : 0.016862 ns (0.016916 ns)
-    PASS  faults       2 of 2 items passed
-            dropped_drop_beats_clear : caught by bench:run/test=sensor_errors
-            dropped_overflow_ignored : caught by bench:run/test=sensor_errors
+Every figure of release 1.3 comes from one clean `make signoff
+SIGNOFF_FLAGS=--release` on commit `06657bb`, from an empty build folder
+(`runs/2026-12-23-release-1.3-rebuild.rst`), with `make power-report` and
+`make idle-power` on the same build, followed by `make handoff` and `make
+handoff-compare`. It ended:
 
-The partition's and both base revisions' GDS equal the release 1.1 hand-off,
-and each fixed revision's GDS is the same in a development build of the same
-commit. To rebuild the release:
+    snf_core: SIGNOFF PASS snf_core: 30 passed; not applicable: lock, frozen, antenna, levels
+    elmshorn_snf: SIGNOFF PASS elmshorn_snf: 31 passed; not applicable: lock, frozen, antenna
+    elmshorn_snf_eco: SIGNOFF PASS elmshorn_snf_eco: 31 passed; not applicable: lock, antenna, faults
+
+with all nine own checks passing, and `make idle-power` passing for both
+revisions. The release clone lay outside the workspace, where the sign-off
+command finds no lock to compare, so each run's lock item read N/A; the same
+commit cloned inside the workspace passes `signoff lock` and each
+configuration's lock item. The hand-off GDS are `e9d8eb840ff41cbe`
+(first revision), `5aa0408feda04026` (change order) and `b187837c628c4842`
+(partition), the first 16 hex digits of their SHA-256 in the committed
+manifests, which `make handoff-compare` matched.
+
+To rebuild the release:
 
     mkdir -p /var/cache/elmshorn-build && ln -s /var/cache/elmshorn-build build
-    make signoff SIGNOFF_FLAGS=--release     # about 1 h 45 min on 15 cores alone
-    make handoff                             # about 15 min
-    make handoff-compare
+    make signoff SIGNOFF_FLAGS=--release     # about 2 h on 15 cores with the power runs beside it
+    make power-report && make idle-power     # idle and whole-run power
+    make handoff && make handoff-compare
+    make measure-release-1.2                 # release 1.2's power, for the comparison
 
-Before and after the fix (first revision / change-order revision; every
-figure from the rebuild above):
+Before and after (release 1.2's first revision against release 1.3's; the
+change-order revision after the slash where it differs):
 
-| Figure | 1.1 base | 1.2 fix | Where from |
+| Figure | Release 1.2 | Release 1.3 | Where from |
 |---|---|---|---|
-| Setup slack at SS, sign-off | +155.9 / +49.1 ps | +155.9 / +49.1 ps | sign-off slack |
-| Hold slack at FF, sign-off | +16.8 / +16.8 ps | +16.9 / +16.9 ps | sign-off slack |
-| Flat timing, func setup at SS and hold at FF | +62.5 and +16.3 / +50.6 and +16.3 ps | the same | `make flat-timing`, `flat-timing-fix` and the change-order twins |
-| Power at TT, workload | 331.0 mW | 331.0 mW | sign-off power |
-| Static IR drop | 1.593% VDD, 1.627% VSS | the same | sign-off ir |
-| Spare cells used | none of 294 | 11 (five NAND2, three NOR2, one AO21, one OA21, one `SDFHx1` flop); 283 left | fix stage, `make floorplan-check-fix` |
-| Layers changed | - | M1 to M6 and V1 to V5 (M1 by via landings only); M7 to M9, V6 to V8 and every layer below M1 unchanged | `scripts/fix_masks.py` |
-| Nets changed | - | the fix's 29 (11 added, 18 reconnected); no other net | `scripts/fix_nets.py` |
-| Scan chain 8 | 2,831 flops, inverting | 2,832 flops, not inverting | `make scan-shift-fix` and `scan-shift-eco-fix` |
-| DRC, fix windows | - | 13 of 14 checked in each revision (release sample, seeds 1 and 2), all clean; 51,1 unchecked | `make fix-drc-windows` |
+| Memory clock pins, block, steps / idle | 169.45 / 169.20 mW | 73.14 / 0.00 mW | `scripts/power_compare.py` |
+| Registers, block, steps / idle | 17.61 / 8.81 mW | 12.94 / 3.05 mW | `scripts/power_compare.py` |
+| Clock tree, block, steps / idle / whole run | 9.61 / 6.22 / 6.28 mW | 7.97 / 3.21 / 3.28 mW | `scripts/power_compare.py` |
+| Logic, block, steps | 15.61 mW | 14.92 mW | `scripts/power_compare.py` |
+| Cell leakage, block, idle | 0.055 mW | 0.051 mW | `scripts/power_compare.py` |
+| Clock gates, partition / top | 19 / 7 | 57 / 13 | `scripts/gating_share.py` |
+| Flops behind a gate, partition / top / block | 69.7% / 42.7% / 66.8% | 90.9% / 58.9% / 87.4% | `scripts/gating_share.py` |
+| Setup slack at SS, sign-off, partition / top / change order | +73.3 / +155.9 / +49.1 ps | +68.1 / +118.3 / +95.0 ps | sign-off slack |
+| Hold slack at FF, sign-off, partition / top / change order | +10.6 / +16.9 / +16.9 ps | +17.4 / +12.6 / +12.7 ps | sign-off slack |
+| Flat timing, func setup at SS and hold at FF | +62.5 and +16.3 / +50.6 and +16.3 ps | +61.5 and +12.5 ps, the same in both revisions | `make flat-timing`, `make flat-timing-eco` |
+| Static IR drop, partition / top (worst rail) | 0.54% / 1.63%, at the whole run's power | 0.37% / 1.49%, at the steps' power | sign-off ir |
+| Cells placed, partition / top | 35,356 / 14,772 | 35,851 / 16,251 | sign-off size |
+| Die area, top / partition | 171,973 / 36,471 um2 | 172,531 / 36,527 um2 | sign-off goals |
+| Change order: cells added and moved | 45 and 55 (of 291 allowed) | 44 and 74 | sign-off frozen and goals |
 
-The same release also gives banks 1 and 3 their single-queue and two-queue
-flood pairs in the bench's arbitration run (a test change of the frozen
-design, in `tb/` and `tests/`), with a planted arbiter fault in bank 1 that
-only those pairs catch (`runs/2026-12-22-flood-pairs.rst`).
+## Earlier releases
 
-## Release 1.1
-
-Release 1.1 was a new full-layer revision of both levels, with the RTL of
-1.0, whose layouts carry the spare cells that release 1.2 uses. Its figures
-came from one clean rebuild of commit `abc4973`
-(`runs/2026-12-22-release-1.1-rebuild.rst`), and its hand-off manifests are
-those of commit `ce07018`. Release 1.2's manifests of the two revisions
-replace them in `handoff/`: their GDS, netlists, SPEF, views and
-constraints are the same bytes, and they differ in one file,
-`signoff/snf_core.toml`, which gained the bank-1 planted fault. The fix
-stages hold each base GDS to these lines.
+Release 1.2 added bit 5 of `STATUS`, `DROPPED`, in the metal layers of
+release 1.1's layouts alone, as two fixed revisions (`elmshorn_snf_fix` and
+`elmshorn_snf_eco_fix`) made from the spare cells that release 1.1 put in.
+Its run records give the patch and its sign-off
+(`runs/2026-12-22-dropped-fix.rst`, `runs/2026-12-22-release-1.2-rebuild.rst`).
+Release 1.1 was a new full-layer revision of both levels with the RTL of 1.0
+and the spare cells. The manifests in `handoff/` are release 1.3's; those of
+earlier releases stay in their own commits.
 
 ## Targets and results
 
-Every figure below comes from the release rebuild of commit `5640079`
-(`runs/2026-12-22-release-1.2-rebuild.rst`): the sign-off runs with the
-release bars on all five levels, the own checks run by `make signoff` on the
-same build, and `make handoff` after it. The partition and both base
-revisions of the top rebuilt to the same GDS as release 1.1, and their
-figures are those of 1.1. `runs/signoff.csv` holds the recorded sign-off
-figures, which the runs' record checks matched. Release 1.0's figures are in
-its own record and in the spare cells' before-and-after table.
+Every figure below comes from the release rebuild of commit `06657bb`
+(`runs/2026-12-23-release-1.3-rebuild.rst`): the sign-off runs with the
+release bars on all three levels, the own checks run by `make signoff` on the
+same build, `make power-report` and `make idle-power` on it, and `make
+handoff` after it. Release 1.2's power comes from `make
+measure-release-1.2`, which rebuilt release 1.2's commit `c6f67e6` in a
+folder of its own. `runs/signoff.csv` holds the recorded sign-off figures,
+which the runs' record checks matched.
 
 | Target | Limit | Measured | Where from |
 |---|---|---|---|
-| Clock at SS, partition | 1.176 ns | setup slack +73.3 ps (routed, extracted, 5% OCV) | sign-off slack, `snf_core` |
-| Clock at SS, top | 1.176 ns | setup slack +155.9 ps (partitions by their views) | sign-off slack, `elmshorn_snf` |
-| Clock, flat across the hierarchy | 1.176 ns, hold met | setup +62.5 ps at SS, hold +16.3 ps at FF (func); change-order revision +50.6 ps and +16.3 ps | `make flat-timing` and `make flat-timing-eco` |
-| Hold at FF | met | partition +10.6 ps, top +16.8 ps | sign-off slack |
+| Clock at SS, partition | 1.176 ns | setup slack +68.1 ps (routed, extracted, 5% OCV) | sign-off slack, `snf_core` |
+| Clock at SS, top | 1.176 ns | setup slack +118.3 ps (partitions by their views) | sign-off slack, `elmshorn_snf` |
+| Clock, flat across the hierarchy | 1.176 ns, hold met | setup +61.5 ps at SS, hold +12.5 ps at FF (func), the same in the change-order revision | `make flat-timing` and `make flat-timing-eco` |
+| Hold at FF | met | partition +17.4 ps, top +12.6 ps | sign-off slack |
+| Power over the steps | at least 15% below release 1.2's in the same window (`[[goal]]` on `power_mw`) | partition 61.51 mW against 86.30 (-28.7%, goal 73.35), whole block 255.95 mW against 359.48 (-28.8%, goal 305.56) | sign-off power and goals, each level |
+| Power at idle, cells and memories by Liberty | at most 10% of release 1.2's | 13.78 mW, 7.2% of release 1.2's 191.76 mW (both revisions) | `make idle-power` |
+| Power at idle, standard cells | at least 30% below release 1.2's | 6.31 mW, 58.2% below release 1.2's 15.08 mW | `make idle-power` |
+| Power over the whole run | reported | partition 36.25 mW against 79.35, whole block 153.36 mW against 331.00 (-53.7%) | `make power-report` |
+| Memory clock gates | a gate of its own on every memory clock pin, slew at most 60 ps | 18 a core and 2 in the top; memory clock slew at most 33.7 ps (partition) and 37.2 ps (top) at SS in the tree stages | tree stage logs of both levels |
+| Clock-gated flops | reported | partition 90.9% (5,514 of 6,065, 57 gates), top 58.9% (1,753 of 2,978, 13 gates), block 87.4% | `scripts/gating_share.py` |
 | Accumulate phase (`bench_step_cycles`) | at most 700 | 646 | sign-off bench, `+test=workload` |
 | Timestep period (`period_cycles`) | none | 710 | same run |
-| Cells, partition | plan 26,000 (ceiling 52,000) | 27,865 synthesized (LANES = 5), 35,356 placed, 459 of them spares | sign-off size and `make vt-share` |
-| Cells, top's own logic | plan 14,000 (ceiling 28,000) | 10,614 synthesized, 14,772 placed, 294 of them spares | sign-off size and `make vt-share` |
-| Spare cells | a few gates and up to four flops within reach of all logic | partition 27 clusters (459 cells, 1.3%), top 15 and 3 at the ports (294 cells, 2.0%); every logic cell within 32.1 um (partition) and 28.0 um (top) of each kind, at most 40; every spare flop within 26.3 um of a clock leaf net, at most 30 | `make floorplan-check` |
+| Cells, partition | plan 26,000 (ceiling 52,000) | 28,215 synthesized (LANES = 5), 35,851 placed, 425 of them spares | sign-off size and `make vt-share` |
+| Cells, top's own logic | plan 14,000 (ceiling 28,000) | 10,566 synthesized, 16,251 placed, 294 of them spares | sign-off size and `make vt-share` |
+| Spare cells | a few gates and up to four flops within reach of all logic | partition 25 clusters (425 cells), top 15 over the logic and 3 at the ports (294 cells); every logic cell within 32.9 um (partition) and 28.6 um (top) of each kind, at most 40 | `make floorplan-check` |
 | SLVT share | at most 32% | 0% at both levels (RVT and LVT only) | `make vt-share` |
-| Partition utilisation | 53% | 53.73% (cells, spares, taps and macros over the core) | `make floorplan-check` |
-| Outline | six to one; die area at most 173,600 um2 (top) and 36,840 um2 (partition), locked goals | 1015.85 x 169.29 um, 6.001 to 1, 171,973 um2; partition 237.82 x 153.36 um, 36,471 um2 | `make floorplan-check`, sign-off goals |
+| Partition utilisation | 53% | 53.76% (cells, spares, taps and macros over the core) | `make floorplan-check` |
+| Outline | six to one; die area at most 173,600 um2 (top) and 36,840 um2 (partition), locked goals | 1017.52 x 169.56 um, 6.001 to 1, 172,531 um2; partition 237.76 x 153.63 um, 36,527 um2 | `make floorplan-check`, sign-off goals |
 | Channels between partitions | at most 10 um | 9.99 north, 5.94 south, 4.06 between | `make floorplan-check` |
 | Port budgets | sensor and spike 470 ps, APB 4.5 ns | held by the SDCs, every port path with positive slack | sign-off sdc and slack |
-| Hand-off constraints | time alone as the source constraints, within 1 ps | every level, mode, corner and port within 0.001 ps | `make handoff-sdc`, run by `make handoff` |
-| Static IR drop, partition | 1.0% | 0.52% VDD, 0.54% VSS | sign-off ir, `snf_core` |
-| Static IR drop, top | 2.0% | 1.59% VDD, 1.63% VSS (each partition at its run's 79.35 mW) | sign-off ir, `elmshorn_snf` |
-| Power | none | partition 79.35 mW, whole block 331.0 mW, at TT on the workload (each memory counted with its Liberty power and the specification's figure; the specification's case is 154.5 mW) | sign-off power; Integration notes, Power and IR drop |
-| Clock slew at TT | at most 60 ps | partition 39.3 ps, top 35.6 ps | sign-off clocks |
+| Hand-off constraints | time alone as the source constraints, within 1 ps | every level, mode and corner of both revisions the same as the source (24 comparisons) | `make handoff-sdc`, run by `make handoff` |
+| Static IR drop, partition | 1.0% | 0.36% VDD, 0.37% VSS over the steps | sign-off ir, `snf_core` |
+| Static IR drop, top | 2.0% | 1.49% VDD, 1.26% VSS over the steps, each partition at its run's 61.51 mW | sign-off ir, `elmshorn_snf` |
+| Clock slew at TT | at most 60 ps | partition 38.3 ps, top 31.6 ps | sign-off clocks |
 | DRC, LVS, routing | clean | clean at both levels (sampled DRC windows: 77 of 384 in the partition, 347 of 1,734 in the top) | sign-off drc, lvs, routing |
-| Coverage | 90% of lines and branches | partition 100% and 100%, top 99.4% and 99.1% | sign-off coverage |
-| Mutants, draw of record | 26 of 30, 14 of 20 control | partition 30 of 30 and 20 of 20, top 29 of 30 and 20 of 20 (the survivor is proved unreachable) | sign-off mutants, own bench only |
-| Mutants, draws of seeds 1 and 2 | the same bars | partition 28 and 29 of 30 (17 and 19 of 20), top 29 and 28 of 30 (19 and 17 of 20) | `runs/2026-12-22-open-tests.rst` |
-| Planted faults | caught | `starved_queue_17`, `passed_over_below_19` and `passed_over_below_19_bank1` caught by the arbitration run | sign-off faults, `snf_core`; `make fault-bench` for the third |
-| Gate-level simulation, equivalence | pass | pass at both levels and in all four revisions (the fixed ones against the patched RTL) | sign-off gatesim, equiv and rtl |
-| Committed views | equal to the rebuilt ones | equal at all five levels; the top's supply pins are its M9 straps only | sign-off rebuilt |
+| Coverage | 90% of lines and branches | partition 100% and 100%, top 99.4% and 99.2% | sign-off coverage |
+| Mutants, draw of record | 26 of 30, 14 of 20 control | partition 30 of 30 and 20 of 20, top 28 of 30 and 20 of 20 (survivors below) | sign-off mutants, own bench only |
+| Planted faults | caught | `starved_queue_17`, `passed_over_below_19` and `passed_over_below_19_bank1` caught by the arbitration run; `dropped_overflow_ignored` and `dropped_drop_beats_clear` by the sensor-error run | sign-off faults, `snf_core` and `elmshorn_snf` |
+| Gate-level simulation, equivalence | pass | pass at both levels and in both revisions | sign-off gatesim, equiv and rtl |
+| Committed views | equal to the rebuilt ones | equal at all three levels | sign-off rebuilt |
 | Scan shift through every chain | every chain shifts | 2 partition chains and 10 top chains, 0 wrong bits; the spare flops on none | `make scan-shift` |
 | Four-state reset | no control output unknown | pass | `make fourstate` |
-| Change order: spike pins in the east third | close to its west end | 683.23 to 690.24 um (the third starts at 677.23) | `make floorplan-check-eco` |
-| Change order: instances added or moved | at most 2% | 45 added and 55 moved of 14,772 cells (100 against 291); frozen ports, clock tree, logic and outline unchanged, no spare moved | ECO stage, sign-off frozen and goals, `elmshorn_snf_eco` |
-| Change order: budgets 590 ps (sensor) and 645 ps (spike) | met | setup slack +49.1 ps at SS, hold +16.8 ps at FF; the SDC holds 590 and 645 ps | sign-off slack, `make flat-timing-eco`, `make eco-budgets` |
+| Power windows | each level's window as the port monitor prints it | steps 623,409 to 626,496 ns in all three configurations | `make power-windows` |
+| Change order: spike pins in the east third | close to its west end | 684.34 to 691.82 um (the third starts at 678.35) | `make floorplan-check-eco` |
+| Change order: instances added or moved | at most 2% | 44 added and 74 moved of 16,251 cells (118 against 291); frozen ports, clock tree, logic and outline unchanged, no spare moved | ECO stage, sign-off frozen and goals, `elmshorn_snf_eco` |
+| Change order: budgets 590 ps (sensor) and 645 ps (spike) | met | setup slack +95.0 ps at SS, hold +12.7 ps at FF; the SDC holds 590 and 645 ps | sign-off slack, `make flat-timing-eco`, `make eco-budgets` |
 | Change order: proof against the unchanged RTL | equivalent | equivalent | `make equiv-eco-elmshorn_snf` and sign-off equiv |
-| Fix: metal and via layers only | every cell in place; M8, M9, V7 and V8 kept | base layers, ports, pins, outline and clock tree unchanged but for the flag's flop; M1 to M6 and V1 to V5 changed, M7 to M9 and V6 to V8 not; no net but the fix's 29 | sign-off frozen of both fixed revisions, `scripts/fix_masks.py`, `scripts/fix_nets.py` |
-| Fix: setup at SS and hold at FF | met in every mode | +155.9 and +16.9 ps (first revision), +49.1 and +16.9 ps (change order); flat +62.5 and +16.3 ps, +50.6 and +16.3 ps | sign-off slack, `make flat-timing-fix` and `flat-timing-eco-fix` |
-| Fix: change order's budgets 590 and 645 ps | held | held in the change-order revision with the fix | `make eco-budgets-eco-fix` |
-| Fix: IR drop, LVS, antenna | as in 1.1 | 1.593% VDD and 1.627% VSS; 0 shorts, 0 of 14,974 and of 15,006 nets open; antenna not applicable (the kit has no antenna rules), as in 1.1 | sign-off ir, lvs, antenna |
-| Fix: spares left | reach on what is left, the used ones reported | 283 left in 18 clusters; every logic cell within 28.0 um with the used spares counted; of those left, NAND2 49.5 um and NOR2 40.7 um at most | `make floorplan-check-fix` and `floorplan-check-eco-fix` |
-| Fix: proof against the patched RTL | equivalent | equivalent in both revisions, 2,918 registers | sign-off equiv and rtl, `make equiv-fix-elmshorn_snf` and `equiv-eco-fix-elmshorn_snf` |
-| Fix: planted faults of the flag | caught by the patched bench | `dropped_drop_beats_clear` and `dropped_overflow_ignored` caught in both revisions | sign-off faults of both fixed revisions |
-| Fix: flag's clock leaf and the held wiring | a core-domain leaf; base wiring held | `clknet_leaf_32_clk`, the refused cases refused; the held base streams to the base's GDS | `make fix-clock-check` and `make fix-hold-check` |
 
 ## What is closed and what is open
 
 Closed: the specification and interface, the review table with the findings
-on the signed-off design and on releases 1.0 to 1.2, the reference model and
+on the signed-off design and on releases 1.0 to 1.3, the reference model and
 its generated cases, the two Murphi models (`make model`) and the proofs of
-the unreachable mutants and of the `DROPPED` flag (`make proofs`), the full
-RTL of both levels (frozen), the self-checking testbench (twelve runs in
-sign-off, with the arbitration run bounding the step time for every starved
-queue and timing pairs of single-queue and two-queue floods at all four
-banks), the constraints of both modes, the flow of both levels to GDS with
-their views and spare cells, scan flop swap and stitching, the change-order
-ECO as a stage on the top's database, the metal-only fix of release 1.2 as
-a stage on both revisions' 1.1 databases with its patches, proofs, sign-off
-configurations and masks report, routed with every other net's wiring held,
-the project's own checks (floorplan with the spare cells, scan shift, flat
-timing, SLVT share, four-state reset, the change order's stream budgets, the
-hand-off constraints, the fix's clock leaf and its hold of the base's
-wiring) on every revision, the hand-off of all four revisions with their
-manifests, the committed views, CI, and one clean `make signoff` with the
-release bars at every level.
+the unreachable mutants, of the match queue's last slot behind its gate and of
+the `DROPPED` flag (`make proofs`), the full RTL of both levels with the
+function of release 1.2 and the clock gates of 1.3, the locked self-checking
+testbench (twelve runs in sign-off), the constraints of both modes, the flow of
+both levels to GDS with their views, spare cells and memory clock gates behind
+their own buffers, scan flop swap and stitching, the change-order ECO as a
+stage on the top's database, the port monitor and the three power windows,
+release 1.2's power measured in them from its own commit, the project's own
+checks (floorplan with the spare cells, scan shift, flat timing, SLVT share,
+four-state reset, the change order's stream budgets, the power windows, the
+idle power against release 1.2 and the hand-off constraints), the hand-off of
+both revisions with their manifests, the committed views, CI, and one clean
+`make signoff` with the release bars at every level.
 
 Open and known weaknesses:
 
-- The sign-off command does not hold the change-order revisions' functional
-  SDC to their 590 and 645 ps stream budgets: with those entries in the
+- The sign-off command counts any bind in its bench as reaching into the
+  design ("bench/inside"), although the port monitor binds into the bench's
+  top and watches only the wires at the design's ports. The monitor therefore
+  runs in our own simulation of the workload, each level's configuration gives
+  the steps window as times, and `make power-windows` holds those times to
+  what the monitor prints. The idle and whole-run figures come from copies of
+  the configurations with other windows (`make power-report`), not from the
+  sign-off runs themselves.
+- The idle window is the 128 cycles after the workload's stop and checks, the
+  only stretch of the locked bench's workload with no stream beat and no APB
+  access: during the steps the bench reads `STEP_CYCLES` over APB without a
+  pause. It is the fabric configured and stopped, not a pause between two
+  timesteps of a running fabric, which the locked bench never makes.
+- The sign-off command does not hold the change-order revision's functional
+  SDC to its 590 and 645 ps stream budgets: with those entries in the
   functional mode, it still passed the first revision's 470 ps SDC (tried
-  again for release 1.2). `make eco-budgets` and `make eco-budgets-eco-fix`
-  read the budgets back from the SDC and stand in, and `signoff/pending`
-  lists the gap as a tool row of the project's own (`eco_port_budgets`).
-- The fix changes M1 to M6 and V1 to V5 (M1 only by via landings). Its
-  routing may use the base's range, M2 to M7: limited to M5 it left over
-  2,000 router violations against the base's own upper wiring.
-- The sign-off command's drc samples 347 of the top's 1,734 windows. The
-  release run's sample and those of seeds 1 and 2 checked 13 of the 14
-  windows that the fix changed in each revision, all clean; window 51,1,
-  whose only change is one M5 wire, was checked by none of them.
-- With the spares that the fix used gone, 242 logic cells of the top lie
-  farther than 40 um from the nearest NAND2 spare left (49.5 um at most) and
-  7 from the nearest NOR2 (40.7 um). The floorplan check holds the bar on
-  the spares as placed and prints the reach of those left.
+  again for release 1.3). `make eco-budgets` reads the budgets back from the
+  SDC and stands in, and `signoff/pending` lists the gap as a tool row
+  (`eco_port_budgets`).
+- The top's draw of record leaves two survivors. One is a lane's
+  `words_left` stuck at 1 in the merge, as in earlier draws. The other holds
+  an SRAM's enable at 1, which opens its clock gate and makes it read in every
+  cycle: no output uses those reads, so only power shows it, which the locked
+  bench does not watch. The sign-off command sets such a mutant aside only
+  where it changes a RAM's pins alone, and this one reaches the gate too.
+- Release 1.2's partition was measured with the bench of its fixed
+  revisions (the patched copy that those levels ran), and its top counted the
+  partition's run of the same window; the whole-run figures equal release
+  1.2's sign-off to the last digit.
+- The top's remaining ungated registers are the small pipelines of the stream
+  ports and the step control (the spike packer 185 flops, the spike stream
+  170, the sensor filter 158, the sensor packer 154, the step control 132),
+  each loaded in most cycles of a step. They were left as they are.
 - The `DROPPED` proof covers the sensor filter; the read path into `STATUS`
   is checked by the bench and the equivalence proofs, not by its own proof.
-  Bounded model checking does not reach the saturation of a counter, which
-  the k-induction proof covers.
 - Two survivors of the review's mutant draws are argued in the testbench
   notes (Limits) but not proved: partition draw 1, #109, and top draw 2, #30.
-  The draw of record leaves one survivor at the top, proved unreachable.
+  The RTL has changed since those draws, and they were not drawn again.
 - The arbitration run's planted fault is in bank 1 only; bank 3's pairs
   have no planted fault of their own.
-- The partition's hold slack at FF is +10.6 ps (+16.8 ps in release
-  1.0), on the path from `scan_in[0]`, met but with less in hand.
 - Power and IR drop count each memory with its Liberty power and the
-  specification's figure together, because the sign-off checks add the two,
-  so a register file counts 5.5 mW against the specification's 0.8 mW. The
-  block is analysed at 331.0 mW against 154.5 mW in the specification's
-  case, and the drops are a bound above that case. The Integration notes split
-  each level's power. Paths through the memories rest on their typical-only
+  specification's figure together, because the sign-off checks add the two.
+  The specification's figures (138.8 mW for the block) do not depend on
+  activity, so they stay in every window, and the idle figures leave them
+  out. Paths through the memories and their power rest on their typical-only
   models, so those figures are estimates.
 - The scan ports carry 200 ps budgets until the chip's test plan gives
-  theirs. The longest chain holds 2,983 flops, so a pattern takes 2,984 shift
-  cycles (29.8 us at 100 MHz); the fix makes the top's chain 8 one flop
-  longer (2,832) and no longer inverting.
+  theirs. The longest chain holds 2,983 flops.
 - The hand-off constraints differ by corner, since the register nearest the
   mean clock arrival does, so the chip must time each corner with its own
   file; they keep the source's one Tcl condition on `scan_en`. The
@@ -255,12 +279,8 @@ Open and known weaknesses:
 - Code that repeats: the checks at the end of the place, clock-tree, route
   and ECO stages, the walk over free pin tracks in the ECO and the
   floorplans, the timing set-up of `make eco-budgets` and `make flat-timing`,
-  the argument handling of the hand-off and manifest scripts, the settings
-  reader of the hand-off constraints' check and the floorplan check, the
-  set and read sides of the fix's patch, and the clock-net driver search of
-  the fix's clock leaf, which repeats one in the change-order ECO stage;
-  that stage belongs to release 1.1 and stays as it is. They ran in the
-  release rebuild as they are.
+  the argument handling of the hand-off and manifest scripts, and the
+  settings reader of the hand-off constraints' check and the floorplan check.
 
 ## Building and testing
 
@@ -278,15 +298,14 @@ Other targets: `make help` lists them. `make model` runs the Murphi models
 (needs the Debian package rumur), and `make proofs` the proofs of the RTL
 (needs SymbiYosys). `make final-elmshorn_snf views-elmshorn_snf` builds the
 first revision's GDS and views, and `make eco-final-elmshorn_snf
-eco-views-elmshorn_snf` the change-order revision's from it. `make
-fix-elmshorn_snf` and `make eco-fix-elmshorn_snf` make release 1.2's fix on
-each of them (`fix-views-` and `eco-fix-views-elmshorn_snf` their views,
-`equiv-fix-` and `equiv-eco-fix-elmshorn_snf` their proofs against the
-patched RTL), and `make fix-source` writes the patched copy of the sources.
-`make signoff` rebuilds every level, the ECO and the fix to GDS and runs the
-sign-off command on the partition and the four revisions of the top, and the
-project's own checks; `make handoff`, which runs `make handoff-sdc`, and
-`make handoff-compare` follow it (see Release 1.2).
+eco-views-elmshorn_snf` the change-order revision's from it. `make signoff`
+rebuilds every level and the ECO to GDS and runs the sign-off command on the
+partition and both revisions of the top, and the project's own checks; `make
+power-report` (idle and whole-run power of each level), `make idle-power`,
+`make handoff`, which runs `make handoff-sdc`, and `make handoff-compare`
+follow it. `make measure-release-1.2` rebuilds release 1.2 from its own commit
+and measures it in the same windows, and `make power-windows` runs the port
+monitor on the workload.
 
 Required tools: the installed sign-off command `signoff`, which is the
 project's sign-off; the synthesis, layout, simulation and equivalence tools
@@ -299,17 +318,17 @@ and is never committed.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog: `common/` (package, SRAM, clock-gate and synchroniser wrappers), `core/`, `top/` |
-| `tb/` | the testbench and simulation models of the macros |
+| `tb/` | the testbench and simulation models of the macros, locked with the limits |
 | `model/` | the Python reference model |
-| `tests/cases/` | the bench's cases and their generator |
+| `tests/cases/` | the bench's cases and their generator, locked with the limits |
+| `tests/monitors/` | the power-window monitor, bound into the bench in the project's own runs |
 | `formal/` | the Murphi models and the proofs of the RTL |
 | `constraints/` | SDC by block and mode, and the change order's SDC of the top |
 | `flow/`, `scripts/` | the layout flow and the project's own checks |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
-| `eco/` | release 1.2's patches of the sources, the fix levels' design description and their planted faults |
 | `tests/faults/` | the project's planted faults, which sign-off must catch |
 | `doc/` | specification, interface, design review, integration notes, pins |
-| `views/` | the LEF and Liberty views of the partition and of the four revisions of the top |
+| `views/` | the LEF and Liberty views of the partition and of both revisions of the top |
 | `handoff/` | the manifests of the release's hand-off folders |
 | `runs/` | the run table and a record of each run that decided something |
