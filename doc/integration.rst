@@ -156,9 +156,11 @@ both clocks must run while their resets are low. The power-up sequence is:
    ``rst_n`` rises, so the first sensor beat can transfer on the fourth. From
    the second ``pclk`` edge after ``presetn`` rises, an APB access is
    accepted and completes normally.
-#. Wait for ``STATUS.READY``. The cores clear their membranes first, which
-   takes about 35 ``clk`` cycles after the reset ends. Core-window accesses
-   before that end with ``apb_pslverr``.
+#. Wait for ``STATUS.READY``. The cores clear their membranes first, and
+   ``READY`` rises after the 37th ``clk`` edge after ``rst_n`` rises, 35
+   cycles after the reset ends inside the block (the Interface of
+   ELMSHORN-SNF, section Resets). Core-window accesses before that end with
+   ``apb_pslverr``.
 
 A reset of one domain alone is allowed at any time. While the core domain is
 in reset ``sensor_tready`` and ``spike_tvalid`` are low, so neither stream

@@ -97,6 +97,8 @@ again when that list becomes the active list at the start of its timestep.
 A source can therefore send the next timestep's events while the current one
 runs, but not two timesteps ahead.
 
+Outside reset, ``sensor_tready`` is high at all other times.
+
 Spike stream (output)
 ---------------------
 
@@ -256,7 +258,9 @@ Registers are 32 bits wide. Addresses 0x000 to 0x0FF are the fabric's own
 registers. Addresses 0x100 to 0x1FF are the core window: a write there goes to
 every core whose bit is set in ``CORE_MASK``, and a read comes from the
 lowest-numbered core whose bit is set. All other addresses end with
-``apb_pslverr``. Register bits that the tables below do not list read 0.
+``apb_pslverr``. Unlisted addresses in 0x000 to 0x0FF, like unlisted
+core-window offsets, end with ``apb_pslverr``. Register bits that the tables
+below do not list read 0.
 
 Fabric registers
 ~~~~~~~~~~~~~~~~
@@ -275,7 +279,9 @@ Fabric registers
      - 0
      - Bit 0 ``RUN``: timesteps run back to back while set. Clearing it lets
        the current timestep finish. Bit 1 ``STEP``: writing 1 requests one
-       timestep; it reads back as 1 until that timestep has started.
+       timestep; it reads back as 1 until that timestep has started. Writing
+       0 to ``STEP`` has no effect, so a request stays pending until its
+       timestep starts or a core reset.
    * - 0x004
      - ``STATUS``
      - RO
@@ -420,9 +426,9 @@ The ports follow a core-domain reset on these ``clk`` edges:
      - Every register reads its reset value, and ``sensor_tready`` is still 0.
    * - after ``R3``
      - ``sensor_tready`` rises, so the first sensor beat can transfer at ``R4``.
-   * - about ``R37``
+   * - after ``R37``
      - ``STATUS.READY`` rises, once all four cores have cleared their
-       membranes, about 35 cycles after ``R2``.
+       membranes, 35 cycles after ``R2``.
 
 An APB-domain reset acts in the same way on ``pclk`` edges counted from
 ``presetn``, and ``apb_pready`` is low after its ``E2``.
@@ -431,10 +437,16 @@ APB accesses meet a core-domain reset as follows:
 
 * An access that is waiting for its response when ``rst_n`` falls ends with
   ``apb_pslverr``, about three ``pclk`` periods after ``rst_n`` falls or
-  earlier. A write in that access may or may not have been performed.
-* An access that starts while ``rst_n`` is low ends with ``apb_pslverr``, at
-  the latest when the core-domain reset ends, however long the reset lasts.
-  It is not performed.
+  earlier. A write in that access may or may not have been performed. An
+  access whose setup phase ended at the first or second ``pclk`` edge after
+  the previous rise of ``rst_n`` is the exception, given below.
+* An access whose setup phase ends while ``rst_n`` is low ends with
+  ``apb_pslverr``, at the latest when the core-domain reset ends, however
+  long the reset lasts. It is not performed.
+* An access whose setup phase ends at the first or second ``pclk`` edge
+  after ``rst_n`` rises is either refused with ``apb_pslverr`` or performed
+  normally, as its response shows. A core reset that meets such an access
+  ends it at the latest when that reset ends.
 * After its reset the core domain takes an APB request only after it has seen
   the request low, so a request that straddles the reset is never performed
   twice.

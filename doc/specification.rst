@@ -249,6 +249,10 @@ the pipeline.
      - 1,094
      - 1,144
 
+When each bank takes its updates from one lane, at most one from each word,
+``STEP_CYCLES`` is at most the recursion's figure plus 20 cycles. With bank
+conflicts it is free, and the timestep still completes.
+
 The clustered run of the testbench loads against the rule, prints its own step
 figure and is compared with the bound that the model computes for its load.
 
@@ -433,10 +437,14 @@ ports), so they follow the top one edge later.
    * - after ``R3``
      - ``sensor_tready`` rises, so the first sensor beat can transfer at
        ``R4``.
-   * - about ``R37``
+   * - after ``R37``
      - Each core has cleared its membranes and pulsed ``ctl_done``, and
-       ``STATUS.READY`` rises once all four pulses have been seen, about 35
-       cycles after ``rst_n`` rises at the core pins.
+       ``STATUS.READY`` rises once all four pulses have been seen, 35 cycles
+       after ``R2``. The cores leave their reset after ``R3`` and issue
+       their 32 clearing writes, one word address of every bank a cycle, in
+       the cycles that end at ``R4`` to ``R35``. Each pulses ``ctl_done``
+       after ``R35``, the top registers the pulse at ``R36`` and leaves its
+       clearing phase at ``R37``.
 
 The APB domain behaves the same on ``pclk`` edges after ``presetn`` changes.
 ``apb_pready`` is gated by its synchronised reset in the same way as the two
@@ -452,13 +460,23 @@ reset as follows:
   its reset. A request that is already raised when its reset ends is refused,
   with an error and without being performed, so a request that straddles the
   reset is never performed twice.
-* An access whose wait is met by a core reset ends with ``apb_pslverr`` as
-  soon as the APB side's synchroniser shows the reset, about three ``pclk``
-  periods after ``rst_n`` falls, or earlier if the acknowledge was already on
-  its way. In that case a write may have been performed.
-* An access that starts while the APB side still sees the core domain in
-  reset waits for the core side. It gets the refusal, and so
-  ``apb_pslverr``, when the reset ends, however long the reset is.
+* At the end of each setup phase the APB side records whether its
+  synchroniser shows the core domain up. An access that began with the core
+  domain up, and whose wait is met by a core reset, ends with
+  ``apb_pslverr`` as soon as the synchroniser shows the reset, about three
+  ``pclk`` periods after ``rst_n`` falls, or earlier if the acknowledge was
+  already on its way. In that case a write may have been performed.
+* Any other access waits for the core side's answer, even across a further
+  core reset. If its setup phase ends while ``rst_n`` is low, its request
+  is already raised when the core side's reset ends, so the core side
+  refuses it, and it ends with ``apb_pslverr`` when the reset ends, however
+  long the reset is. If its setup phase ends at the first or second
+  ``pclk`` edge after ``rst_n`` rises, the synchroniser still shows the
+  reset, but the request can rise after the core side has left its reset
+  and seen the request low. The core side then performs it normally, and
+  otherwise refuses it. A further reset that meets such an access ends it
+  through the core side's refusal when that reset ends. The Interface of
+  ELMSHORN-SNF, section Resets, gives what the ports show.
 * The core side's read-data register has no reset, so a read whose
   acknowledge reaches the APB side before the reset returns what was read.
 
@@ -953,7 +971,7 @@ before placement, are marked as estimates.
      - see Membrane read-modify-write
    * - throughput
      - ``STEP_CYCLES`` at most 700
-     - 640 + pipeline, 646 measured, see Throughput
+     - 640 + pipeline, see Throughput for the measured figure
    * - IR drop
      - 1.0% in a partition, 2.0% in the top
      - see Power
@@ -1055,21 +1073,23 @@ still stream against the windows. Each core then has 2,048 updates a step and
 no bank conflict, and every lane has 512 words and all the windows to pass
 (see the Reference model, section Workload).
 
-The workload run measured ``STEP_CYCLES`` = 646 on the RTL (the bench check of
-the sign-off command), a margin of 54 cycles against 700. Every window of the
-list costs each lane one cycle, so the figure grows by one cycle for each
-window beyond 128. With 1,024 sensor events (128 windows) the spikes of the
-step before add one window for each octet that holds a spike. The figure
-therefore stays within 700 only while those octets number about 50 or fewer.
+The figure that the workload run measured on the RTL, in the bench check of
+the sign-off command, is given with the run of record in the README, section
+Targets and results. Every window of the list costs each lane one cycle, so
+the figure grows by one cycle for each window beyond 128. With 1,024 sensor
+events (128 windows) the spikes of the step before add one window for each
+octet that holds a spike. The figure therefore stays within 700 only while
+those octets number no more than its margin against 700, about 50.
 
 The sustained step period, which the workload run prints as
 ``FIGURE period_cycles``, adds the fire phase (about 40 cycles), the spike
 packing (one cycle for each octet with a spike) and the swap to the
 accumulate phase. The sensor port is never the limit, since 1,024 events take
-512 beats. Neither the period nor the clustered run's figure has a bound. In
-the same bench check the workload's period was 713 cycles, and the clustered
-run's step figure was 241 cycles against the model's estimate of 269 for its
-load.
+512 beats. The workload's period and the clustered run's step figure and
+period from the same bench check are given with the run of record in the
+README, section Targets and results. The bench holds the clustered run's step
+figure to the group bound of Lane balance plus 20 cycles of pipeline, and the
+Reference model, section Cases, gives the model's estimate for its load.
 
 Threshold voltages
 ~~~~~~~~~~~~~~~~~~

@@ -174,6 +174,8 @@ which the runs' record checks matched.
 | Clock-gated flops | reported | partition 90.9% (5,514 of 6,065, 57 gates), top 58.9% (1,753 of 2,978, 13 gates), block 87.4% | `scripts/gating_share.py` |
 | Accumulate phase (`bench_step_cycles`) | at most 700 | 646 | sign-off bench, `+test=workload` |
 | Timestep period (`period_cycles`) | none | 710 | same run |
+| Clustered run, accumulate phase (`bench_clustered_step_cycles`) | the group bound plus 20 cycles, 390 for its load | 252 (the reference model estimates 269) | sign-off bench, `+test=clustered` |
+| Clustered run, timestep period (`bench_clustered_period_cycles`) | none | 306 | same run |
 | Cells, partition | plan 26,000 (ceiling 52,000) | 28,215 synthesized (LANES = 5), 35,851 placed, 425 of them spares | sign-off size and `make vt-share` |
 | Cells, top's own logic | plan 14,000 (ceiling 28,000) | 10,566 synthesized, 16,251 placed, 294 of them spares | sign-off size and `make vt-share` |
 | Spare cells | a few gates and up to four flops within reach of all logic | partition 25 clusters (425 cells), top 15 over the logic and 3 at the ports (294 cells); every logic cell within 32.9 um (partition) and 28.6 um (top) of each kind, at most 40 | `make floorplan-check` |
