@@ -158,7 +158,10 @@ same build, `make power-report` and `make idle-power` on it, and `make
 handoff` after it. Release 1.2's power comes from `make
 measure-release-1.2`, which rebuilt release 1.2's commit `c6f67e6` in a
 folder of its own. `runs/signoff.csv` holds the recorded sign-off figures,
-which the runs' record checks matched.
+which the runs' record checks matched. The clustered run's two rows were added
+after the release, from `runs/signoff.csv`; the sign-off bench check, run
+again on commit `04a1d4f`, whose RTL and bench equal `06657bb`'s, printed the
+same four bench figures.
 
 | Target | Limit | Measured | Where from |
 |---|---|---|---|
@@ -239,8 +242,9 @@ Open and known weaknesses:
 - The sign-off command does not hold the change-order revision's functional
   SDC to its 590 and 645 ps stream budgets: with those entries in the
   functional mode, it still passed the first revision's 470 ps SDC (tried
-  again for release 1.3). `make eco-budgets` reads the budgets back from the
-  SDC and stands in, and `signoff/pending` lists the gap as a tool row
+  again for release 1.3, and once more on release 1.3's rebuilt layout
+  after it, with version 1.6d). `make eco-budgets` reads the budgets back
+  from the SDC and stands in, and `signoff/pending` lists the gap as a tool row
   (`eco_port_budgets`).
 - The top's draw of record leaves two survivors. One is a lane's
   `words_left` stuck at 1 in the merge, as in earlier draws. The other holds
