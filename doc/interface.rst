@@ -513,7 +513,9 @@ Where requests meet
      - The write requests one more timestep, so ``STEP`` still reads 1.
    * - APB access and core-domain reset
      - reset before the access is acknowledged
-     - ``apb_pslverr``, see Resets.
+     - ``apb_pslverr``, except that an access whose setup phase ends at the
+       first or second ``pclk`` edge after ``rst_n`` rises may instead be
+       performed normally, see Resets.
    * - APB access and APB-domain reset
      - reset after the core domain has taken the access
      - The access is performed without a response, and the next access waits
